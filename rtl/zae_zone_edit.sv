@@ -1,0 +1,73 @@
+// Zone command applied to one zone table entry
+module zae_zone_edit
+  import zae_pkg::*;
+(
+  input  logic [2:0]  op,
+  input  logic [19:0] arg,
+  input  logic [63:0] entry,
+  input  logic        busy,
+  output logic [63:0] result,
+  output logic        error,
+  output logic        reset,
+  output logic        write
+);
+
+  localparam logic [2:0] ZC_READ         = 3'd0;
+  localparam logic [2:0] ZC_RESET        = 3'd1;
+  localparam logic [2:0] ZC_FINISH       = 3'd2;
+  localparam logic [2:0] ZC_SET_CAPACITY = 3'd3;
+  localparam logic [2:0] ZC_SET_STATE    = 3'd4;
+
+  logic [19:0] write_pointer;
+  logic [19:0] alloc_pointer;
+  logic [19:0] capacity;
+  logic [2:0]  state;
+  logic        locked;
+
+  assign write_pointer = entry[19:0];
+  assign alloc_pointer = entry[39:20];
+  assign capacity = entry[59:40];
+  assign state = entry[62:60];
+  assign locked = (state == ZS_READONLY) || (state == ZS_OFFLINE);
+
+  always_comb begin
+    result = entry;
+    error = 1'b0;
+    reset = 1'b0;
+    case (op)
+      ZC_READ: begin
+        result = entry;
+      end
+      ZC_RESET: begin
+        error = busy || (state == ZS_OFFLINE);
+        reset = !error;
+        if (!error) begin
+          result = {1'b0, ZS_EMPTY, capacity, 20'd0, 20'd0};
+        end
+      end
+      ZC_FINISH: begin
+        error = locked;
+        if (!error) begin
+          result = {1'b0, ZS_FULL, capacity, alloc_pointer, write_pointer};
+        end
+      end
+      ZC_SET_CAPACITY: begin
+        error = (state != ZS_EMPTY) || (arg[4:0] != 5'd0);
+        if (!error) begin
+          result = {1'b0, state, arg, alloc_pointer, write_pointer};
+        end
+      end
+      ZC_SET_STATE: begin
+        error = (arg[2:0] != ZS_READONLY) && (arg[2:0] != ZS_OFFLINE);
+        if (!error) begin
+          result = {1'b0, arg[2:0], capacity, alloc_pointer, write_pointer};
+        end
+      end
+      default: begin
+        error = 1'b1;
+      end
+    endcase
+    write = !error && (op != ZC_READ);
+  end
+
+endmodule
