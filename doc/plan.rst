@@ -1,0 +1,624 @@
+Seaward-ZAE specification
+=========================
+
+Seaward-ZAE is the zone append engine of the SSD controller. It takes Zone
+Append writes from the NVMe front end, gives each one its place in the zone at
+once, stages the data in eight channel banks and sends it to 32 flash dies on
+eight channels. The assigned LBA goes back to the front end while the data is
+still on its way, and a second completion reports the outcome once the data is
+programmed and the zone's write pointer has moved past it.
+
+The design is built in ASAP7 at 850 MHz as two levels. The top level
+(``zae_top``) holds the ports, the clocking, ingest, the engine and
+configuration. Eight copies of one hardened lane partition (``zae_lane``,
+instances ``u_lane0`` to ``u_lane7``) each own one flash channel, its bank SRAM
+and its four dies. The outline is an L around the DRAM PHY.
+
+Data flow
+---------
+
+An append command carries a tag, a zone and a length of 1 to 256 sectors. The
+assign stage looks the zone up among the 16 open-zone slots, checks its state
+and capacity, takes the allocation pointer as the append's first offset and
+moves the pointer by the length. Every program unit that the append starts
+gets a scoreboard entry and a die. The front end then receives
+``CPL_ASSIGNED`` with the LBA, and only after that may it send the append's
+data.
+
+Data arrives as 128-bit beats tagged with the append's tag and the sector
+index within the append. The packer maps each sector to its unit, takes a free
+sector buffer in that die's slot of the lane's bank, pairs beats into 256-bit
+words and sends them down the arm's write bus to the lane. Once the 32nd beat
+of the sector is written, the packer tells the lane that the sector is ready,
+and after the 32nd sector of the unit it tells the lane to program.
+
+The lane reads each ready sector through its gearbox at 128 bits per lane
+cycle, checks its CRC, scrambles it and transfers it to the die with its
+column. After the unit's last column it sends the program, and when the die
+reports its status the lane returns pass or fail to the top. The scoreboard
+retires each zone's units strictly in unit order. Every retire moves the write
+pointer by 32 sectors and puts a ``CPL_RETIRED`` record on the completion port.
+An append's ``CPL_FINAL`` follows once the write pointer has passed its last
+sector.
+
+The return path from a lane to the write pointer is fixed. A status that leaves
+a lane's output register at core edge 0 passes the two transport registers at
+edges 1 and 2 and the scoreboard's input register at edge 3, marks its entry
+at edge 4, and a retire moves the write pointer at edge 5, within the six
+cycles allowed.
+
+As an example, take zone 3 with its write and allocation pointers at 24. An
+append of 16 sectors gets LBA ``{3, 24}``, covers offsets 24 to 39, finishes
+unit 0 (offsets 0 to 31) and opens unit 1, so it gets one new entry and die for
+unit 1. Unit 0 already had its entry from the earlier append that opened it.
+When unit 0 passes, it retires, the write pointer moves to 32 and a retired
+record for unit 0 is sent. The append's final completion must wait for unit 1
+to be filled by later appends or padded, and then to retire.
+
+The fixed sizes are listed below. Field layouts are in the interface
+specification.
+
+=========================  ====================================================
+Item                       Value
+=========================  ====================================================
+Sector                     512 B, 32 beats of 128 bits, CRC-32C in bytes 508 to 511
+Program unit               16 KiB, 32 sectors on one die, where unit u of a zone is
+                           offsets 32u to 32u+31, and sector s of it is column s
+Dies                       32, where die d is on channel d mod 8 at position d div 8
+Bank                       one ``fakeram7_256x256`` per lane, four 2 KiB slots
+Slot                       one per die, four sector buffers of 16 words
+Zone table                 one ``fakeram_256x64`` at the top, 256 zones
+Zone capacity              20 bits, a multiple of 32 sectors, 0x80000 after reset
+Scoreboard                 ``SB_DEPTH`` entries, 64 by default, legal 32 to 96
+Tags                       64 appends in flight
+Open-zone slots            16
+Longest append             256 sectors (128 KiB, eight units)
+=========================  ====================================================
+
+Units
+-----
+
+==========  =============  ======================================================
+Level       Unit           Job
+==========  =============  ======================================================
+top         clocking       root clock mux, clk_cfg divider, eight lane dividers
+                           with align, reset synchronizers, start-up hold
+top         ingest         port registers and skid buffers at the east end, and
+                           registered stages to the inner corner
+top         assign         open-zone slots, state and capacity checks, LBA, tag,
+                           entry and die allocation, pads
+top         zone table     SRAM wrapper and its arbiter (slot fill, write-back,
+                           configuration access, initialization)
+top         scoreboard     unit entries, per-zone chains and heads, retire,
+                           rollback, lane status intake
+top         packer         sector lookup, buffer credits, received-sector masks,
+                           beat pairing, write buses, unit commands
+top         completion     merge of retired, assigned and final completions
+top         config         AXI4-Lite slave on clk_cfg, registers, zone commands,
+                           counters
+lane        bank           pairs 128-bit halves into 256-bit writes, read
+                           arbitration, SRAM wrapper
+lane        gearbox        256-bit bank words to 128-bit beats on clk_lane
+lane        CRC check      CRC-32C over the first 508 bytes of each sector
+lane        scrambler      128-bit keystream per lane cycle, seeded per transfer
+lane        sequencer      data-in by column, cache program, die reset, abort,
+                           for four dies
+lane        status queue   messages to the top on clk_core
+==========  =============  ======================================================
+
+SRAMs, clock gates, clock muxes, dividers and synchronizers are used only
+through wrappers. No flip-flop has an asynchronous reset pin, because ASAP7 has
+no scan flip-flop with one. Every flip-flop has a synchronous reset or none.
+
+Protocol decisions
+------------------
+
+These rules shape the engine. The exact port behaviour is in the interface
+specification.
+
+#. Data follows assignment. The front end sends an append's data only after
+   its ``CPL_ASSIGNED``. A beat that cannot be placed (tag not assigned, sector
+   index past the append, sector already received) is dropped and counted, and
+   never stalls the data port. This keeps a slow assignment from blocking the
+   data that would free its resources.
+
+#. A sector's 32 beats are contiguous on the data port. The packer therefore
+   keeps only one partial sector. A beat of another sector before the 32nd beat
+   fails the append that was cut off and frees its partial buffer, and the new
+   beat is taken as the start of its own sector.
+
+#. A unit gets its die when it is assigned. The allocator takes the next die in
+   round-robin order that is ready and has no unit loading. Dies use cache
+   program, so a die holds at most two units, one programming and one loading.
+
+#. Sector order within a unit is free. A sector takes any free buffer of its
+   die's slot and carries its column to the lane. Each buffer is a credit that
+   the lane returns once it has read the sector. The lane frees buffers
+   whenever its channel takes data, independently of ingest, so a data-port
+   stall for a missing buffer always ends.
+
+#. A unit is programmed once all 32 columns are in the die. The lane sends the
+   program only after the die has reported the status of its previous program.
+
+#. The engine closes partial units itself with pad sectors, which the lane
+   generates as zeros with a correct CRC. Pads are started by a flush or finish
+   command, by an idle timer per open zone, and by an assignment that finds all
+   16 open-zone slots taken, in which case the least recently used slot is
+   padded, drained and reused.
+
+#. Each open zone retires at most one unit per core cycle, always its head.
+   A failed unit (program fail, CRC error, or a lane reset before it passed)
+   rolls the zone back in that cycle instead. Every unretired unit of the zone
+   is cancelled, passed ones included, the allocation pointer returns to the
+   write pointer, every unfinished append and flush of the zone fails, and an
+   assignment to the zone that is already in the pipeline is squashed and
+   replayed.
+
+#. Cancelled units that have not returned a final status get an abort. The lane
+   answers each abort with exactly one ``ST_ABORT_DONE``, after any earlier
+   message for that entry, and returns the credits of the buffers it drops.
+   The top frees the entry and its die only on that answer.
+
+#. Only a ``CPL_RETIRED`` record makes a programmed copy valid. A unit that
+   passed and was then cancelled is on flash but is not valid, and the record
+   tells the mapping layer which die holds the valid copy of each unit.
+
+#. After every lane reset the lane resets its four dies and reports each one
+   ready. The top allocates no unit to a die before that report, so a status
+   from a program that outlived the reset can never reach a reused entry.
+
+Clocks
+------
+
+========================  ==============================  =========  =====================
+Clock                     Source                          Period     Setup uncertainty
+========================  ==============================  =========  =====================
+clk_core                  port ``clk_core``               1.176 ns   35 ps
+clk_cfg                   clk_root divided by two         2.352 ns   71 ps
+clk_lane0 to clk_lane7    clk_root divided by four, one   4.704 ns   141 ps
+                          divider per lane
+clk_test                  port ``clk_test``               10 ns      300 ps
+========================  ==============================  =========  =====================
+
+The setup uncertainty is 3% of each period, and the hold uncertainty is 10 ps
+for every clock.
+
+The root clock (clk_root) is ``clk_test`` when ``scan_mode`` is high and
+``clk_core`` otherwise, selected by a clock mux. The clk_cfg divider and the
+eight lane dividers are placed at the top, each lane's divider next to that
+lane's clock pins, because a clock generated inside a hardened partition has no
+place in its timing view. Each divider output passes a bypass mux, which selects
+clk_root in scan mode, and then a clock buffer. The generated clock is defined
+on that buffer's output and enters the lane at its ``clk_lane`` pin. The lane's
+``clk_core`` pin is fed from the same tap through one delay cell of about
+35 ps, which matches part of the divider's delay. At the lane pins clk_lane
+therefore arrives about 55 ps after clk_core in func mode and about 10 ps after
+it in shift mode. The lane's constraints give each clock pin that offset as
+source latency, per mode.
+
+All clocks are synchronous. Every crossing between clk_core, clk_cfg and
+clk_lane is a timed single-cycle path to the next edge of the capturing clock,
+and there is no synchronizer and no multicycle exception on them. A transfer
+between two rates is a register written in one domain and read in the other
+under a valid, toggle or pointer protocol, all timed by STA. Synchronizers sit
+only on the asynchronous reset inputs. The crossing registers between clk_core
+and clk_lane are all inside the lanes.
+
+Align timing
+~~~~~~~~~~~~
+
+The dividers have no reset and run freely from power-up, so the divided clocks
+keep running through every reset. ``div_align`` is registered on clk_core. Take
+edge A as the clk_core edge at which that register first captures the pulse
+high after a core reset has been released. At edge A+1 the clk_cfg divider and
+all eight lane dividers are loaded together, each with its output low, and from
+then on every divided clock has its rising edges on fixed core edges:
+
+============  ==========================================================
+Clock         Rising edges after the align pulse
+============  ==========================================================
+clk_cfg       A+2, A+4, A+6 and every second core edge after
+clk_laneK     A+2, A+6, A+10 and every fourth core edge after, every K
+============  ==========================================================
+
+A pulse that is high for more than one cycle acts only at its first sampled
+edge, and every later pulse is ignored until the next core reset. A pulse
+sampled while the core reset is still asserted is ignored too. The SoC's channel controllers and its
+AXI4-Lite master load their own dividers from the same pulse so that their
+first rising edge is also at A+2.
+
+Resets
+------
+
+There are three reset inputs, all asynchronous and active low. Each one is
+synchronized, in both assertion and release, by two plain flip-flops in every
+domain that uses it. The logic behind them has synchronous resets only.
+
+============  ================================  =================================================
+Reset         Synchronized into                 What it resets on its own
+============  ================================  =================================================
+rst_core_n    clk_core, clk_cfg                 the whole engine: top logic on clk_core and
+                                                clk_cfg, every register and counter, and every
+                                                lane, which stays in reset until start-up ends
+rst_cfg_n     clk_cfg, clk_core                 the AXI4-Lite slave, the registers, and the
+                                                event counters
+rst_lane_n    clk_core at the top, then         lane k, and the engine's state about lane k
+[k]           clk_core and clk_lane in lane k
+============  ================================  =================================================
+
+A configuration reset alone returns every register to its reset value, clears
+the counters and drops any AXI4-Lite transaction in progress, while the engine
+keeps running. The engine keeps its own copies of CONTROL, IDLE_LIMIT and
+ENTRY_LIMIT, which are loaded only when software writes one of those three
+registers. Note that such a write copies all three, so after a configuration
+reset the first write to any of them also puts the reset values of the other
+two into the engine. A zone command that the engine has already taken
+completes there. Its result is not reported, and a new zone command is accepted
+only once it has completed.
+
+A lane reset alone resets one lane. The top's lane reset k is the OR of the
+synchronized ``rst_lane_n[k]``, the core reset and the start-up hold, and it is
+registered before it leaves the top as the lane's ``rst_n``. The lane registers
+``rst_n`` once on clk_core, which resets its clk_core side, and registers that
+again on clk_lane, which resets its clk_lane side. Counting from the core edge
+at which ``rst_n`` falls at the lane pin as edge 0, the lane's clk_core side is
+in reset from edge 1, and ``st_valid`` is low and ``lr_active`` high at the
+lane's pins from edge 2. A status that left the status queue before that still
+reaches the engine ahead of ``lr_active``. Bank writes and unit commands that
+reach the lane's port registers while its clk_core side is in reset are
+dropped. The clk_lane side must enter reset no later than the clk_core side,
+because the sequencer's crossing toggles would otherwise show a stale sector or
+program to a clk_lane side that is still running. A channel transfer in
+progress is cut off by the reset.
+
+While the engine sees ``lr_active`` it ignores the lane's status and credits,
+fails every unit of that lane that has not passed (which rolls each zone back),
+frees those entries without an abort, marks all 16 buffers of the lane free and
+marks its dies not ready. After release the lane sends ``CH_DIE_RESET`` to each
+die, and the dies get new units only after their ``ST_DIE_READY``.
+
+A core reset resets all of this at once. The divided clocks keep running, and
+the lanes stay in reset until start-up is done.
+
+Start-up
+~~~~~~~~
+
+After a core reset is released, the engine runs once both of these are done:
+
+#. The first ``div_align`` pulse has loaded the dividers at edge A+1, and
+   the lanes have then been held in reset for eight more clk_lane periods. Each
+   lane's ``rst_n`` rises at edge A+34, on the ninth lane edge.
+#. The zone table has been written, all 256 zones EMPTY with both pointers 0
+   and capacity 0x80000. The table takes 256 core cycles from the release of
+   the core reset, and the start-up counter allows 288.
+
+The internal run signal then rises, STATUS.running reads 1, and the ingest and
+AXI4-Lite ready outputs may rise. Until then every ready output of the design is
+low.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset input must stay low long enough to be caught by the slowest
+synchronizer that it feeds, and then long enough that every pipeline and
+handshake it clears is held in reset on both sides of each crossing. Lengths
+are counted in clk_core cycles of 1.176 ns, with clk_core running.
+
+rst_core_n
+   The clk_cfg synchronizer must see the input low at one clk_cfg edge, which
+   takes at most three core cycles from any start. Every clk_core and clk_cfg
+   register behind it has a synchronous reset and is cleared on its first
+   edge in reset, and the lanes are covered by the start-up hold, which keeps
+   them in reset for eight lane periods after the align load. The derived
+   minimum is 4 core cycles. We specify **16 clk_core cycles**.
+
+rst_cfg_n
+   The same clk_cfg synchronizer argument gives 3 core cycles, and the clk_core
+   copy that clears the counters needs two. The settings transfer and the zone
+   command handshake are each one flag that is cleared whole on the clk_cfg
+   side. The derived minimum is 4 core cycles. We specify **16 clk_core
+   cycles**.
+
+rst_lane_n[k]
+   The lane's clk_lane side must see the reset at one lane edge at least, which
+   needs ``rst_n`` low for four core cycles, and two lane edges for margin need
+   eight. The engine must also still find the lane's clk_core side in reset
+   when the last unit command that it sent before seeing ``lr_active`` arrives.
+   That command can leave the engine as late as cycle 4, passes the corner and
+   tap registers, reaches the lane's port register at edge 7 and is checked in
+   cycle 7, so ``rst_n`` must stay low through cycle 6. With one cycle for the
+   engine's input register and one for the synchronizer, the derived minimum is
+   9 core cycles. We specify **32 clk_core cycles** (8 clk_lane periods),
+   which also leaves the engine time to free the lane's entries while
+   ``lr_active`` is high.
+
+Modes
+-----
+
+The design has two modes. In ``func`` (``scan_mode`` low) the root is clk_core
+and the divided clocks run. In ``shift`` (``scan_mode`` high) the root is
+clk_test at 100 MHz, every divider is bypassed, and every register shifts on
+clk_test through 40 chains, four in each lane and eight at the top. Capture
+uses the same clocks with ``scan_en`` low. ``scan_en`` is also the test enable
+of the clock gates.
+
+Throughput and scoreboard depth
+-------------------------------
+
+The sustained ingest rate is one beat per core cycle, 16 B at 850 MHz or
+13.6 GB/s. Each lane drains one beat per lane cycle, 16 B at 212.5 MHz or
+3.4 GB/s, so the eight lanes together match ingest exactly. The full rate needs
+data interleaved at sector boundaries over units on all eight channels. A
+single unit's data alone is limited to its lane's 3.4 GB/s.
+
+A 16 KiB unit is 1,024 beats. At the full rate a unit is assigned every 1,024
+core cycles (1.2 us), and with all 32 dies in use each die receives one unit
+every 32,768 core cycles (38.5 us). Because a die takes the program of its next
+unit only after its previous program has ended, a die keeps up when its
+program time is at most that interval. The full ingest rate is therefore
+sustained for program times up to about 38.5 us. When one lane's four dies take
+that lane's full 3.4 GB/s, each die receives a unit every 4,096 lane cycles
+(19.3 us), which is the bound on the program time there. The testbench's
+channel controller model must use program times within these bounds in the
+sustained workload.
+
+The scoreboard depth follows from the same figures. An entry lives from
+assignment until retire, that is one loading period plus one program time.
+With a program time equal to the loading period of 38.5 us, a unit assigned
+every 1.2 us keeps 64 entries in use, one loading and one programming unit per
+die. ``SB_DEPTH`` is therefore 64.
+
+With fewer entries a burst striped over all 32 dies stalls. At a depth of 32,
+for example, each die holds only the unit it is loading. The 33rd unit finds no
+free entry, and the in-order command port waits until the oldest unit has
+programmed and retired. No die can load its next unit while it programs, and
+the ingest rate falls to about half for a program time equal to the loading
+period. Depth beyond 64 serves units that have passed but wait behind an
+earlier unit of their zone, which helps when program times differ between dies.
+Any depth from 32 to 96 is legal. The entry field is 7 bits wide on every port,
+so the lane does not depend on the depth. The testbench never overrides
+``SB_DEPTH``, and it uses the ENTRY_LIMIT register to run the engine with fewer
+entries.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane's core is sized for 58% utilization, counting its cells, tap cells
+and the bank SRAM (33.25 by 84 um, 2,793 um\ :sup:`2`). With A\ :sub:`cells`
+the lane's cell area at placement, the core area is
+(A\ :sub:`cells` + 2,793) / 0.58.
+
+The RTL synthesis of the lane (Yosys with the ASAP7 RVT libraries at SS,
+1,176 ps) measures 7,232 cells and 1,264 um\ :sup:`2`, of which 1,727 are
+flip-flops. The flip-flops were mapped to cells of the same area as the scan
+flip-flops that replace them in the flow, so scan adds almost nothing to this
+figure. Placement repair adds about 5% and tap cells about 1% of the core,
+which gives A\ :sub:`cells` of about 1,330 um\ :sup:`2` and a core of about
+7,160 um\ :sup:`2`.
+
+The height is fixed at 120 um. It holds the 84 um SRAM with its 5 um keep-outs
+and rows above and below it for the bank's port and read registers, and four
+lanes with their channels fit in the top's west column at that height. The
+width then follows from the area, 7,160 / 120 = 59.7 um, rounded up to the
+site grid: the lane is **60.048 by 120 um**. The first lane placement confirms
+the utilization, and the width is refit from its measured cell area if it
+lands outside 55% to 60%. After the clock tree and timing repair the
+utilization will be several points higher.
+
+The architecture's first estimate of 20,000 cells per lane gave 80 by 120 um.
+The measured lane is about a third of that, and we size the outline from the
+measurement.
+
+The SRAM stands flush with the east edge in R0, 5 um above the south edge, so
+its pin edge faces the logic to its west. Its keep-out is 5 um on the west,
+north and south sides. Every lane copy is placed in R0, so one abstract serves
+all eight.
+
+=====================================  =================  ===================================
+Pins                                   Edge               Reason
+=====================================  =================  ===================================
+bk\_, uc\_, sl\_, st\_, lr_active,     north, east half   faces the top's band and arm bus,
+rst_n, clk_core, clk_lane, scan                           or the channel above a west lane
+ch\_                                   south, west half   meets the die edge (south lanes) or
+                                                          the channel below (west lanes)
+=====================================  =================  ===================================
+
+Lane pins are on M4 and M5. The lane routes on M2 to M6 and brings VDD and VSS
+out as M6 stripes for the top's grid to connect.
+
+Top
+~~~
+
+The die is an L of 470 by 560 um. The DRAM PHY takes 45% of the width and 55%
+of the height out of the northeast corner, which leaves a notch of about
+211.5 by 308 um above x = 258.5 um and y = 252 um. The notch has no rows, a hard
+placement blockage and a routing obstruction on every layer, and the two edges
+that face the PHY carry no pins.
+
+The west column holds W0 to W3 (channels 4 to 7), south to north, at x = 0.
+W0 stands in the southwest corner, raised 12 um to leave a channel for its own
+channel wires below it. The south row holds S0 to S3 (channels 0 to 3), west to
+east, starting one 12 um channel east of W0 and standing 1.08 um above the
+south edge. Every gap between partitions is 12 um. The column is
+12 + 4 x 120 + 4 x 12 = 540 um high (the channel above W3 carries its core-side
+wires), within 560 um. With S0 in the corner instead, the west column would
+need about 660 um.
+
+=========  ========  ==================  ==================  =========================
+Instance   Channel   Lower left (um)     Upper right (um)    Channel pins at the die
+=========  ========  ==================  ==================  =========================
+u_lane4    4 (W0)    (0, 12)             (60.05, 132)        west edge, y 0 to 12
+u_lane5    5 (W1)    (0, 144)            (60.05, 264)        west edge, y 132 to 144
+u_lane6    6 (W2)    (0, 276)            (60.05, 396)        west edge, y 264 to 276
+u_lane7    7 (W3)    (0, 408)            (60.05, 528)        west edge, y 396 to 408
+u_lane0    0 (S0)    (72.05, 1.08)       (132.10, 121.08)    south edge, under the lane
+u_lane1    1 (S1)    (144.10, 1.08)      (204.14, 121.08)    south edge, under the lane
+u_lane2    2 (S2)    (216.14, 1.08)      (276.19, 121.08)    south edge, under the lane
+u_lane3    3 (S3)    (288.19, 1.08)      (348.24, 121.08)    south edge, under the lane
+=========  ========  ==================  ==================  =========================
+
+With the architecture's 80 um estimate the same rules put S0 at x = 92 um and
+end the row at 448 um. Each west lane's channel wires leave its south edge
+westward through the channel below it, and its core-side wires leave its north
+edge eastward through the channel above it, which is why the two pin groups sit
+in opposite halves of the lane. Soft blockages keep placed logic out of the
+channels, and buffers may still go there.
+
+A channel carries 168 wires. On the 11 um of west edge in front of a channel,
+pins on M4 and M6 at 96 nm give room for about 200, which also takes the lane's
+reset and scan pins and, in front of the channel between W0 and W1, the clock
+and clocking pins.
+
+The inner corner, at the PHY's southwest corner near (258, 252), holds assign,
+the zone table SRAM (placed against the notch with its pin edge facing west),
+the scoreboard, the packer and completion. The east end of the south arm holds
+the ingest port registers and skid buffers, the completion output registers
+and config. The band of 131 um between the south lanes and the PHY, and the
+band of 198 um between the west lanes and the PHY, carry each arm's write bus
+and unit commands, the lanes' status returns and the lane dividers.
+
+=====================================  ==================================================  ========
+Pins                                   Place                                               Layers
+=====================================  ==================================================  ========
+ch0\_ to ch3\_                         south edge, under each lane pin                     M5, M7
+ch4\_ to ch7\_                         west edge, in front of the channel below the lane   M4, M6
+rst_lane_n[k], scan_in and scan_out    beside lane k's channel pins (west lanes), or in    as their
+bits 4k to 4k+3                        the channel west of lane k (south lanes)            lane's
+clk_core, clk_test, rst_core_n,        west edge, in front of the channel between W0       M4, M6
+div_align, scan_mode, scan_en          and W1
+s_axil\_, rst_cfg_n, ing\_, cpl\_,     east edge of the south arm, south to north          M4, M6
+scan bits 32 to 39
+PHY-facing edges                       none
+=====================================  ==================================================  ========
+
+The top routes signals on M2 to M7 and may use M8 and M9 for its supply grid.
+
+Clock plan
+----------
+
+clk_core and clk_test enter on the west edge between W0 and W1. The root mux
+sits next to the pins and drives a trunk that we build ourselves. It runs east
+along the south band to the east end and north along the west band to W3, with
+a tap at each lane's north edge. Each tap drives that lane's divider and
+bypass mux, the matching delay cell to the lane's ``clk_core`` pin, and the top
+registers in its region. The farthest sinks (the east end and W3's tap) lie
+within about 520 um of the root, and the trunk pads the nearer taps so that all
+taps arrive together.
+
+The insertion budget below uses 0.4 ps per um for the trunk on wide M6 and M7
+wires with large buffers, at SS.
+
+=============================================  ==============  ==============
+Stage                                          clk_core        clk_laneK
+=============================================  ==============  ==============
+input buffer and root mux                      40 ps           40 ps
+trunk to the farthest sink (520 um)            210 ps          210 ps
+tap buffer                                     30 ps           30 ps
+matching delay cell, or divider, bypass mux    35 ps           90 ps
+and clock buffer
+lane or local tree                             150 to 200 ps   150 to 200 ps
+total at the farthest flop                     465 to 515 ps   520 to 570 ps
+target                                         600 ps          710 ps
+=============================================  ==============  ==============
+
+The skew within each clock, lanes included, must be at most 100 ps, and so
+must the skew between clk_core and clk_lane at every crossing register. The
+55 ps offset at the lane pins uses half of the crossing budget and leaves about
+45 ps for the mismatch of the two trees inside a lane. The offset moves slack
+between the directions. A core-to-lane path gains it for setup and loses it for
+hold, and a lane-to-core path does the opposite, so the fast corner decides the
+hold buffers on the core-to-lane bus and the slow corner the setup on the
+status return.
+
+Neither level's own sign-off sees a register inside a lane from the top. A flat
+timing script therefore reads both levels' netlists and each lane copy's
+parasitics, and reports insertion, skew and the clk_core to clk_lane skew at
+the crossing registers of every lane, in both modes and at both corners.
+
+Port timing budgets
+-------------------
+
+Port delays are counted from the mean clock arrival at the port registers,
+except at the top's channel ports, which count from the arrival at each lane's
+``clk_lane`` pin. What remains inside is the period less the delay and the
+setup uncertainty.
+
+=================================  ==========  =========  =============  ========
+Ports                              Clock       Period     Outside        Inside
+=================================  ==========  =========  =============  ========
+top ing\_ and cpl\_                clk_core    1,176 ps   470 ps         671 ps
+top s_axil\_                       clk_cfg     2,352 ps   1,180 ps       1,101 ps
+top chK\_                          clk_laneK   4,704 ps   2,590 ps       1,973 ps
+lane ch\_ inputs                   clk_lane    4,704 ps   2,690 ps       1,873 ps
+lane ch\_ outputs                  clk_lane    4,704 ps   2,890 ps       1,673 ps
+lane core side (bk\_, uc\_, sl\_,  clk_core    1,176 ps   400 ps         741 ps
+st\_, lr_active, rst_n, scan)
+=================================  ==========  =========  =============  ========
+
+At ingest and completion, 671 ps less a register's setup leaves about 640 ps,
+which is why every such port meets a register at the east end and the data
+travels to the corner in registered stages.
+
+The top's 1,973 ps at a channel port are shared by the lane and the top's wire
+from the lane pin to the die edge. The lane's constraints count from its own
+mean register arrival, so they add 100 ps for the top's port buffer and wire to
+the 2,590 ps, and for outputs another 200 ps for the lane's clock insertion
+between its ``clk_lane`` pin and its registers. The lane's measured insertion
+must stay within those 200 ps, which the flat timing script checks.
+
+At the lane's core side the top drives and captures each port with a register
+at the lane's tap. The 400 ps outside cover that register's clock-to-output or
+setup (60 ps), the top's buffer and wire (80 ps) and the 100 ps of skew allowed
+between the levels, with 160 ps to spare.
+
+Power
+-----
+
+The static IR drop may be 3% of the supply on each rail, and the drops of the
+two levels add. We give the lane 1% from its M6 pins to its farthest cell and
+the top 2% from its own supply pins to the lane pins and its own cells. The
+drop is judged at the power corner's supply, so at the typical 0.7 V the lane
+may lose 7 mV and the top 14 mV on each rail.
+
+The macro powers are estimates, 4 mW for each ``fakeram7_256x256`` and 1.5 mW
+for the ``fakeram_256x64``. At 0.7 V a bank draws about 5.7 mA, and the top's
+grid carries eight lanes' current plus its own and the zone table's 2.1 mA.
+The cell power of each level is to be measured by the power run of the
+sustained workload on that level's final netlist, and the grid pitch of each
+level is set from it.
+
+Targets
+-------
+
+All timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold is also met
+at FF.
+
+==============================================  ================================
+Target                                          Value
+==============================================  ================================
+clk_core period                                 1.176 ns (850 MHz)
+setup uncertainty                               3% of each period
+hold uncertainty                                10 ps
+ingest and completion port delay                470 ps, in and out
+AXI4-Lite port delay                            1,180 ps, in and out
+channel port delay                              2,590 ps, from the lane's
+                                                ``clk_lane`` pin
+skew within each clock, all lanes included      100 ps
+clk_core to clk_lane skew at crossing           100 ps
+registers
+insertion delay, clk_core                       600 ps
+insertion delay, divided clocks                 710 ps
+lane utilization                                58%
+channel between partitions                      12 um at most
+SLVT cells                                      25% of cells at most
+static IR drop                                  3% per rail (1% lane, 2% top)
+sustained ingest                                one beat per core cycle
+                                                (``FIGURE ingest_rate_pct``)
+lane drain                                      one beat per lane cycle while
+                                                a sector is ready and the
+                                                channel is ready, at least 99%
+                                                (``FIGURE drain_rate_pct``)
+==============================================  ================================
