@@ -69,8 +69,12 @@ module zae_lane
     lane_active <= core_active;
   end
 
+  // The clk_lane side also takes core_active straight from its clk_core register (a timed
+  // core-to-lane path), so the first lane edge after the clk_core side entered reset is a
+  // reset edge. Through lane_active alone the lane would run one more lane cycle and could
+  // start a transfer after lr_active has gone high.
   assign core_reset = !core_active;
-  assign lane_reset = !lane_active;
+  assign lane_reset = !lane_active || !core_active;
 
   // bank and gearbox
   logic              fetch_toggle;

@@ -336,7 +336,26 @@ module zae_lane_sequencer
     end
   end
 
-  assign send_reset = boundary && |reset_pending;
+  // We hold the die resets back for 72 lane cycles after reset, because the answer to a die
+  // reset taken before the lane reset can still arrive and must not pass for the answer to
+  // the new one. The channel controller must answer a die reset within 64 lane cycles of
+  // taking it. Channel status is ignored meanwhile, since every die has its reset pending.
+  localparam int QUIET_CYCLES = 72;
+
+  logic [6:0]              quiet_count;
+  logic                    quiet_done;
+
+  always_ff @(posedge clk_lane) begin
+    if (lane_reset) begin
+      quiet_count <= '0;
+      quiet_done <= 1'b0;
+    end else if (!quiet_done) begin
+      quiet_count <= quiet_count + 7'd1;
+      quiet_done <= quiet_count == 7'(QUIET_CYCLES - 1);
+    end
+  end
+
+  assign send_reset = boundary && |reset_pending && quiet_done;
 
   // program consumption, one die per cycle
   logic [3:0]              program_pending;

@@ -42,6 +42,13 @@ package zae_pkg;
   localparam logic [2:0] ZS_READONLY = 3'd4;
   localparam logic [2:0] ZS_OFFLINE  = 3'd5;
 
+  // zone commands from the configuration block
+  localparam logic [2:0] ZCMD_READ         = 3'd0;
+  localparam logic [2:0] ZCMD_RESET        = 3'd1;
+  localparam logic [2:0] ZCMD_FINISH       = 3'd2;
+  localparam logic [2:0] ZCMD_SET_CAPACITY = 3'd3;
+  localparam logic [2:0] ZCMD_SET_STATE    = 3'd4;
+
   // unit commands, top to lane
   localparam logic [1:0] UC_SECTOR  = 2'd1;
   localparam logic [1:0] UC_PROGRAM = 2'd2;
