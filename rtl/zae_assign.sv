@@ -54,7 +54,7 @@ module zae_assign
   output logic [6:0]         alloc_unit,
   output logic               wp_write,
   output logic [3:0]         wp_write_slot,
-  output logic [19:0]        wp_write_value,
+  output logic [14:0]        wp_write_unit,
 
   // tags
   input  logic [63:0]        tag_busy,
@@ -64,8 +64,11 @@ module zae_assign
   output logic [7:0]         tag_commit_zone,
   output logic [19:0]        tag_commit_start,
   output logic [8:0]         tag_commit_sectors,
-  output logic [6:0]         tag_commit_units,
   output logic               tag_commit_announced,
+  input  logic               tag_count_valid,
+  input  logic [15:0]        slot_sweeping,
+  output logic               sweep_request,
+  input  logic               sweep_busy,
 
   // pads and activity
   output logic               pad_start,
@@ -113,15 +116,13 @@ module zae_assign
   assign_state_t state;
   assign_state_t pad_return;
 
-  localparam logic [2:0] ZONE_FINISH = 3'd2;
-
-  // slots
+  // slots; capacity is kept in units because it is always a multiple of 32 sectors
   logic [15:0]       slot_valid;
   logic [15:0][2:0]  slot_state;
-  logic [15:0][19:0] slot_cap;
+  logic [15:0][14:0] slot_cap;
   logic [15:0][19:0] slot_ap;
-  logic [15:0][15:0] lru;
   logic [15:0][3:0]  slot_idle;
+  logic [15:0][3:0]  recency;
 
   // held inputs
   logic        cmd_held;
@@ -154,17 +155,22 @@ module zae_assign
   logic        looked_tag_busy;
   logic [3:0]  slot;
   logic [15:0] slot_hot;
-
   logic        free_found;
   logic [3:0]  free_index;
-  logic [15:0] lru_oldest;
-  logic        victim_found;
-  logic [3:0]  victim_index;
-  logic [3:0]  victim;
+
+  // one read of the slot fields, at the slot in hand or at the pad target
+  logic [3:0]  view_slot;
+  logic [2:0]  view_state;
+  logic [14:0] view_cap;
+  logic [19:0] view_ap;
+  logic [19:0] view_wp;
+  logic [6:0]  view_units;
+  logic [7:0]  view_zone;
+  logic [63:0] view_entry;
 
   // check results
   logic [2:0]  check_state;
-  logic [19:0] check_cap;
+  logic [14:0] check_cap;
   logic [19:0] check_ap;
   logic [8:0]  check_sectors;
   logic [20:0] check_sum;
@@ -178,17 +184,20 @@ module zae_assign
 
   logic        slot_rolling;
   logic        ap_partial;
+  logic        lap_asked;
+  logic        lap_done;
 
   // zone command
   logic        zone_remote;
   logic [63:0] zone_entry;
   logic        zone_busy;
-  logic [63:0] local_entry;
   logic        local_busy;
   logic [63:0] local_result;
   logic        local_error;
   logic        local_reset;
   logic        local_write;
+  logic        edit_reset;
+  logic        edit_write;
 
   // idle time
   logic [20:0] tick_count;
@@ -203,18 +212,35 @@ module zae_assign
   // slot actions of this cycle
   logic        do_fill;
   logic        do_release;
+  logic        evict_ready;
   logic        do_commit;
   logic        do_flush_commit;
   logic        do_pad;
   logic [3:0]  pad_target;
   logic [19:0] pad_ap;
+  logic [19:0] padded_ap;
   logic        pad_partial;
   logic        do_local;
   logic        do_touch;
-  logic [3:0]  touch_slot;
+  logic [15:0] touch_match;
+  logic [15:0] touch_shift;
+
+  // slot write buses
+  logic [15:0] fill_hot;
+  logic [15:0] release_hot;
+  logic [15:0] ap_hot;
+  logic [19:0] ap_value;
+  logic [15:0] state_hot;
+  logic [2:0]  state_value;
+  logic [15:0] cap_hot;
+  logic [14:0] cap_value;
 
   assign slot = looked_slot;
-  assign slot_rolling = |(slot_rollback & slot_hot);
+  assign slot_rolling = |((slot_rollback | slot_sweeping) & slot_hot);
+
+  // A slot's write pointer may move back (release or zone reset) only after a full walk
+  // of the tag table, so that every tag it completed has been marked done.
+  assign lap_done = lap_asked && !sweep_busy;
 
   // held command and zone command
   assign take_zcmd = (state == A_IDLE) && !idle_go && zcmd_held;
@@ -272,28 +298,29 @@ module zae_assign
     .index (free_index)
   );
 
-  // least recently used slot has an empty row
-  always_comb begin
-    for (int s = 0; s < OPEN_SLOTS; s++) begin
-      lru_oldest[s] = slot_valid[s] && (lru[s] == 16'd0);
-    end
-  end
-
-  zae_first_one #(.WIDTH(16)) u_victim (
-    .bits  (lru_oldest),
-    .found (victim_found),
-    .index (victim_index)
-  );
+  // slot view
+  assign view_slot = ((state == A_EVICT_WAIT) || (state == A_PAD_READ) || (state == A_PAD_START)) ? pad_target : slot;
+  assign view_state = slot_state[view_slot];
+  assign view_cap = slot_cap[view_slot];
+  assign view_ap = slot_ap[view_slot];
+  assign view_wp = slot_wp[view_slot];
+  assign view_units = slot_units[view_slot];
+  assign view_zone = slot_zone[view_slot];
+  assign view_entry = {1'b0, view_state, view_cap, 5'd0, view_ap, view_wp};
 
   // append arithmetic
   assign check_sectors = {1'b0, cur_nsect_m1} + 9'd1;
   assign cur_append = !cur_zone_cmd && (cur_op[1:0] == CMD_APPEND);
   assign cur_finish = !cur_zone_cmd && (cur_op[1:0] == CMD_FINISH);
   assign ap_partial = check_ap[4:0] != 5'd0;
+  assign new_ap = check_sum[19:0];
+  assign check_end_unit = new_ap[19:5] + {14'd0, new_ap[4:0] != 5'd0};
 
-  // zone command, on a slot or on the table entry
-  assign local_entry = {1'b0, slot_state[slot], slot_cap[slot], slot_ap[slot], slot_wp[slot]};
-  assign local_busy = (slot_units[slot] != 7'd0) || (slot_ap[slot] != slot_wp[slot]) || pad_busy || record_pending;
+  // The zone command edits the table's read data or the slot in hand. The edit is
+  // registered in the response while it waits, and applied from there.
+  assign local_busy = (view_units != 7'd0) || (view_ap != view_wp) || pad_busy || record_pending;
+  assign zone_entry = zone_remote ? table_rsp_data : view_entry;
+  assign zone_busy = !zone_remote && local_busy;
 
   zae_zone_edit u_edit (
     .op     (cur_op),
@@ -345,14 +372,15 @@ module zae_assign
 
   // main sequence
   always_comb begin
+    evict_ready = !slot_rollback[pad_target] && !slot_sweeping[pad_target] && (view_units == 7'd0) && (view_ap == view_wp) && !pad_busy && !record_pending;
     do_fill = (state == A_FILL_WAIT) && table_rsp_valid;
-    do_release = (state == A_EVICT_WAIT) && !slot_rollback[victim] && (slot_units[victim] == 7'd0) && (slot_ap[victim] == slot_wp[victim]) && !pad_busy && !record_pending;
-    do_commit = (state == A_COMMIT) && !slot_rolling && !asg_valid;
-    do_flush_commit = (state == A_FLUSH_COMMIT) && !slot_rolling;
+    do_release = (state == A_EVICT_WAIT) && evict_ready && lap_done;
+    do_commit = (state == A_COMMIT) && !slot_rolling && !asg_valid && !tag_count_valid;
+    do_flush_commit = (state == A_FLUSH_COMMIT) && !slot_rolling && !tag_count_valid;
     do_local = (state == A_ZONE_APPLY) && !zone_remote && !slot_rolling;
     do_pad = (state == A_PAD_START) && !slot_rollback[pad_target] && !pad_busy && pad_partial;
     do_touch = do_fill || do_commit || do_flush_commit;
-    touch_slot = slot;
+    sweep_request = !lap_asked && (((state == A_EVICT_WAIT) && evict_ready) || ((state == A_ZONE_LOCAL) && !slot_rolling && (cur_op == ZCMD_RESET)));
   end
 
   // allocation and tag commit act in the cycle of the decision, so that the scoreboard's
@@ -367,26 +395,55 @@ module zae_assign
   assign tag_commit_zone = cur_zone;
   assign tag_commit_start = check_ap;
   assign tag_commit_sectors = do_commit ? check_sectors : 9'd0;
-  assign tag_commit_units = slot_units[slot];
   assign tag_commit_announced = do_flush_commit;
 
   assign pad_partial = pad_ap[4:0] != 5'd0;
+  assign padded_ap = {pad_ap[19:5] + 15'd1, 5'd0};
   assign pad_start = do_pad;
   assign pad_slot = pad_target;
   assign pad_unit = pad_ap[19:5];
   assign pad_col = pad_ap[4:0];
 
+  // zone table requests, registered again in the table wrapper
+  always_comb begin
+    table_req_valid = 1'b0;
+    table_req_write = 1'b0;
+    table_req_zone = cur_zone;
+    table_req_data = view_entry;
+    if ((state == A_DECIDE) && cur_zone_cmd && !looked_hit) begin
+      table_req_valid = 1'b1;
+    end
+    if ((state == A_FILL) && free_found) begin
+      table_req_valid = 1'b1;
+    end
+    if (do_release) begin
+      table_req_valid = 1'b1;
+      table_req_write = 1'b1;
+      table_req_zone = view_zone;
+      table_req_data = view_entry;
+    end
+    if ((state == A_ZONE_APPLY) && zone_remote) begin
+      table_req_valid = edit_write;
+      table_req_write = 1'b1;
+      table_req_data = zrsp_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= A_IDLE;
-      table_req_valid <= 1'b0;
       zrsp_valid <= 1'b0;
       wp_write <= 1'b0;
       asg_valid <= 1'b0;
       ev_append <= 1'b0;
       alloc_gap <= 1'b0;
+      lap_asked <= 1'b0;
     end else begin
-      table_req_valid <= 1'b0;
+      if (sweep_request) begin
+        lap_asked <= 1'b1;
+      end else if ((state == A_IDLE) || do_release) begin
+        lap_asked <= 1'b0;
+      end
       zrsp_valid <= 1'b0;
       wp_write <= 1'b0;
       ev_append <= 1'b0;
@@ -425,14 +482,7 @@ module zae_assign
         A_DECIDE: begin
           if (cur_zone_cmd) begin
             zone_remote <= !looked_hit;
-            if (looked_hit) begin
-              state <= A_ZONE_LOCAL;
-            end else begin
-              table_req_valid <= 1'b1;
-              table_req_write <= 1'b0;
-              table_req_zone <= cur_zone;
-              state <= A_ZONE_WAIT;
-            end
+            state <= looked_hit ? A_ZONE_LOCAL : A_ZONE_WAIT;
           end else if (looked_tag_busy) begin
             result_status <= STS_TAG_BUSY;
             state <= A_EMIT;
@@ -443,46 +493,39 @@ module zae_assign
           end
         end
         A_FILL: begin
+          // with every slot taken, the least recently used one is drained first
           if (free_found) begin
             looked_slot <= free_index;
             slot_hot <= 16'd1 << free_index;
-            table_req_valid <= 1'b1;
-            table_req_write <= 1'b0;
-            table_req_zone <= cur_zone;
             state <= A_FILL_WAIT;
           end else begin
-            victim <= victim_index;
-            state <= victim_found ? A_EVICT : A_FILL;
+            pad_target <= recency[OPEN_SLOTS-1];
+            state <= A_EVICT;
           end
         end
         A_FILL_WAIT: begin
           if (table_rsp_valid) begin
             wp_write <= 1'b1;
             wp_write_slot <= slot;
-            wp_write_value <= table_rsp_data[19:0];
+            wp_write_unit <= table_rsp_data[19:5];
             state <= A_CHECK;
           end
         end
         A_EVICT: begin
           if (!pad_busy) begin
-            pad_target <= victim;
             pad_return <= A_EVICT_WAIT;
             state <= A_PAD_READ;
           end
         end
         A_EVICT_WAIT: begin
           if (do_release) begin
-            table_req_valid <= 1'b1;
-            table_req_write <= 1'b1;
-            table_req_zone <= slot_zone[victim];
-            table_req_data <= {1'b0, slot_state[victim], slot_cap[victim], slot_ap[victim], slot_wp[victim]};
             state <= A_FILL;
           end
         end
         A_CHECK: begin
-          check_state <= slot_state[slot];
-          check_cap <= slot_cap[slot];
-          check_ap <= slot_ap[slot];
+          check_state <= view_state;
+          check_cap <= view_cap;
+          check_ap <= view_ap;
           if (!slot_rolling) begin
             state <= A_CHECK2;
           end
@@ -514,7 +557,7 @@ module zae_assign
           alloc_gap <= 1'b0;
           if (slot_rolling) begin
             state <= A_CHECK;
-          end else if (check_sum > {1'b0, check_cap}) begin
+          end else if (check_sum > {1'b0, check_cap, 5'd0}) begin
             result_status <= STS_BOUNDARY;
             state <= A_EMIT;
           end else begin
@@ -555,7 +598,7 @@ module zae_assign
           end
         end
         A_PAD_READ: begin
-          pad_ap <= slot_ap[pad_target];
+          pad_ap <= view_ap;
           if (!slot_rollback[pad_target]) begin
             state <= A_PAD_START;
           end
@@ -565,14 +608,14 @@ module zae_assign
           if (slot_rollback[pad_target]) begin
             state <= A_PAD_READ;
           end else if (!pad_busy || !pad_partial) begin
-            check_ap <= pad_partial ? {pad_ap[19:5] + 15'd1, 5'd0} : pad_ap;
+            check_ap <= pad_partial ? padded_ap : pad_ap;
             state <= pad_return;
           end
         end
         A_FLUSH_COMMIT: begin
           if (slot_rolling) begin
             state <= A_CHECK;
-          end else begin
+          end else if (do_flush_commit) begin
             state <= A_IDLE;
           end
         end
@@ -587,43 +630,39 @@ module zae_assign
           end
         end
         A_ZONE_LOCAL: begin
-          zone_entry <= local_entry;
-          zone_busy <= local_busy;
+          zrsp_error <= local_error;
+          zrsp_data <= local_result;
+          edit_reset <= local_reset;
+          edit_write <= local_write;
           if (slot_rolling) begin
             state <= A_ZONE_LOCAL;
-          end else if ((cur_op == ZONE_FINISH) && (slot_ap[slot][4:0] != 5'd0) && (slot_state[slot] != ZS_READONLY) && (slot_state[slot] != ZS_OFFLINE)) begin
+          end else if ((cur_op == ZCMD_FINISH) && (view_ap[4:0] != 5'd0) && (view_state != ZS_READONLY) && (view_state != ZS_OFFLINE)) begin
             // a finish pads the partial unit first
             if (!pad_busy) begin
               pad_target <= slot;
               pad_return <= A_ZONE_LOCAL;
               state <= A_PAD_READ;
             end
-          end else begin
+          end else if ((cur_op != ZCMD_RESET) || lap_done) begin
             state <= A_ZONE_APPLY;
           end
         end
         A_ZONE_WAIT: begin
-          zone_entry <= table_rsp_data;
-          zone_busy <= 1'b0;
+          zrsp_error <= local_error;
+          zrsp_data <= local_result;
+          edit_reset <= local_reset;
+          edit_write <= local_write;
           if (table_rsp_valid) begin
             state <= A_ZONE_APPLY;
           end
         end
         A_ZONE_APPLY: begin
-          if (zone_remote) begin
-            table_req_valid <= local_write;
-            table_req_write <= 1'b1;
-            table_req_zone <= cur_zone;
-            table_req_data <= local_result;
-          end
           if (zone_remote || !slot_rolling) begin
             zrsp_valid <= 1'b1;
-            zrsp_error <= local_error;
-            zrsp_data <= local_result;
-            if (!zone_remote && local_reset) begin
+            if (!zone_remote && edit_reset) begin
               wp_write <= 1'b1;
               wp_write_slot <= slot;
-              wp_write_value <= 20'd0;
+              wp_write_unit <= 15'd0;
             end
             state <= A_IDLE;
           end else begin
@@ -637,62 +676,84 @@ module zae_assign
     end
   end
 
-  assign new_ap = check_sum[19:0];
-  assign check_end_unit = new_ap[19:5] + {14'd0, new_ap[4:0] != 5'd0};
+  // Slot write buses. A fill, pad, commit or zone command writes one slot through a
+  // shared value, and a rollback puts each rolled slot's pointer back to its own write
+  // pointer. A rollback never meets another write of the same slot.
+  assign fill_hot = {16{do_fill}} & (16'd1 << slot);
+  assign release_hot = {16{do_release}} & (16'd1 << pad_target);
+  assign ap_hot = ({16{do_fill || do_commit || (do_local && edit_write && edit_reset)}} & (16'd1 << slot)) | ({16{do_pad}} & (16'd1 << pad_target));
+  assign state_hot = {16{do_fill || do_commit || (do_flush_commit && cur_finish) || (do_local && edit_write)}} & (16'd1 << slot);
+  assign cap_hot = {16{do_fill || (do_local && edit_write)}} & (16'd1 << slot);
 
-  // slot fields
+  always_comb begin
+    if (do_fill) begin
+      ap_value = table_rsp_data[39:20];
+      state_value = table_rsp_data[62:60];
+      cap_value = table_rsp_data[59:45];
+    end else if (do_pad) begin
+      ap_value = padded_ap;
+      state_value = zrsp_data[62:60];
+      cap_value = zrsp_data[59:45];
+    end else if (do_commit) begin
+      ap_value = new_ap;
+      state_value = (new_ap == {check_cap, 5'd0}) ? ZS_FULL : ZS_OPEN;
+      cap_value = zrsp_data[59:45];
+    end else if (do_flush_commit) begin
+      ap_value = 20'd0;
+      state_value = ZS_FULL;
+      cap_value = zrsp_data[59:45];
+    end else begin
+      ap_value = 20'd0;
+      state_value = zrsp_data[62:60];
+      cap_value = zrsp_data[59:45];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < OPEN_SLOTS; s++) begin
-      if (rst) begin
-        slot_valid[s] <= 1'b0;
-      end else if (do_fill && (slot == 4'(s))) begin
-        slot_valid[s] <= 1'b1;
+      if (rst || fill_hot[s] || release_hot[s]) begin
+        slot_valid[s] <= !rst && fill_hot[s];
+      end
+      if (fill_hot[s]) begin
         slot_zone[s] <= cur_zone;
-        slot_state[s] <= table_rsp_data[62:60];
-        slot_cap[s] <= table_rsp_data[59:40];
-        slot_ap[s] <= table_rsp_data[39:20];
-      end else if (do_release && (victim == 4'(s))) begin
-        slot_valid[s] <= 1'b0;
-      end else if (slot_rollback[s]) begin
-        slot_ap[s] <= slot_wp[s];
-        if (slot_state[s] == ZS_FULL) begin
-          slot_state[s] <= ZS_OPEN;
-        end
-      end else begin
-        if (do_pad && (pad_target == 4'(s))) begin
-          slot_ap[s] <= {pad_ap[19:5] + 15'd1, 5'd0};
-        end
-        if (do_commit && (slot == 4'(s))) begin
-          slot_ap[s] <= new_ap;
-          slot_state[s] <= (new_ap == check_cap) ? ZS_FULL : ZS_OPEN;
-        end
-        if (do_flush_commit && (slot == 4'(s)) && cur_finish) begin
-          slot_state[s] <= ZS_FULL;
-        end
-        if (do_local && (slot == 4'(s)) && local_write) begin
-          slot_state[s] <= local_result[62:60];
-          slot_cap[s] <= local_result[59:40];
-          if (local_reset) begin
-            slot_ap[s] <= 20'd0;
-          end
-        end
+      end
+      if (cap_hot[s]) begin
+        slot_cap[s] <= cap_value;
+      end
+      if (ap_hot[s] || slot_rollback[s]) begin
+        slot_ap[s] <= slot_rollback[s] ? slot_wp[s] : ap_value;
+      end
+      if (state_hot[s] || (slot_rollback[s] && (slot_state[s] == ZS_FULL))) begin
+        slot_state[s] <= slot_rollback[s] ? ZS_OPEN : state_value;
       end
     end
   end
 
-  // recency and idle time
+  // Recency is a list of slots, most recently used first. A touched slot moves to the
+  // front and the slots ahead of its old place move back by one.
+  always_comb begin
+    for (int p = 0; p < OPEN_SLOTS; p++) begin
+      touch_match[p] = recency[p] == slot;
+    end
+    for (int p = 0; p < OPEN_SLOTS; p++) begin
+      touch_shift[p] = |(touch_match >> p);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < OPEN_SLOTS; p++) begin
+      if (rst) begin
+        recency[p] <= 4'(p);
+      end else if (do_touch && touch_shift[p]) begin
+        recency[p] <= (p == 0) ? slot : recency[(p == 0) ? 0 : p - 1];
+      end
+    end
+  end
+
+  // idle time
   always_ff @(posedge clk) begin
     for (int s = 0; s < OPEN_SLOTS; s++) begin
-      if (rst) begin
-        lru[s] <= '0;
-      end else if (do_touch) begin
-        if (touch_slot == 4'(s)) begin
-          lru[s] <= ~(16'd1 << s);
-        end else begin
-          lru[s][touch_slot] <= 1'b0;
-        end
-      end
-      if (rst || (activity_valid && (activity_slot == 4'(s))) || (do_touch && (touch_slot == 4'(s)))) begin
+      if (rst || (activity_valid && (activity_slot == 4'(s))) || (do_touch && (slot == 4'(s)))) begin
         slot_idle[s] <= '0;
       end else if (tick && (slot_idle[s] != 4'd9)) begin
         slot_idle[s] <= slot_idle[s] + 4'd1;

@@ -1,9 +1,8 @@
 // Completion merge: retire records, assignments and finals onto one port
 //
-// A final scanner picks the lowest tag whose final is ready and holds it until the port
-// takes it. Retire records go first, then assignments, then finals, and a final waits
-// while any retire record is still in the scoreboard, so every record leaves ahead of
-// the finals that depend on it.
+// Retire records go first, then assignments, then the final that the tag table holds.
+// A final waits while any retire record is still in the scoreboard, so every record
+// leaves ahead of the finals that depend on it.
 module zae_cpl_merge
   import zae_pkg::*;
 (
@@ -25,12 +24,11 @@ module zae_cpl_merge
   input  logic [27:0]      asg_lba,
   output logic             asg_take,
 
-  input  logic [63:0]      final_ready,
-  output logic [5:0]       final_tag,
+  input  logic             final_ready,
+  input  logic [5:0]       final_tag,
   input  logic             final_failed,
   input  logic [27:0]      final_lba,
-  output logic             free_valid,
-  output logic [5:0]       free_tag,
+  output logic             final_take,
   output logic             announce_valid,
   output logic [5:0]       announce_tag,
 
@@ -45,34 +43,10 @@ module zae_cpl_merge
   output logic             ev_final
 );
 
-  logic       scan_found;
-  logic [5:0] scan_index;
-  logic       final_hold;
-  logic       final_valid;
-  logic       final_take;
-  logic       load;
+  logic final_valid;
+  logic load;
 
-  // final scanner
-  zae_first_one #(.WIDTH(64)) u_scan (
-    .bits  (final_ready),
-    .found (scan_found),
-    .index (scan_index)
-  );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      final_hold <= 1'b0;
-    end else if (final_hold) begin
-      if (final_take || !final_ready[final_tag]) begin
-        final_hold <= 1'b0;
-      end
-    end else if (scan_found) begin
-      final_hold <= 1'b1;
-      final_tag <= scan_index;
-    end
-  end
-
-  assign final_valid = final_hold && final_ready[final_tag] && !record_pending;
+  assign final_valid = final_ready && !record_pending;
 
   // output register
   assign load = !cpl_valid || cpl_ready;
@@ -107,8 +81,6 @@ module zae_cpl_merge
     end
   end
 
-  assign free_valid = final_take;
-  assign free_tag = final_tag;
   assign announce_valid = cpl_valid && cpl_ready && (cpl_kind == CPL_ASSIGNED) && (cpl_status == STS_OK);
   assign announce_tag = cpl_tag;
 

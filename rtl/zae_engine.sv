@@ -89,7 +89,6 @@ module zae_engine
   logic [15:0][7:0]  slot_zone;
   logic [15:0][19:0] slot_wp;
   logic [15:0][6:0]  slot_units;
-  logic [15:0]       slot_retired;
   logic [15:0]       slot_rollback;
   logic              entry_free_valid;
   logic              die_free_valid;
@@ -99,7 +98,7 @@ module zae_engine
   logic [6:0]        alloc_unit;
   logic              wp_write;
   logic [3:0]        wp_write_slot;
-  logic [19:0]       wp_write_value;
+  logic [14:0]       wp_write_unit;
   logic              rollback_request;
   logic [3:0]        rollback_request_slot;
   logic [7:0]        lane_reset;
@@ -126,29 +125,34 @@ module zae_engine
   logic [7:0]  tag_commit_zone;
   logic [19:0] tag_commit_start;
   logic [8:0]  tag_commit_sectors;
-  logic [6:0]  tag_commit_units;
   logic        tag_commit_announced;
-  logic [5:0]  tag_read;
+  logic        lookup;
+  logic [5:0]  lookup_tag;
   logic        read_busy;
   logic        read_announced;
   logic        read_failed;
   logic [3:0]  read_slot;
   logic [19:0] read_start;
   logic [8:0]  read_sectors;
+  logic [8:0]  read_missing;
   logic [5:0]  check_tag;
   logic        check_failed;
   logic        count_valid;
   logic [5:0]  count_tag;
+  logic [8:0]  count_missing;
   logic        fail_valid;
   logic [5:0]  fail_tag;
   logic        announce_valid;
   logic [5:0]  announce_tag;
-  logic        free_valid;
-  logic [5:0]  free_tag;
-  logic [63:0] final_ready;
+  logic        final_ready;
+  logic        final_take;
   logic [5:0]  final_tag;
   logic        final_failed;
   logic [27:0] final_lba;
+  logic [15:0][14:0] slot_wp_unit;
+  logic [15:0] slot_sweeping;
+  logic        sweep_request;
+  logic        sweep_busy;
 
   // pads and assignment completions
   logic        pad_start;
@@ -216,7 +220,7 @@ module zae_engine
     .alloc_unit           (alloc_unit),
     .wp_write             (wp_write),
     .wp_write_slot        (wp_write_slot),
-    .wp_write_value       (wp_write_value),
+    .wp_write_unit        (wp_write_unit),
     .tag_busy             (tag_busy),
     .tag_commit           (tag_commit),
     .tag_commit_tag       (tag_commit_tag),
@@ -224,8 +228,11 @@ module zae_engine
     .tag_commit_zone      (tag_commit_zone),
     .tag_commit_start     (tag_commit_start),
     .tag_commit_sectors   (tag_commit_sectors),
-    .tag_commit_units     (tag_commit_units),
     .tag_commit_announced (tag_commit_announced),
+    .tag_count_valid      (count_valid),
+    .slot_sweeping        (slot_sweeping),
+    .sweep_request        (sweep_request),
+    .sweep_busy           (sweep_busy),
     .pad_start            (pad_start),
     .pad_slot             (pad_slot),
     .pad_unit             (pad_unit),
@@ -262,10 +269,9 @@ module zae_engine
     .die_free              (die_free),
     .wp_write              (wp_write),
     .wp_write_slot         (wp_write_slot),
-    .wp_write_value        (wp_write_value),
+    .wp_write_unit         (wp_write_unit),
     .slot_wp               (slot_wp),
     .slot_units            (slot_units),
-    .slot_retired          (slot_retired),
     .slot_rollback         (slot_rollback),
     .rollback_request      (rollback_request),
     .rollback_request_slot (rollback_request_slot),
@@ -286,6 +292,13 @@ module zae_engine
     .ev_unit_fail          (ev_unit_fail)
   );
 
+  // write pointers in units
+  always_comb begin
+    for (int s = 0; s < OPEN_SLOTS; s++) begin
+      slot_wp_unit[s] = slot_wp[s][19:5];
+    end
+  end
+
   zae_tag_table u_tag_table (
     .clk              (clk),
     .rst              (rst),
@@ -295,32 +308,36 @@ module zae_engine
     .commit_zone      (tag_commit_zone),
     .commit_start     (tag_commit_start),
     .commit_sectors   (tag_commit_sectors),
-    .commit_units     (tag_commit_units),
     .commit_announced (tag_commit_announced),
     .busy             (tag_busy),
-    .read_tag         (tag_read),
+    .lookup           (lookup),
+    .lookup_tag       (lookup_tag),
     .read_busy        (read_busy),
     .read_announced   (read_announced),
     .read_failed      (read_failed),
     .read_slot        (read_slot),
     .read_start       (read_start),
     .read_sectors     (read_sectors),
-    .check_tag        (check_tag),
-    .check_failed     (check_failed),
+    .read_missing     (read_missing),
     .count_valid      (count_valid),
     .count_tag        (count_tag),
+    .count_missing    (count_missing),
+    .check_tag        (check_tag),
+    .check_failed     (check_failed),
     .fail_valid       (fail_valid),
     .fail_tag         (fail_tag),
-    .slot_retired     (slot_retired),
+    .slot_wp_unit     (slot_wp_unit),
     .slot_rollback    (slot_rollback),
+    .sweep_request    (sweep_request),
+    .sweep_busy       (sweep_busy),
+    .slot_sweeping    (slot_sweeping),
     .announce_valid   (announce_valid),
     .announce_tag     (announce_tag),
-    .free_valid       (free_valid),
-    .free_tag         (free_tag),
-    .final_ready      (final_ready),
+    .final_valid      (final_ready),
     .final_tag        (final_tag),
     .final_failed     (final_failed),
-    .final_lba        (final_lba)
+    .final_lba        (final_lba),
+    .final_take       (final_take)
   );
 
   zae_packer u_packer (
@@ -332,17 +349,20 @@ module zae_engine
     .dat_tag               (dat_tag),
     .dat_sector            (dat_sector),
     .dat_data              (dat_data),
-    .tag_read              (tag_read),
+    .lookup                (lookup),
+    .lookup_tag            (lookup_tag),
     .tag_busy              (read_busy),
     .tag_announced         (read_announced),
     .tag_failed            (read_failed),
     .tag_slot              (read_slot),
     .tag_start             (read_start),
     .tag_sectors           (read_sectors),
+    .tag_missing           (read_missing),
     .check_tag             (check_tag),
     .check_failed          (check_failed),
     .count_valid           (count_valid),
     .count_tag             (count_tag),
+    .count_missing         (count_missing),
     .fail_valid            (fail_valid),
     .fail_tag              (fail_tag),
     .slot_zone             (slot_zone),
@@ -352,6 +372,7 @@ module zae_engine
     .die_entry             (die_entry),
     .lane_reset            (lane_reset),
     .slot_rollback         (slot_rollback),
+    .slot_sweeping         (slot_sweeping),
     .rollback_request      (rollback_request),
     .rollback_request_slot (rollback_request_slot),
     .abort_valid           (abort_valid),
@@ -409,8 +430,7 @@ module zae_engine
     .final_tag      (final_tag),
     .final_failed   (final_failed),
     .final_lba      (final_lba),
-    .free_valid     (free_valid),
-    .free_tag       (free_tag),
+    .final_take     (final_take),
     .announce_valid (announce_valid),
     .announce_tag   (announce_tag),
     .cpl_valid      (cpl_valid),

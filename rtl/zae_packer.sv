@@ -20,17 +20,20 @@ module zae_packer
   input  logic [127:0]      dat_data,
 
   // tag table
-  output logic [5:0]        tag_read,
+  output logic              lookup,
+  output logic [5:0]        lookup_tag,
   input  logic              tag_busy,
   input  logic              tag_announced,
   input  logic              tag_failed,
   input  logic [3:0]        tag_slot,
   input  logic [19:0]       tag_start,
   input  logic [8:0]        tag_sectors,
+  input  logic [8:0]        tag_missing,
   output logic [5:0]        check_tag,
   input  logic              check_failed,
   output logic              count_valid,
   output logic [5:0]        count_tag,
+  output logic [8:0]        count_missing,
   output logic              fail_valid,
   output logic [5:0]        fail_tag,
 
@@ -43,6 +46,7 @@ module zae_packer
   input  logic [31:0][6:0]  die_entry,
   input  logic [7:0]        lane_reset,
   input  logic [15:0]       slot_rollback,
+  input  logic [15:0]       slot_sweeping,
   output logic              rollback_request,
   output logic [3:0]        rollback_request_slot,
   input  logic              abort_valid,
@@ -89,6 +93,7 @@ module zae_packer
 
   // input skid and sector tracking
   logic         skid_valid;
+  logic         skid_select;
   logic [5:0]   skid_tag;
   logic [7:0]   skid_sector;
   logic [127:0] skid_data;
@@ -100,6 +105,9 @@ module zae_packer
   logic [5:0]   track_tag;
   logic [7:0]   track_sector;
   logic         in_continues;
+  logic         sector_open;
+  logic         skid_match;
+  logic         dat_match;
   logic [4:0]   in_beat;
   logic         advance;
   logic         stall;
@@ -117,6 +125,10 @@ module zae_packer
   logic [3:0]   r1_slot;
   logic [19:0]  r1_start;
   logic [8:0]   r1_sectors;
+  logic [8:0]   r1_missing;
+  logic [8:0]   r1_missing_next;
+  logic         r1_counts;
+  logic [8:0]   in_missing;
   logic [19:0]  r1_offset;
   logic         r1_assigned;
   logic         r1_in_range;
@@ -171,7 +183,6 @@ module zae_packer
   logic [3:0]   r4_slot;
   logic [14:0]  r4_unit;
   logic [4:0]   r4_col;
-  logic [7:0]   r4_zone;
 
   // sector in progress
   logic         ctx_open;
@@ -182,7 +193,6 @@ module zae_packer
   logic [1:0]   ctx_buf;
   logic [4:0]   ctx_col;
   logic [14:0]  ctx_unit;
-  logic [7:0]   ctx_zone;
   logic [3:0]   ctx_slot;
   logic [5:0]   ctx_tag;
   logic [6:0]   ctx_entry;
@@ -197,6 +207,13 @@ module zae_packer
   logic [7:0]        credit_valid;
   logic [7:0][1:0]   credit_die;
   logic [7:0][1:0]   credit_buf;
+  logic [31:0]       take_hot;
+  logic [31:0]       clear_hot;
+  logic [31:0]       send_hot;
+  logic [31:0]       column_claim;
+  logic [5:0]        sector_count;
+  logic [31:0][3:0]  buffer_taken;
+  logic [31:0][3:0]  buffer_returned;
 
   // alloc stage decisions
   logic [3:0]   die_buffers;
@@ -224,12 +241,13 @@ module zae_packer
   logic [1:0]   ev_buf;
   logic [4:0]   ev_col;
   logic [6:0]   ev_entry;
-  logic [7:0]   ev_zone;
+  logic [3:0]   ev_slot;
   logic [14:0]  ev_unit;
   logic         prog_pending;
   logic [4:0]   prog_die;
   logic [6:0]   prog_entry;
-  logic [7:0]   prog_zone;
+  logic [3:0]   prog_slot;
+  logic [3:0]   uc_slot;
   logic [14:0]  prog_unit;
   logic         prog_ok;
   logic         ev_ok;
@@ -246,19 +264,41 @@ module zae_packer
   logic [4:0]   pad_job_col;
   logic         pad_inject;
 
-  // input from the port or the skid
+  // Input from the port or the skid. The data select has its own copy of skid_valid,
+  // gated by run only so that synthesis keeps the two apart, and the copy steering the
+  // tag table's port stays lightly loaded.
   assign in_valid = skid_valid || (dat_valid && dat_ready);
   assign in_tag = skid_valid ? skid_tag : dat_tag;
   assign in_sector = skid_valid ? skid_sector : dat_sector;
-  assign in_data = skid_valid ? skid_data : dat_data;
-  assign tag_read = in_tag;
+  assign in_data = skid_select ? skid_data : dat_data;
 
-  assign in_continues = (beat_count != 5'd0) && (in_tag == track_tag) && (in_sector == track_sector);
+  // Both sources are compared with the open sector before the skid select, because
+  // the first-beat decision steers the tag table's read port.
+  assign sector_open = beat_count != 5'd0;
+  assign skid_match = (skid_tag == track_tag) && (skid_sector == track_sector);
+  assign dat_match = (dat_tag == track_tag) && (dat_sector == track_sector);
+  assign in_continues = sector_open && (skid_valid ? skid_match : dat_match);
   assign in_beat = in_continues ? beat_count : 5'd0;
+
+  // the tag table's port is ours only for the first beat of a sector
+  assign lookup = skid_valid ? !(sector_open && skid_match) : (dat_valid && dat_ready && !(sector_open && dat_match));
+  assign lookup_tag = in_tag;
+
+  // a count still on its way to the table is taken instead of the row
+  always_comb begin
+    if (r1_counts && (r1_tag == in_tag)) begin
+      in_missing = r1_missing_next;
+    end else if (count_valid && (count_tag == in_tag)) begin
+      in_missing = count_missing;
+    end else begin
+      in_missing = tag_missing;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
+      skid_select <= 1'b0;
       dat_ready <= 1'b0;
       beat_count <= '0;
     end else begin
@@ -267,6 +307,7 @@ module zae_packer
       end else if (dat_valid && dat_ready) begin
         skid_valid <= 1'b1;
       end
+      skid_select <= run && !advance && ((dat_valid && dat_ready) || skid_select);
       dat_ready <= run && !(!advance && (skid_valid || (dat_valid && dat_ready)));
       if (in_valid && advance) begin
         beat_count <= in_beat + 5'd1;
@@ -302,6 +343,7 @@ module zae_packer
       r1_slot <= tag_slot;
       r1_start <= tag_start;
       r1_sectors <= tag_sectors;
+      r1_missing <= in_missing;
     end
   end
 
@@ -309,6 +351,8 @@ module zae_packer
   assign r1_assigned = r1_busy && r1_announced;
   assign r1_in_range = {1'b0, r1_sector} < r1_sectors;
   assign r1_lookup = r1_assigned && !r1_failed && r1_in_range;
+  assign r1_counts = r1_valid && r1_first && r1_assigned && r1_in_range;
+  assign r1_missing_next = r1_missing - {8'd0, r1_missing != 9'd0};
   assign pad_inject = advance && !(r1_valid && r1_first) && pad_job && !pad_wait;
 
   // stage 2
@@ -318,13 +362,14 @@ module zae_packer
       r2_lookup <= 1'b0;
       count_valid <= 1'b0;
     end else begin
-      count_valid <= advance && r1_valid && r1_first && r1_assigned && r1_in_range;
+      count_valid <= advance && r1_counts;
       if (advance) begin
         r2_valid <= r1_valid;
         r2_lookup <= (r1_valid && r1_first && r1_lookup) || pad_inject;
       end
     end
     count_tag <= r1_tag;
+    count_missing <= r1_missing_next;
     if (advance) begin
       r2_first <= r1_first;
       r2_beat <= r1_beat;
@@ -407,7 +452,6 @@ module zae_packer
       r4_slot <= r3_slot;
       r4_unit <= r3_unit;
       r4_col <= r3_col;
-      r4_zone <= slot_zone[r3_slot];
     end
   end
 
@@ -420,10 +464,10 @@ module zae_packer
     .index (buffer_pick)
   );
 
-  // a rollback between the tag read and the unit match fails the tag a few cycles
-  // late, so a missed unit is counted only if its tag is still good here
+  // A rollback fails the slot's tags only as the tag table's sweep reaches them, so a
+  // missed unit is counted only if its tag is still good and its slot is not sweeping.
   assign check_tag = r4_tag;
-  assign first_counted = r4_counted || (r4_missed && !check_failed);
+  assign first_counted = r4_counted || (r4_missed && !check_failed && !slot_sweeping[r4_slot]);
 
   assign write_first = r4_valid && r4_first && r4_ok && !r4_pad;
   assign stall = write_first && !buffer_found;
@@ -471,7 +515,6 @@ module zae_packer
       ctx_buf <= buffer_pick;
       ctx_col <= r4_col;
       ctx_unit <= r4_unit;
-      ctx_zone <= r4_zone;
       ctx_slot <= r4_slot;
       ctx_tag <= r4_tag;
       ctx_entry <= die_entry[r4_die];
@@ -527,7 +570,7 @@ module zae_packer
       ev_buf <= ctx_buf;
       ev_col <= ctx_col;
       ev_entry <= ctx_entry;
-      ev_zone <= ctx_zone;
+      ev_slot <= ctx_slot;
       ev_unit <= ctx_unit;
     end else begin
       ev_is_pad <= 1'b1;
@@ -535,7 +578,7 @@ module zae_packer
       ev_buf <= buffer_pick;
       ev_col <= r4_col;
       ev_entry <= die_entry[r4_die];
-      ev_zone <= r4_zone;
+      ev_slot <= r4_slot;
       ev_unit <= r4_unit;
     end
   end
@@ -549,6 +592,9 @@ module zae_packer
   assign send_abort = !prog_pending && !ev_valid && abort_valid;
   assign abort_take = send_abort;
 
+  // A unit in flight keeps its slot, so the zone is looked up only on the way out.
+  assign uc_slot = prog_pending ? prog_slot : ev_slot;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       uc_valid <= 1'b0;
@@ -559,14 +605,14 @@ module zae_packer
       ev_pad <= send_sector && ev_is_pad;
       if (prog_pending) begin
         prog_pending <= 1'b0;
-      end else if (send_sector && (sectors_done[ev_die] == 6'd31)) begin
+      end else if (send_sector && (sector_count == 6'd31)) begin
         prog_pending <= 1'b1;
       end
     end
     if (send_sector) begin
       prog_die <= ev_die;
       prog_entry <= ev_entry;
-      prog_zone <= ev_zone;
+      prog_slot <= ev_slot;
       prog_unit <= ev_unit;
     end
     uc_pad <= 1'b0;
@@ -577,14 +623,12 @@ module zae_packer
       uc_lane <= prog_die[2:0];
       uc_die <= prog_die[4:3];
       uc_entry <= prog_entry;
-      uc_zone <= prog_zone;
       uc_unit <= prog_unit;
     end else if (ev_valid) begin
       uc_op <= UC_SECTOR;
       uc_lane <= ev_die[2:0];
       uc_die <= ev_die[4:3];
       uc_entry <= ev_entry;
-      uc_zone <= ev_zone;
       uc_unit <= ev_unit;
       uc_pad <= ev_is_pad;
     end else begin
@@ -592,9 +636,9 @@ module zae_packer
       uc_lane <= abort_die[2:0];
       uc_die <= abort_die[4:3];
       uc_entry <= abort_entry;
-      uc_zone <= ev_zone;
       uc_unit <= ev_unit;
     end
+    uc_zone <= slot_zone[uc_slot];
   end
 
   // credits back from the lanes, and the dies given a new unit
@@ -611,36 +655,40 @@ module zae_packer
     credit_buf <= sl_buf;
   end
 
-  // buffers, claimed columns and finished sectors of each die
+  // Buffers, claimed columns and finished sectors of each die. Every die row is written
+  // whole under one enable.
+  assign take_hot = 32'(take_buffer) << r4_die;
+  assign clear_hot = 32'(cleared_valid) << cleared_die;
+  assign send_hot = 32'(send_sector) << ev_die;
+  assign column_claim = 32'd1 << r4_col;
+  assign sector_count = sectors_done[ev_die];
+
+  always_comb begin
+    for (int d = 0; d < DIES; d++) begin
+      buffer_taken[d] = {4{take_hot[d]}} & (4'd1 << buffer_pick);
+      buffer_returned[d] = '0;
+      if (credit_valid[d % LANES] && (credit_die[d % LANES] == 2'(d / LANES))) begin
+        buffer_returned[d] = buffer_returned[d] | (4'd1 << credit_buf[d % LANES]);
+      end
+      if (release_old && (ctx_die == 5'(d))) begin
+        buffer_returned[d] = buffer_returned[d] | (4'd1 << ctx_buf);
+      end
+      if (drop_sector && (ev_die == 5'(d))) begin
+        buffer_returned[d] = buffer_returned[d] | (4'd1 << ev_buf);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int d = 0; d < DIES; d++) begin
-      for (int b = 0; b < 4; b++) begin
-        if (rst || lane_reset[d % LANES]) begin
-          buffer_free[d][b] <= 1'b1;
-        end else if (take_buffer && (r4_die == 5'(d)) && (buffer_pick == 2'(b))) begin
-          buffer_free[d][b] <= 1'b0;
-        end else if (credit_valid[d % LANES] && (credit_die[d % LANES] == 2'(d / LANES)) && (credit_buf[d % LANES] == 2'(b))) begin
-          buffer_free[d][b] <= 1'b1;
-        end else if (release_old && (ctx_die == 5'(d)) && (ctx_buf == 2'(b))) begin
-          buffer_free[d][b] <= 1'b1;
-        end else if (drop_sector && (ev_die == 5'(d)) && (ev_buf == 2'(b))) begin
-          buffer_free[d][b] <= 1'b1;
-        end
+      if (rst || lane_reset[d % LANES] || (|buffer_taken[d]) || (|buffer_returned[d])) begin
+        buffer_free[d] <= (rst || lane_reset[d % LANES]) ? 4'hF : ((buffer_free[d] & ~buffer_taken[d]) | buffer_returned[d]);
       end
-      if (cleared_valid && (cleared_die == 5'(d))) begin
-        column_taken[d] <= '0;
-        sectors_done[d] <= '0;
-      end else begin
-        for (int c = 0; c < 32; c++) begin
-          if (take_buffer && (r4_die == 5'(d)) && (r4_col == 5'(c))) begin
-            column_taken[d][c] <= 1'b1;
-          end else if (interrupted && ctx_own && (ctx_die == 5'(d)) && (ctx_col == 5'(c))) begin
-            column_taken[d][c] <= 1'b0;
-          end
-        end
-        if (send_sector && (ev_die == 5'(d))) begin
-          sectors_done[d] <= sectors_done[d] + 6'd1;
-        end
+      if (take_hot[d] || clear_hot[d]) begin
+        column_taken[d] <= clear_hot[d] ? '0 : (column_taken[d] | column_claim);
+      end
+      if (send_hot[d] || clear_hot[d]) begin
+        sectors_done[d] <= clear_hot[d] ? '0 : (sector_count + 6'd1);
       end
     end
   end

@@ -1,10 +1,11 @@
 // Scoreboard: unit entries, per-slot retire and rollback, lane status and die state
 //
 // Each open-zone slot keeps its units as a chain of entries in unit order. An entry's
-// rank counts the entries ahead of it in its chain, so the head has rank zero and a
-// retire only decrements the ranks of its slot. Lane status is registered once and
-// marks its entry in the next cycle. In the cycle after that every slot retires a
-// passed head, or rolls back if one of its units failed.
+// rank counts the entries ahead of it, so the head has rank zero, and every retire of
+// the slot takes one off. Retired entries keep counting, so that write pointer plus rank
+// gives back the unit for the retire record. Lane status is registered once and marks
+// its entry in the next cycle, and in the cycle after that every slot retires a passed
+// head or rolls back if one of its units failed.
 module zae_scoreboard
   import zae_pkg::*;
 #(
@@ -30,10 +31,9 @@ module zae_scoreboard
 
   input  logic              wp_write,
   input  logic [3:0]        wp_write_slot,
-  input  logic [19:0]       wp_write_value,
+  input  logic [14:0]       wp_write_unit,
   output logic [15:0][19:0] slot_wp,
   output logic [15:0][6:0]  slot_units,
-  output logic [15:0]       slot_retired,
   output logic [15:0]       slot_rollback,
   input  logic              rollback_request,
   input  logic [3:0]        rollback_request_slot,
@@ -59,6 +59,7 @@ module zae_scoreboard
 );
 
   localparam int EW = $clog2(SB_DEPTH);
+  localparam int RW = EW + 1;
 
   // registered lane returns
   logic [7:0]      st_valid_q;
@@ -68,41 +69,50 @@ module zae_scoreboard
   logic [7:0]      st_ok;
 
   // entries
-  logic [SB_DEPTH-1:0]       e_valid;
-  logic [SB_DEPTH-1:0]       e_chain;
-  logic [SB_DEPTH-1:0]       e_final;
-  logic [SB_DEPTH-1:0]       e_passed;
-  logic [SB_DEPTH-1:0]       e_retired;
-  logic [SB_DEPTH-1:0]       e_cancel;
-  logic [SB_DEPTH-1:0]       e_abort;
-  logic [SB_DEPTH-1:0]       e_head;
-  logic [SB_DEPTH-1:0]       e_late;
-  logic [SB_DEPTH-1:0][6:0]  e_rank;
-  logic [SB_DEPTH-1:0][3:0]  e_slot;
-  logic [SB_DEPTH-1:0][6:0]  e_unit;
-  logic [SB_DEPTH-1:0][15:0] e_slot_hot;
-  logic [SB_DEPTH-1:0][4:0]  e_die;
+  logic [SB_DEPTH-1:0]         e_valid;
+  logic [SB_DEPTH-1:0]         e_final;
+  logic [SB_DEPTH-1:0]         e_passed;
+  logic [SB_DEPTH-1:0]         e_retired;
+  logic [SB_DEPTH-1:0]         e_cancel;
+  logic [SB_DEPTH-1:0]         e_abort;
+  logic [SB_DEPTH-1:0][RW-1:0] e_rank;
+  logic [SB_DEPTH-1:0][3:0]    e_slot;
+  logic [SB_DEPTH-1:0][15:0]   e_slot_hot;
+  logic [SB_DEPTH-1:0][4:0]    e_die;
 
-  logic [7:0]          lane_pass;
-  logic [7:0]          lane_fail;
-  logic [7:0]          lane_done;
-  logic [7:0][127:0]   lane_hot;
-  logic [SB_DEPTH-1:0] hit_pass;
-  logic [SB_DEPTH-1:0] hit_fail;
-  logic [SB_DEPTH-1:0] hit_done;
-  logic [SB_DEPTH-1:0] e_ready;
-  logic [SB_DEPTH-1:0] e_failed;
-  logic [SB_DEPTH-1:0] e_lane_reset;
-  logic [SB_DEPTH-1:0] e_rollback;
-  logic [SB_DEPTH-1:0] e_step;
-  logic [SB_DEPTH-1:0] e_late_step;
+  logic [7:0]             lane_pass_or_done;
+  logic [7:0]             lane_fail_or_done;
+  logic [7:0][SB_DEPTH-1:0] lane_hot;
+  logic [SB_DEPTH-1:0]    hit_pass_or_done;
+  logic [SB_DEPTH-1:0]    hit_fail_or_done;
+  logic [SB_DEPTH-1:0]    hit_pass;
+  logic [SB_DEPTH-1:0]    hit_final;
+  logic [SB_DEPTH-1:0]    hit_done;
+  logic [SB_DEPTH-1:0]    e_chain;
+  logic [SB_DEPTH-1:0]    e_head;
+  logic [SB_DEPTH-1:0]    e_ready;
+  logic [SB_DEPTH-1:0]    e_failed;
+  logic [SB_DEPTH-1:0]    e_lane_reset;
+  logic [SB_DEPTH-1:0]    e_rollback;
+  logic [SB_DEPTH-1:0]    e_step;
+  logic [SB_DEPTH-1:0]    e_count;
+  logic [SB_DEPTH-1:0]    late_hot;
+  logic [SB_DEPTH-1:0]    alloc_hot;
+  logic [SB_DEPTH-1:0]    record_hot;
+  logic [SB_DEPTH-1:0]    abort_hot;
 
   // slots
-  logic [15:0] ready_any;
-  logic [15:0] fail_any;
-  logic [15:0] blocked;
-  logic [15:0] retire;
-  logic [6:0]  alloc_rank;
+  logic [15:0]       ready_any;
+  logic [15:0]       fail_any;
+  logic [15:0]       retire;
+  logic [15:0]       retired_q;
+  logic [15:0][14:0] wp_unit;
+  logic              late_valid;
+  logic [EW-1:0]     late_entry;
+  logic [3:0]        late_slot;
+  logic              late_owed;
+  logic              owed;
+  logic [RW-1:0]     alloc_rank;
 
   // dies
   logic [31:0] die_avail;
@@ -117,33 +127,31 @@ module zae_scoreboard
   logic        die_cand_valid;
   logic [4:0]  die_cand;
   logic [31:0] die_cand_hot;
+  logic [EW-1:0] die_entry_index [32];
 
   // entry candidate
-  logic [SB_DEPTH-1:0] below_limit;
-  logic                entry_found;
-  logic [EW-1:0]       entry_index;
-  logic                entry_cand_valid;
-  logic [EW-1:0]       entry_cand;
-  logic [SB_DEPTH-1:0] entry_cand_hot;
+  logic          entry_found;
+  logic [EW-1:0] entry_index;
+  logic          entry_cand_valid;
+  logic [EW-1:0] entry_cand;
+  logic          entry_limit_ok;
 
-  // record and abort pickers
+  // record and abort pickers, sharing one read of the entry fields
   logic          record_found;
   logic [EW-1:0] record_index;
   logic [1:0]    record_step;
-  logic [3:0]    record_entry_slot;
-  logic [6:0]    record_entry_low;
-  logic [4:0]    record_entry_die;
-  logic [14:0]   record_base;
-  logic [6:0]    record_back;
-  logic [SB_DEPTH-1:0] record_hot;
-  logic [SB_DEPTH-1:0] abort_hot;
-  logic [6:0]    record_low;
-  logic [14:0]   record_wp_unit;
   logic [EW-1:0] record_pick;
+  logic [14:0]   record_wp_unit;
+  logic [RW-1:0] record_rank;
   logic          abort_found;
   logic [EW-1:0] abort_index;
-  logic          abort_hold;
+  logic [1:0]    abort_step;
   logic [EW-1:0] abort_pick;
+  logic          port_record;
+  logic [SB_DEPTH-1:0] port_hot;
+  logic [3:0]    port_slot;
+  logic [RW-1:0] port_rank;
+  logic [4:0]    port_die;
 
   logic [3:0] fail_count;
   logic [6:0] fail_backlog;
@@ -165,31 +173,47 @@ module zae_scoreboard
   // status of a resetting lane is ignored
   assign st_ok = st_valid_q & ~lane_reset;
 
-  // status decode, one entry decoder per lane
+  // Status decode. Two trees per entry carry pass, fail and abort-done: both are set
+  // only by an abort-done, one of them by a pass or a fail.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_pass[l] = st_ok[l] && (st_code_q[l] == ST_PASS);
-      lane_fail[l] = st_ok[l] && ((st_code_q[l] == ST_FAIL) || (st_code_q[l] == ST_CRC_FAIL));
-      lane_done[l] = st_ok[l] && (st_code_q[l] == ST_ABORT_DONE);
-      lane_hot[l] = 128'd1 << st_entry_q[l];
+      lane_pass_or_done[l] = st_ok[l] && ((st_code_q[l] == ST_PASS) || (st_code_q[l] == ST_ABORT_DONE));
+      lane_fail_or_done[l] = st_ok[l] && ((st_code_q[l] == ST_FAIL) || (st_code_q[l] == ST_CRC_FAIL) || (st_code_q[l] == ST_ABORT_DONE));
+      lane_hot[l] = SB_DEPTH'(128'd1 << st_entry_q[l]);
     end
-    hit_pass = '0;
-    hit_fail = '0;
-    hit_done = '0;
+    hit_pass_or_done = '0;
+    hit_fail_or_done = '0;
     for (int l = 0; l < LANES; l++) begin
-      hit_pass = hit_pass | (lane_hot[l][SB_DEPTH-1:0] & {SB_DEPTH{lane_pass[l]}});
-      hit_fail = hit_fail | (lane_hot[l][SB_DEPTH-1:0] & {SB_DEPTH{lane_fail[l]}});
-      hit_done = hit_done | (lane_hot[l][SB_DEPTH-1:0] & {SB_DEPTH{lane_done[l]}});
+      hit_pass_or_done = hit_pass_or_done | (lane_hot[l] & {SB_DEPTH{lane_pass_or_done[l]}});
+      hit_fail_or_done = hit_fail_or_done | (lane_hot[l] & {SB_DEPTH{lane_fail_or_done[l]}});
+    end
+    hit_done = hit_pass_or_done & hit_fail_or_done;
+    hit_pass = hit_pass_or_done & ~hit_fail_or_done;
+    hit_final = hit_pass_or_done ^ hit_fail_or_done;
+  end
+
+  // per-entry view of its slot and lane
+  always_comb begin
+    for (int e = 0; e < SB_DEPTH; e++) begin
+      e_chain[e] = e_valid[e] && !e_retired[e] && !e_cancel[e];
+      e_head[e] = e_rank[e] == '0;
+      e_ready[e] = e_chain[e] && e_head[e] && e_final[e] && e_passed[e];
+      e_failed[e] = e_chain[e] && e_final[e] && !e_passed[e];
+      e_lane_reset[e] = lane_reset[e_die[e][2:0]];
+      e_rollback[e] = |(slot_rollback & e_slot_hot[e]);
+    end
+  end
+
+  // rank steps, from the retire of the entry's slot
+  always_comb begin
+    for (int e = 0; e < SB_DEPTH; e++) begin
+      e_step[e] = |(retire & e_slot_hot[e]);
+      e_count[e] = (e_chain[e] || e_retired[e]) && (e_step[e] || (late_hot[e] && late_owed));
     end
   end
 
   // per-slot retire and rollback
   always_comb begin
-    for (int e = 0; e < SB_DEPTH; e++) begin
-      e_slot_hot[e] = 16'd1 << e_slot[e];
-      e_ready[e] = e_valid[e] && e_chain[e] && e_head[e] && e_final[e] && e_passed[e];
-      e_failed[e] = e_valid[e] && e_chain[e] && e_final[e] && !e_passed[e];
-    end
     ready_any = '0;
     fail_any = {16{rollback_request}} & (16'd1 << rollback_request_slot);
     for (int e = 0; e < SB_DEPTH; e++) begin
@@ -198,37 +222,43 @@ module zae_scoreboard
     end
   end
 
-  assign blocked = fail_any | slot_rollback;
-  assign retire = ready_any & ~blocked;
+  assign retire = ready_any & ~fail_any & ~slot_rollback;
 
-  always_comb begin
-    for (int e = 0; e < SB_DEPTH; e++) begin
-      e_lane_reset[e] = lane_reset[e_die[e][2:0]];
-      e_rollback[e] = |(slot_rollback & e_slot_hot[e]);
-      e_step[e] = |(retire & e_slot_hot[e]);
-      e_late_step[e] = e_late[e] && (|(slot_retired & e_slot_hot[e]));
+  // A new entry takes the chain count as its rank and owes one step if its slot retired
+  // in the cycle it joined. This keeps the retire decision out of the allocation path.
+  // The newest entry cannot have passed yet, so the step may wait while its slot keeps
+  // retiring, and no allocation is made while it is owed.
+  assign alloc_rank = RW'(slot_units[alloc_slot]);
+  assign late_owed = owed || (late_valid && (|(retired_q & (16'd1 << late_slot))));
+  assign late_hot = SB_DEPTH'(1) << late_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_valid <= 1'b0;
+      owed <= 1'b0;
+    end else begin
+      late_valid <= alloc_valid;
+      owed <= late_owed && retire[late_slot];
+    end
+    retired_q <= retire;
+    if (alloc_valid) begin
+      late_entry <= entry_cand;
+      late_slot <= alloc_slot;
     end
   end
-
-  // A new entry takes the chain count as its rank and, one cycle later, takes one off
-  // if its slot retired in the cycle it joined. This keeps the retire decision out of
-  // the allocation path, at the cost of a head that is known a cycle late.
-  assign alloc_rank = slot_units[alloc_slot];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < OPEN_SLOTS; s++) begin
       if (rst) begin
         slot_rollback[s] <= 1'b0;
-        slot_retired[s] <= 1'b0;
         slot_units[s] <= '0;
-        slot_wp[s] <= '0;
+        wp_unit[s] <= '0;
       end else begin
         slot_rollback[s] <= fail_any[s] && !slot_rollback[s];
-        slot_retired[s] <= retire[s];
         if (wp_write && (wp_write_slot == 4'(s))) begin
-          slot_wp[s] <= wp_write_value;
+          wp_unit[s] <= wp_write_unit;
         end else if (retire[s]) begin
-          slot_wp[s] <= slot_wp[s] + 20'd32;
+          wp_unit[s] <= wp_unit[s] + 15'd1;
         end
         if (slot_rollback[s]) begin
           slot_units[s] <= '0;
@@ -243,33 +273,54 @@ module zae_scoreboard
     end
   end
 
-  // entries
+  always_comb begin
+    for (int s = 0; s < OPEN_SLOTS; s++) begin
+      slot_wp[s] = {wp_unit[s], 5'd0};
+    end
+  end
+
+  // Entry fields, written whole at allocation. The slot is also kept one-hot, because
+  // the per-slot retire, rollback and step logic would otherwise decode it in every entry.
+  assign alloc_hot = {SB_DEPTH{alloc_valid}} & (SB_DEPTH'(1) << entry_cand);
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < SB_DEPTH; e++) begin
+      if (alloc_hot[e]) begin
+        e_slot[e] <= alloc_slot;
+        e_slot_hot[e] <= 16'd1 << alloc_slot;
+        e_die[e] <= die_cand;
+      end
+    end
+  end
+
+  // ranks
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < SB_DEPTH; e++) begin
+      if (alloc_hot[e]) begin
+        e_rank[e] <= alloc_rank;
+      end else if (e_count[e]) begin
+        e_rank[e] <= e_rank[e] - RW'(1);
+      end
+    end
+  end
+
+  // entry states
   always_ff @(posedge clk) begin
     for (int e = 0; e < SB_DEPTH; e++) begin
       if (rst) begin
         e_valid[e] <= 1'b0;
-        e_chain[e] <= 1'b0;
         e_final[e] <= 1'b0;
         e_passed[e] <= 1'b0;
         e_retired[e] <= 1'b0;
         e_cancel[e] <= 1'b0;
         e_abort[e] <= 1'b0;
-        e_head[e] <= 1'b0;
-        e_late[e] <= 1'b0;
-      end else if (alloc_valid && entry_cand_hot[e]) begin
+      end else if (alloc_hot[e]) begin
         e_valid[e] <= 1'b1;
-        e_chain[e] <= 1'b1;
         e_final[e] <= 1'b0;
         e_passed[e] <= 1'b0;
         e_retired[e] <= 1'b0;
         e_cancel[e] <= 1'b0;
         e_abort[e] <= 1'b0;
-        e_head[e] <= (alloc_rank == 7'd0);
-        e_late[e] <= 1'b1;
-        e_rank[e] <= alloc_rank;
-        e_slot[e] <= alloc_slot;
-        e_unit[e] <= alloc_unit;
-        e_die[e] <= die_cand;
       end else if (e_valid[e]) begin
         if (e_retired[e]) begin
           if (record_take && record_hot[e]) begin
@@ -281,38 +332,25 @@ module zae_scoreboard
             e_valid[e] <= 1'b0;
             e_cancel[e] <= 1'b0;
             e_abort[e] <= 1'b0;
-          end else if (abort_take && (abort_pick == EW'(e))) begin
+          end else if (abort_take && abort_hot[e]) begin
             e_abort[e] <= 1'b0;
           end
         end else if (e_rollback[e]) begin
           // cancelled, freed now if its final status is in, else aborted
-          e_chain[e] <= 1'b0;
-          e_head[e] <= 1'b0;
-          if (e_final[e] || hit_pass[e] || hit_fail[e] || e_lane_reset[e]) begin
+          if (e_final[e] || hit_final[e] || e_lane_reset[e]) begin
             e_valid[e] <= 1'b0;
           end else begin
             e_cancel[e] <= 1'b1;
             e_abort[e] <= 1'b1;
           end
         end else if (e_ready[e] && e_step[e]) begin
-          e_chain[e] <= 1'b0;
-          e_head[e] <= 1'b0;
           e_retired[e] <= 1'b1;
         end else begin
           if (hit_pass[e]) begin
-            e_final[e] <= 1'b1;
             e_passed[e] <= 1'b1;
           end
-          if (hit_fail[e] || e_lane_reset[e]) begin
+          if (hit_final[e] || e_lane_reset[e]) begin
             e_final[e] <= 1'b1;
-          end
-          e_late[e] <= 1'b0;
-          if (e_step[e] && e_late_step[e]) begin
-            e_rank[e] <= e_rank[e] - 7'd2;
-            e_head[e] <= (e_rank[e] == 7'd2);
-          end else if (e_step[e] || e_late_step[e]) begin
-            e_rank[e] <= e_rank[e] - 7'd1;
-            e_head[e] <= (e_rank[e] == 7'd1);
           end
         end
       end
@@ -333,16 +371,24 @@ module zae_scoreboard
         if (alloc_valid && die_cand_hot[d]) begin
           die_loading[d] <= 1'b1;
           die_live[d] <= 1'b1;
-          die_entry[d] <= 7'(entry_cand);
-          die_slot[d] <= alloc_slot;
-          die_unit[d] <= alloc_unit;
-        end else if (die_loading[d] && st_ok[d % LANES] && ((st_code_q[d % LANES] == ST_PROG_STARTED) || (st_code_q[d % LANES] == ST_ABORT_DONE)) && (st_die_q[d % LANES] == 2'(d / LANES)) && (st_entry_q[d % LANES] == die_entry[d])) begin
+        end else if (die_loading[d] && st_ok[d % LANES] && ((st_code_q[d % LANES] == ST_PROG_STARTED) || (st_code_q[d % LANES] == ST_ABORT_DONE)) && (st_die_q[d % LANES] == 2'(d / LANES)) && (st_entry_q[d % LANES] == 7'(die_entry_index[d]))) begin
           die_loading[d] <= 1'b0;
           die_live[d] <= 1'b0;
         end else if (slot_rollback[die_slot[d]]) begin
           die_live[d] <= 1'b0;
         end
       end
+      if (alloc_valid && die_cand_hot[d]) begin
+        die_entry_index[d] <= entry_cand;
+        die_slot[d] <= alloc_slot;
+        die_unit[d] <= alloc_unit;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int d = 0; d < DIES; d++) begin
+      die_entry[d] = 7'(die_entry_index[d]);
     end
   end
 
@@ -383,32 +429,44 @@ module zae_scoreboard
   assign die_free_valid = die_cand_valid && (|(die_ok & die_cand_hot));
   assign die_free = die_cand;
 
-  // lowest free entry below the limit
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < SB_DEPTH; e++) begin
-      below_limit[e] <= (entry_limit == 7'd0) || (7'(e) < entry_limit);
-    end
-  end
-
+  // The lowest free entry is below the limit exactly when any free entry is, so the
+  // limit is checked on the index alone.
   zae_first_one #(.WIDTH(SB_DEPTH)) u_entry (
-    .bits  (~e_valid & below_limit),
+    .bits  (~e_valid),
     .found (entry_found),
     .index (entry_index)
   );
+
+  assign entry_limit_ok = (entry_limit == 7'd0) || (7'(entry_index) < entry_limit);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_cand_valid <= 1'b0;
     end else begin
-      entry_cand_valid <= entry_found;
+      entry_cand_valid <= entry_found && entry_limit_ok;
     end
     entry_cand <= entry_index;
-    entry_cand_hot <= SB_DEPTH'(1) << entry_index;
   end
 
-  assign entry_free_valid = entry_cand_valid;
+  assign entry_free_valid = entry_cand_valid && !owed;
 
-  // retire records, one at a time: pick, read the entry, rebuild the unit, hold
+  // entry field read, shared by the record and abort pickers (records first)
+  assign port_record = record_step == 2'd1;
+  assign port_hot = SB_DEPTH'(1) << (port_record ? record_pick : abort_pick);
+
+  always_comb begin
+    port_slot = '0;
+    port_rank = '0;
+    port_die = '0;
+    for (int e = 0; e < SB_DEPTH; e++) begin
+      port_slot = port_slot | (e_slot[e] & {4{port_hot[e]}});
+      port_rank = port_rank | (e_rank[e] & {RW{port_hot[e]}});
+      port_die = port_die | (e_die[e] & {5{port_hot[e]}});
+    end
+  end
+
+  // retire records, one at a time: pick, read the entry with its slot's write pointer
+  // in one cycle, add, hold
   zae_first_one #(.WIDTH(SB_DEPTH)) u_record (
     .bits  (e_retired),
     .found (record_found),
@@ -416,21 +474,6 @@ module zae_scoreboard
   );
 
   assign record_hot = SB_DEPTH'(1) << record_pick;
-
-  always_comb begin
-    record_entry_slot = '0;
-    record_entry_low = '0;
-    record_entry_die = '0;
-    for (int e = 0; e < SB_DEPTH; e++) begin
-      record_entry_slot = record_entry_slot | (e_slot[e] & {4{record_hot[e]}});
-      record_entry_low = record_entry_low | (e_unit[e] & {7{record_hot[e]}});
-      record_entry_die = record_entry_die | (e_die[e] & {5{record_hot[e]}});
-    end
-  end
-
-  // retired units are less than 128 units behind the write pointer, so the low seven
-  // bits kept in the entry are enough to rebuild the unit index
-  assign record_wp_unit = slot_wp[record_slot][19:5];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -444,14 +487,14 @@ module zae_scoreboard
           end
         end
         2'd1: begin
-          record_slot <= record_entry_slot;
-          record_low <= record_entry_low;
-          record_die <= record_entry_die;
+          record_slot <= port_slot;
+          record_die <= port_die;
+          record_rank <= port_rank;
+          record_wp_unit <= wp_unit[port_slot];
           record_step <= 2'd2;
         end
         2'd2: begin
-          record_base <= record_wp_unit;
-          record_back <= record_wp_unit[6:0] - record_low;
+          record_unit <= record_wp_unit + {{(15-RW){record_rank[RW-1]}}, record_rank};
           record_step <= 2'd3;
         end
         default: begin
@@ -464,39 +507,44 @@ module zae_scoreboard
   end
 
   assign record_valid = record_step == 2'd3;
-  assign record_unit = record_base - {8'd0, record_back};
   assign record_pending = |e_retired;
 
-  // aborts, one at a time
+  // aborts, one at a time: pick, read the die, hold
   zae_first_one #(.WIDTH(SB_DEPTH)) u_abort (
     .bits  (e_abort),
     .found (abort_found),
     .index (abort_index)
   );
 
+  assign abort_hot = SB_DEPTH'(1) << abort_pick;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      abort_hold <= 1'b0;
-    end else if (abort_hold) begin
-      if (abort_take || !e_abort[abort_pick]) begin
-        abort_hold <= 1'b0;
-      end
-    end else if (abort_found) begin
-      abort_hold <= 1'b1;
-      abort_pick <= abort_index;
+      abort_step <= '0;
+    end else begin
+      case (abort_step)
+        2'd0: begin
+          if (abort_found) begin
+            abort_pick <= abort_index;
+            abort_step <= 2'd1;
+          end
+        end
+        2'd1: begin
+          if (!port_record) begin
+            abort_die <= port_die;
+            abort_step <= 2'd2;
+          end
+        end
+        default: begin
+          if (abort_take || !(|(e_abort & abort_hot))) begin
+            abort_step <= 2'd0;
+          end
+        end
+      endcase
     end
   end
 
-  assign abort_hot = SB_DEPTH'(1) << abort_pick;
-  assign abort_valid = abort_hold && (|(e_abort & abort_hot));
-
-  always_comb begin
-    abort_die = '0;
-    for (int e = 0; e < SB_DEPTH; e++) begin
-      abort_die = abort_die | (e_die[e] & {5{abort_hot[e]}});
-    end
-  end
-
+  assign abort_valid = (abort_step == 2'd2) && (|(e_abort & abort_hot));
   assign abort_entry = 7'(abort_pick);
 
   // failed units, counted out one per cycle

@@ -1,9 +1,11 @@
 // Tag table: state of the 64 appends, flushes and finishes in flight
 //
-// A tag is committed by the assign unit with the number of chain units that must still
-// retire before it is complete. Every retire of its slot counts that down, and the final
-// check needs no write pointer compare. A rollback fails every incomplete tag of the
-// slot, and a failed tag is done once all its sectors have arrived.
+// Each tag keeps its slot, zone, first offset, length and the number of sectors still
+// missing. One read port serves the packer, which looks a tag up at the first beat of a
+// sector, and a walker that takes the port in every other cycle and visits the tags in
+// turn. The walker marks a tag done once its slot's write pointer has passed its last
+// sector, fails the incomplete tags of a slot that rolled back, and hands a ready final
+// to the completion port one at a time.
 module zae_tag_table
   import zae_pkg::*;
 (
@@ -16,145 +18,292 @@ module zae_tag_table
   input  logic [7:0]        commit_zone,
   input  logic [19:0]       commit_start,
   input  logic [8:0]        commit_sectors,
-  input  logic [6:0]        commit_units,
   input  logic              commit_announced,
   output logic [63:0]       busy,
 
-  input  logic [5:0]        read_tag,
+  input  logic              lookup,
+  input  logic [5:0]        lookup_tag,
   output logic              read_busy,
   output logic              read_announced,
   output logic              read_failed,
   output logic [3:0]        read_slot,
   output logic [19:0]       read_start,
   output logic [8:0]        read_sectors,
-
-  input  logic [5:0]        check_tag,
-  output logic              check_failed,
+  output logic [8:0]        read_missing,
 
   input  logic              count_valid,
   input  logic [5:0]        count_tag,
+  input  logic [8:0]        count_missing,
+
+  input  logic [5:0]        check_tag,
+  output logic              check_failed,
   input  logic              fail_valid,
   input  logic [5:0]        fail_tag,
 
-  input  logic [15:0]       slot_retired,
+  input  logic [15:0][14:0] slot_wp_unit,
   input  logic [15:0]       slot_rollback,
+  input  logic              sweep_request,
+  output logic              sweep_busy,
+  output logic [15:0]       slot_sweeping,
 
   input  logic              announce_valid,
   input  logic [5:0]        announce_tag,
-  input  logic              free_valid,
-  input  logic [5:0]        free_tag,
 
-  output logic [63:0]       final_ready,
-  input  logic [5:0]        final_tag,
+  output logic              final_valid,
+  output logic [5:0]        final_tag,
   output logic              final_failed,
-  output logic [27:0]       final_lba
+  output logic [27:0]       final_lba,
+  input  logic              final_take
 );
 
   localparam int TAGS = 64;
 
+  // A sweep lasts one full walk plus the two walker stages behind the port.
+  localparam logic [6:0] SWEEP_STEPS = 7'd66;
+
+  // rows
   logic [TAGS-1:0]       announced;
   logic [TAGS-1:0]       failed;
+  logic [TAGS-1:0]       done;
   logic [TAGS-1:0][3:0]  slot;
   logic [TAGS-1:0][7:0]  zone;
   logic [TAGS-1:0][19:0] start;
   logic [TAGS-1:0][8:0]  sectors;
   logic [TAGS-1:0][8:0]  missing;
-  logic [TAGS-1:0][6:0]  units;
-  logic [TAGS-1:0]       retired;
-  logic [TAGS-1:0]       rolled;
-  logic [TAGS-1:0]       count_hot;
-  logic [TAGS-1:0]       read_hot;
-  logic [TAGS-1:0]       check_hot;
-  logic [TAGS-1:0]       final_hot;
-  logic [8:0]            counted_missing;
-  logic [8:0]            counted_next;
 
-  // slot events seen by each tag
-  always_comb begin
+  logic [TAGS-1:0] commit_hot;
+  logic [TAGS-1:0] count_hot;
+  logic [TAGS-1:0] fail_hot;
+  logic [TAGS-1:0] announce_hot;
+  logic [TAGS-1:0] free_hot;
+  logic [TAGS-1:0] walk_write_hot;
+  logic [TAGS-1:0] read_hot;
+  logic [TAGS-1:0] lookup_hot;
+  logic [TAGS-1:0] walk_hot;
+  logic [TAGS-1:0] check_hot;
+
+  logic        read_done;
+  logic [7:0]  read_zone;
+
+  // walker
+  logic [5:0]  walk_tag;
+  logic        walk_read;
+  logic        w1_valid;
+  logic [5:0]  w1_tag;
+  logic        w1_busy;
+  logic        w1_announced;
+  logic        w1_failed;
+  logic        w1_done;
+  logic        w1_sweeping;
+  logic [14:0] w1_wp_unit;
+  logic [19:0] w1_start;
+  logic [8:0]  w1_sectors;
+  logic        w1_drained;
+  logic [7:0]  w1_zone;
+  logic [3:0]  w1_slot;
+  logic [20:0] w1_end;
+  logic        w1_complete;
+  logic        w2_valid;
+  logic [5:0]  w2_tag;
+  logic        w2_busy;
+  logic        w2_announced;
+  logic        w2_failed;
+  logic        w2_done;
+  logic        w2_sweeping;
+  logic        w2_drained;
+  logic        w2_complete;
+  logic        w2_ok;
+  logic        w2_fail;
+  logic        w2_ready;
+  logic        w2_emit;
+  logic        hold_fresh;
+  logic [6:0]  sweep_count;
+
+  // write and read selects
+  assign commit_hot = TAGS'(commit) << commit_tag;
+  assign count_hot = TAGS'(count_valid) << count_tag;
+  assign fail_hot = TAGS'(fail_valid) << fail_tag;
+  assign announce_hot = TAGS'(announce_valid) << announce_tag;
+  assign free_hot = TAGS'(final_take) << final_tag;
+  assign walk_write_hot = TAGS'(w2_valid) << w2_tag;
+  assign lookup_hot = TAGS'(1) << lookup_tag;
+  assign walk_hot = TAGS'(1) << walk_tag;
+  assign read_hot = lookup ? lookup_hot : walk_hot;
+  assign check_hot = TAGS'(1) << check_tag;
+
+  // rows written whole at commit
+  always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
-      retired[t] = |(slot_retired & (16'd1 << slot[t]));
-      rolled[t] = |(slot_rollback & (16'd1 << slot[t]));
+      if (commit_hot[t]) begin
+        slot[t] <= commit_slot;
+        zone[t] <= commit_zone;
+        start[t] <= commit_start;
+        sectors[t] <= commit_sectors;
+      end
     end
   end
 
+  // A commit never meets a count (the assign unit waits for it), so the missing rows
+  // share one write value.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (commit_hot[t] || count_hot[t]) begin
+        missing[t] <= commit ? commit_sectors : count_missing;
+      end
+    end
+  end
+
+  // flags
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
       if (rst) begin
         busy[t] <= 1'b0;
         announced[t] <= 1'b0;
         failed[t] <= 1'b0;
-      end else if (commit && (commit_tag == 6'(t))) begin
+        done[t] <= 1'b0;
+      end else if (commit_hot[t]) begin
         busy[t] <= 1'b1;
         announced[t] <= commit_announced;
         failed[t] <= 1'b0;
-        slot[t] <= commit_slot;
-        zone[t] <= commit_zone;
-        start[t] <= commit_start;
-        sectors[t] <= commit_sectors;
-        missing[t] <= commit_sectors;
-        units[t] <= commit_units;
+        done[t] <= 1'b0;
       end else begin
-        if (free_valid && (free_tag == 6'(t))) begin
+        if (free_hot[t]) begin
           busy[t] <= 1'b0;
-          announced[t] <= 1'b0;
         end
-        if (announce_valid && (announce_tag == 6'(t))) begin
+        if (announce_hot[t]) begin
           announced[t] <= 1'b1;
         end
-        if (busy[t] && ((rolled[t] && (units[t] != 7'd0)) || (fail_valid && (fail_tag == 6'(t))))) begin
+        if (fail_hot[t] || (walk_write_hot[t] && w2_fail)) begin
           failed[t] <= 1'b1;
         end
-        if (retired[t] && (units[t] != 7'd0)) begin
-          units[t] <= units[t] - 7'd1;
-        end
-        if (count_valid && (count_tag == 6'(t))) begin
-          missing[t] <= counted_next;
+        if (walk_write_hot[t] && w2_ok) begin
+          done[t] <= 1'b1;
         end
       end
     end
   end
 
-  // one-hot selects for the reads
-  assign count_hot = 64'd1 << count_tag;
-  assign read_hot = 64'd1 << read_tag;
-  assign check_hot = 64'd1 << check_tag;
-  assign final_hot = 64'd1 << final_tag;
-
-  // one sector counted per cycle, through a single decrement
+  // shared read port
   always_comb begin
-    counted_missing = '0;
-    for (int t = 0; t < TAGS; t++) begin
-      counted_missing = counted_missing | (missing[t] & {9{count_hot[t]}});
-    end
-  end
-
-  assign counted_next = counted_missing - {8'd0, counted_missing != 9'd0};
-
-  // reads for the packer and the final scanner
-  always_comb begin
+    read_busy = 1'b0;
+    read_announced = 1'b0;
+    read_failed = 1'b0;
+    read_done = 1'b0;
     read_slot = '0;
+    read_zone = '0;
     read_start = '0;
     read_sectors = '0;
-    final_lba = '0;
+    read_missing = '0;
     for (int t = 0; t < TAGS; t++) begin
+      read_busy = read_busy | (busy[t] & read_hot[t]);
+      read_announced = read_announced | (announced[t] & read_hot[t]);
+      read_failed = read_failed | (failed[t] & read_hot[t]);
+      read_done = read_done | (done[t] & read_hot[t]);
       read_slot = read_slot | (slot[t] & {4{read_hot[t]}});
+      read_zone = read_zone | (zone[t] & {8{read_hot[t]}});
       read_start = read_start | (start[t] & {20{read_hot[t]}});
       read_sectors = read_sectors | (sectors[t] & {9{read_hot[t]}});
-      final_lba = final_lba | ({zone[t], start[t]} & {28{final_hot[t]}});
+      read_missing = read_missing | (missing[t] & {9{read_hot[t]}});
     end
   end
 
-  assign read_busy = |(busy & read_hot);
-  assign read_announced = |(announced & read_hot);
-  assign read_failed = |(failed & read_hot);
   assign check_failed = |(failed & check_hot);
-  assign final_failed = |(failed & final_hot);
 
-  always_comb begin
-    for (int t = 0; t < TAGS; t++) begin
-      final_ready[t] = busy[t] && announced[t] && (failed[t] ? (missing[t] == 9'd0) : (units[t] == 7'd0));
+  // The walker reads in every cycle that the packer leaves the port free. A final that
+  // is taken squashes the stage holding the same tag, because that read saw it busy.
+  assign walk_read = !lookup;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_tag <= '0;
+      w1_valid <= 1'b0;
+      w2_valid <= 1'b0;
+    end else begin
+      if (walk_read) begin
+        walk_tag <= walk_tag + 6'd1;
+      end
+      w1_valid <= walk_read && !(final_take && (final_tag == walk_tag));
+      w2_valid <= w1_valid && !(final_take && (final_tag == w1_tag));
+    end
+    if (walk_read) begin
+      w1_tag <= walk_tag;
+      w1_busy <= read_busy;
+      w1_announced <= read_announced;
+      w1_failed <= read_failed;
+      w1_done <= read_done;
+      w1_slot <= read_slot;
+      w1_zone <= read_zone;
+      w1_start <= read_start;
+      w1_sectors <= read_sectors;
+      w1_drained <= read_missing == 9'd0;
     end
   end
 
+  // the write pointer has passed the last sector when it is at least start + sectors
+  assign w1_sweeping = slot_sweeping[w1_slot];
+  assign w1_wp_unit = slot_wp_unit[w1_slot];
+  assign w1_end = {1'b0, w1_start} + {12'd0, w1_sectors};
+  assign w1_complete = {1'b0, w1_wp_unit, 5'd0} >= w1_end;
+
+  always_ff @(posedge clk) begin
+    w2_tag <= w1_tag;
+    w2_busy <= w1_busy;
+    w2_announced <= w1_announced;
+    w2_failed <= w1_failed;
+    w2_done <= w1_done;
+    w2_sweeping <= w1_sweeping;
+    w2_drained <= w1_drained;
+    w2_complete <= w1_complete;
+  end
+
+  // walker decision
+  assign w2_ok = w2_busy && !w2_failed && (w2_done || w2_complete);
+  assign w2_fail = w2_busy && !w2_failed && !w2_done && !w2_complete && w2_sweeping;
+  assign w2_ready = w2_announced && (w2_ok || (w2_busy && w2_failed && w2_drained));
+  assign w2_emit = w2_valid && w2_ready && hold_fresh && !final_valid;
+
+  // The final's tag and LBA follow the walker while the hold is empty, so they belong
+  // to the stage-2 tag whenever the hold was also empty a cycle earlier.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_valid <= 1'b0;
+      hold_fresh <= 1'b0;
+    end else begin
+      if (final_take) begin
+        final_valid <= 1'b0;
+      end else if (w2_emit) begin
+        final_valid <= 1'b1;
+      end
+      hold_fresh <= !final_valid;
+    end
+    if (!final_valid && !w2_emit) begin
+      final_tag <= w1_tag;
+      final_lba <= {w1_zone, w1_start};
+    end
+    if (w2_emit) begin
+      final_failed <= w2_failed;
+    end
+  end
+
+  // rollback sweeps and release laps
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_count <= '0;
+      slot_sweeping <= '0;
+    end else begin
+      if ((|slot_rollback) || sweep_request) begin
+        sweep_count <= SWEEP_STEPS;
+      end else if (sweep_count != 7'd0 && w2_valid) begin
+        sweep_count <= sweep_count - 7'd1;
+      end
+      if (|slot_rollback) begin
+        slot_sweeping <= slot_sweeping | slot_rollback;
+      end else if (sweep_count == 7'd0) begin
+        slot_sweeping <= '0;
+      end
+    end
+  end
+
+  assign sweep_busy = sweep_count != 7'd0;
 
 endmodule

@@ -12,12 +12,6 @@ module zae_zone_edit
   output logic        write
 );
 
-  localparam logic [2:0] ZC_READ         = 3'd0;
-  localparam logic [2:0] ZC_RESET        = 3'd1;
-  localparam logic [2:0] ZC_FINISH       = 3'd2;
-  localparam logic [2:0] ZC_SET_CAPACITY = 3'd3;
-  localparam logic [2:0] ZC_SET_STATE    = 3'd4;
-
   logic [19:0] write_pointer;
   logic [19:0] alloc_pointer;
   logic [19:0] capacity;
@@ -35,29 +29,29 @@ module zae_zone_edit
     error = 1'b0;
     reset = 1'b0;
     case (op)
-      ZC_READ: begin
+      ZCMD_READ: begin
         result = entry;
       end
-      ZC_RESET: begin
+      ZCMD_RESET: begin
         error = busy || (state == ZS_OFFLINE);
         reset = !error;
         if (!error) begin
           result = {1'b0, ZS_EMPTY, capacity, 20'd0, 20'd0};
         end
       end
-      ZC_FINISH: begin
+      ZCMD_FINISH: begin
         error = locked;
         if (!error) begin
           result = {1'b0, ZS_FULL, capacity, alloc_pointer, write_pointer};
         end
       end
-      ZC_SET_CAPACITY: begin
+      ZCMD_SET_CAPACITY: begin
         error = (state != ZS_EMPTY) || (arg[4:0] != 5'd0);
         if (!error) begin
           result = {1'b0, state, arg, alloc_pointer, write_pointer};
         end
       end
-      ZC_SET_STATE: begin
+      ZCMD_SET_STATE: begin
         error = (arg[2:0] != ZS_READONLY) && (arg[2:0] != ZS_OFFLINE);
         if (!error) begin
           result = {1'b0, arg[2:0], capacity, alloc_pointer, write_pointer};
@@ -67,7 +61,7 @@ module zae_zone_edit
         error = 1'b1;
       end
     endcase
-    write = !error && (op != ZC_READ);
+    write = !error && (op != ZCMD_READ);
   end
 
 endmodule
