@@ -1,0 +1,57 @@
+# Scan flop swap: every DFFHQN becomes its SDFH twin with SE on scan_en
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_enable [$block findBTerm scan_en]
+if {$scan_enable eq "NULL"} {
+  error "scan_swap: the design has no scan_en port"
+}
+set enable_net [$scan_enable getNet]
+if {$enable_net eq "NULL"} {
+  set enable_net [odb::dbNet_create $block scan_en]
+  $scan_enable connect $enable_net
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} $master_name -> drive flavour]} {
+    continue
+  }
+  set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  if {$twin eq "NULL"} {
+    error "scan_swap: no scan twin for $master_name"
+  }
+
+  # The twin has two more pins, which swapMaster refuses, so the flop is rebuilt in place
+  # under its own name.
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  [$flop findITerm SE] connect $enable_net
+  incr swapped
+}
+
+# Any other flop would be left out of the chains.
+set plain {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL|SDFL)} $master_name]} {
+    lappend plain "[$inst getName] ($master_name)"
+  }
+}
+if {[llength $plain]} {
+  error "scan_swap: flops without a scan twin: [join $plain {, }]"
+}
+
+puts "scan_swap: $swapped flops swapped to SDFH"

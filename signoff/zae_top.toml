@@ -1,0 +1,73 @@
+include = "signoff/zae_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/zae_top/results/asap7/zae_top/base/1_2_yosys.v"
+odb = "build/zae_top/results/asap7/zae_top/base/6_final.odb"
+gds = "build/zae_top/results/asap7/zae_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "zae_lane"
+lef = "build/zae_lane/views/zae_lane.lef"
+gds = "build/zae_lane/results/asap7/zae_lane/base/6_final.gds"
+lib = { slow = "build/zae_lane/views/zae_lane_slow.lib", fast = "build/zae_lane/views/zae_lane_fast.lib", typical = "build/zae_lane/views/zae_lane_typ.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zae_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zae_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_lane_n"]
+modes = ["func"]
+reason = "outside resets, synchronized in assertion and release into each domain"
+
+# ports that the specification gives no budget: align and scan on clk_core in func
+[[timing.port]]
+name = "div_align"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# clocks and asynchronous resets carry a driver only
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+# every port in scan shift, on clk_test
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
