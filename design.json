@@ -78,7 +78,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 28,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=rollback +seed=2",
@@ -91,7 +91,8 @@
       "+test=align +seed=9",
       "+test=zones +seed=10",
       "+test=single +seed=11"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/zae_ref.py",

@@ -66,7 +66,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 28,
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload +seed=1",
@@ -80,7 +80,8 @@
       "+test=align +seed=9",
       "+test=zones +seed=10",
       "+test=single +seed=11"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/zae_ref.py",
