@@ -12,6 +12,10 @@ gds = "build/zae_lane/results/asap7/zae_lane/base/6_final.gds"
 [[macro]]
 name = "fakeram7_256x256"
 
+# the zone table of the top, which the bench around the lane contains
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zae_lane_func.sdc"]
@@ -25,3 +29,37 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "part of the partition's scan interface; the lane has no divider or clock mux for it to bypass"
+
+# port budgets of the partition, derived in the specification's floorplan and timing budgets
+[[timing.port]]
+name = "ch_*"
+modes = ["func"]
+input_ns = [0.0, 2.690]
+output_ns = [0.0, 2.890]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

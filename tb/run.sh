@@ -4,9 +4,13 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-build=build/tb
+build=${TB_BUILD:-build/tb}
 kit=$FLOW_HOME/platforms/asap7/verilog
 mkdir -p "$build"
+
+# one build at a time in a folder
+exec 9> "$build.lock"
+flock 9
 
 # The kit's fakeram models OR each write into the old word; ours overwrite it.
 for ram in fakeram7_256x256 fakeram_256x64; do

@@ -423,8 +423,10 @@ module zae_completion_checker (
           end
         apply_pad_command(serial);
       end
-      if (lba != {8'(zone), 20'd0})
-        fail($sformatf("final of flush %0d carries LBA %07h", serial, lba));
+      // A flush or finish that completes reports where its pad left the zone.
+      if (status == STS_OK && lba != {8'(zone), 20'(command_target[serial])})
+        fail($sformatf("final of flush %0d carries LBA %07h, padded to %07h", serial, lba,
+                       {8'(zone), 20'(command_target[serial])}));
     end
 
     // A flush that met a rollback may have been taken before it (and fails) or after it (and

@@ -1,0 +1,87 @@
+# Flat timing figures of one mode and corner, printed as "result" lines
+
+source [file join [file dirname [info script]] sta_session.tcl]
+
+proc ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+# slack
+puts "result slack [ps [sta::worst_slack_cmd max]] [ps [sta::total_negative_slack_cmd max]] [ps [sta::worst_slack_cmd min]]"
+
+if {$mode eq "func"} {
+  # clock arrival at every flop
+  # Each figure is the mean of the early and late arrival, so the SDC's symmetric derates
+  # cancel and the figure is the nominal insertion from the clock's source.
+  array set arrival {}
+  array set clock_of {}
+  set summary {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^(DFF|SDF)} $cell]} continue
+    set mean [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    set name [get_full_name $pin]
+    foreach clock [get_property $pin clocks] {
+      set clock_name [get_property $clock name]
+      set arrival($name) $mean
+      set clock_of($name) $clock_name
+      if {![dict exists $summary $clock_name]} {
+        dict set summary $clock_name [list 0 -1e9 "" 1e9 ""]
+      }
+      lassign [dict get $summary $clock_name] count late late_pin early early_pin
+      incr count
+      if {$mean > $late} { set late $mean; set late_pin $name }
+      if {$mean < $early} { set early $mean; set early_pin $name }
+      dict set summary $clock_name [list $count $late $late_pin $early $early_pin]
+    }
+  }
+  dict for {clock_name figures} $summary {
+    lassign $figures count late late_pin early early_pin
+    puts [format "result arrival %s %d %.1f %s %.1f %s" $clock_name $count $late $late_pin $early $early_pin]
+  }
+
+  # crossing registers
+  # Both ends of every functional path between clk_core and a lane clock, in both directions,
+  # the worst setup and the worst hold path of each endpoint. Scan inputs are timed in this
+  # mode too, but they carry no transfer, so they are left out.
+  set lane_clocks {}
+  foreach clock [get_clocks clk_lane*] {
+    lappend lane_clocks [get_property $clock name]
+  }
+  foreach lane_clock [lsort $lane_clocks] {
+    set pairs 0
+    set low 1e9
+    set high -1e9
+    set worst ""
+    foreach {from to} [list clk_core $lane_clock $lane_clock clk_core] {
+      foreach delay {max min} {
+        set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+                    -group_path_count 1000000 -endpoint_path_count 1]
+        foreach end $ends {
+          if {[get_property [$end pin] lib_pin_name] eq "SI"} continue
+          set start [[[$end path] start_path] pin]
+          if {[get_property $start is_port]} continue
+          set launch [get_full_name [get_cells -of_objects $start]]/CLK
+          set capture [get_full_name [[$end target_clk_path] pin]]
+          if {![info exists arrival($launch)] || ![info exists arrival($capture)]} continue
+          if {$from eq "clk_core"} {
+            set skew [expr {$arrival($capture) - $arrival($launch)}]
+            set pair "$launch -> $capture"
+          } else {
+            set skew [expr {$arrival($launch) - $arrival($capture)}]
+            set pair "$capture <- $launch"
+          }
+          incr pairs
+          if {$skew < $low} { set low $skew }
+          if {$skew > $high} { set high $skew }
+          if {$worst eq "" || abs($skew) > abs([lindex $worst 0])} { set worst [list $skew $pair] }
+        }
+      }
+    }
+    if {$pairs == 0} {
+      puts "result crossing $lane_clock 0"
+    } else {
+      puts [format "result crossing %s %d %.1f %.1f %s" $lane_clock $pairs $low $high [lindex $worst 1]]
+    }
+  }
+}

@@ -1,0 +1,48 @@
+# One sta session for a level, a mode and a corner, with the final netlists and parasitics
+
+set corner $env(ZAE_CORNER)
+set mode $env(ZAE_MODE)
+set level $env(ZAE_LEVEL)
+set kit_libs $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# libraries
+# Slow is SS with the WC views, fast is FF with the BC views. The SRAMs have one typical
+# view, which the SDC derates.
+set process [dict get {slow SS fast FF} $corner]
+foreach flavour {RVT LVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                 OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                 SEQ_%s_%s_nldm_220123.lib} {
+    read_liberty $kit_libs/asap7sc7p5t_[format $group $flavour $process]
+  }
+}
+read_liberty $kit_libs/fakeram7_256x256.lib
+read_liberty $kit_libs/fakeram_256x64.lib
+
+# netlists
+read_verilog $env(ZAE_LANE_NETLIST)
+if {$level eq "zae_top"} {
+  read_verilog $env(ZAE_TOP_NETLIST)
+}
+link_design $level
+
+# constraints
+# Sign-off's own sessions hold the scan controls by case analysis when SIGNOFF_MODE is set,
+# and the SDCs propagate clocks once the tree is built.
+set ::clock_tree_built 1
+set env(SIGNOFF_MODE) $mode
+set sdc [expr {[info exists env(ZAE_SDC)] && $env(ZAE_SDC) ne "" ? $env(ZAE_SDC) : "constraints/${level}_${mode}.sdc"}]
+puts "session: $level $mode $corner, SDC $sdc"
+read_sdc $sdc
+
+# parasitics
+if {$level eq "zae_top"} {
+  for {set k 0} {$k < 8} {incr k} {
+    read_spef -path u_lane$k $env(ZAE_LANE_SPEF)
+  }
+  if {$env(ZAE_TOP_SPEF) ne ""} {
+    read_spef $env(ZAE_TOP_SPEF)
+  }
+} else {
+  read_spef $env(ZAE_LANE_SPEF)
+}
