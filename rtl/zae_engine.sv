@@ -142,6 +142,8 @@ module zae_engine
   logic [8:0]  count_missing;
   logic        fail_valid;
   logic [5:0]  fail_tag;
+  logic        sector_open;
+  logic [5:0]  sector_tag;
   logic        announce_valid;
   logic [5:0]  announce_tag;
   logic        final_ready;
@@ -326,6 +328,8 @@ module zae_engine
     .check_failed     (check_failed),
     .fail_valid       (fail_valid),
     .fail_tag         (fail_tag),
+    .sector_open      (sector_open),
+    .sector_tag       (sector_tag),
     .slot_wp_unit     (slot_wp_unit),
     .slot_rollback    (slot_rollback),
     .sweep_request    (sweep_request),
@@ -365,6 +369,8 @@ module zae_engine
     .count_missing         (count_missing),
     .fail_valid            (fail_valid),
     .fail_tag              (fail_tag),
+    .sector_open           (sector_open),
+    .sector_tag            (sector_tag),
     .slot_zone             (slot_zone),
     .die_live              (die_live),
     .die_slot              (die_slot),

@@ -36,6 +36,8 @@ module zae_packer
   output logic [8:0]        count_missing,
   output logic              fail_valid,
   output logic [5:0]        fail_tag,
+  output logic              sector_open,
+  output logic [5:0]        sector_tag,
 
   input  logic [15:0][7:0]  slot_zone,
 
@@ -105,7 +107,6 @@ module zae_packer
   logic [5:0]   track_tag;
   logic [7:0]   track_sector;
   logic         in_continues;
-  logic         sector_open;
   logic         skid_match;
   logic         dat_match;
   logic [4:0]   in_beat;
@@ -279,6 +280,7 @@ module zae_packer
   assign dat_match = (dat_tag == track_tag) && (dat_sector == track_sector);
   assign in_continues = sector_open && (skid_valid ? skid_match : dat_match);
   assign in_beat = in_continues ? beat_count : 5'd0;
+  assign sector_tag = track_tag;
 
   // the tag table's port is ours only for the first beat of a sector
   assign lookup = skid_valid ? !(sector_open && skid_match) : (dat_valid && dat_ready && !(sector_open && dat_match));

@@ -39,6 +39,8 @@ module zae_tag_table
   output logic              check_failed,
   input  logic              fail_valid,
   input  logic [5:0]        fail_tag,
+  input  logic              sector_open,
+  input  logic [5:0]        sector_tag,
 
   input  logic [15:0][14:0] slot_wp_unit,
   input  logic [15:0]       slot_rollback,
@@ -103,6 +105,7 @@ module zae_tag_table
   logic [3:0]  w1_slot;
   logic [20:0] w1_end;
   logic        w1_complete;
+  logic        w1_open;
   logic        w2_valid;
   logic [5:0]  w2_tag;
   logic        w2_busy;
@@ -112,11 +115,14 @@ module zae_tag_table
   logic        w2_sweeping;
   logic        w2_drained;
   logic        w2_complete;
+  logic        w2_open;
   logic        w2_ok;
   logic        w2_fail;
   logic        w2_ready;
   logic        w2_emit;
   logic        hold_fresh;
+  logic        final_hold;
+  logic        final_open;
   logic [6:0]  sweep_count;
 
   // write and read selects
@@ -244,6 +250,7 @@ module zae_tag_table
   assign w1_wp_unit = slot_wp_unit[w1_slot];
   assign w1_end = {1'b0, w1_start} + {12'd0, w1_sectors};
   assign w1_complete = {1'b0, w1_wp_unit, 5'd0} >= w1_end;
+  assign w1_open = sector_open && (sector_tag == w1_tag);
 
   always_ff @(posedge clk) begin
     w2_tag <= w1_tag;
@@ -254,29 +261,31 @@ module zae_tag_table
     w2_sweeping <= w1_sweeping;
     w2_drained <= w1_drained;
     w2_complete <= w1_complete;
+    w2_open <= w1_open;
   end
 
-  // walker decision
+  // Missing sectors are counted down at the first beat of each sector, so a failed tag's
+  // final also waits while one of its sectors is still open at the data port.
   assign w2_ok = w2_busy && !w2_failed && (w2_done || w2_complete);
   assign w2_fail = w2_busy && !w2_failed && !w2_done && !w2_complete && w2_sweeping;
-  assign w2_ready = w2_announced && (w2_ok || (w2_busy && w2_failed && w2_drained));
-  assign w2_emit = w2_valid && w2_ready && hold_fresh && !final_valid;
+  assign w2_ready = w2_announced && (w2_ok || (w2_busy && w2_failed && w2_drained && !w2_open));
+  assign w2_emit = w2_valid && w2_ready && hold_fresh && !final_hold;
 
   // The final's tag and LBA follow the walker while the hold is empty, so they belong
   // to the stage-2 tag whenever the hold was also empty a cycle earlier.
   always_ff @(posedge clk) begin
     if (rst) begin
-      final_valid <= 1'b0;
+      final_hold <= 1'b0;
       hold_fresh <= 1'b0;
     end else begin
       if (final_take) begin
-        final_valid <= 1'b0;
+        final_hold <= 1'b0;
       end else if (w2_emit) begin
-        final_valid <= 1'b1;
+        final_hold <= 1'b1;
       end
-      hold_fresh <= !final_valid;
+      hold_fresh <= !final_hold;
     end
-    if (!final_valid && !w2_emit) begin
+    if (!final_hold && !w2_emit) begin
       final_tag <= w1_tag;
       final_lba <= {w1_zone, w1_start};
     end
@@ -284,6 +293,11 @@ module zae_tag_table
       final_failed <= w2_failed;
     end
   end
+
+  // The held final can wait behind retire records while another sector of its tag
+  // starts, so a failed final is checked against the open sector again on its way out.
+  assign final_open = final_failed && sector_open && (sector_tag == final_tag);
+  assign final_valid = final_hold && !final_open;
 
   // rollback sweeps and release laps
   always_ff @(posedge clk) begin

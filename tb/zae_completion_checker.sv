@@ -548,16 +548,18 @@ module zae_completion_checker (
     // beats of an append whose final came too early were reported there
     if (serial == 0 && late_owner[tag] != 0)
       return;
+    // every beat of an append that a cut sector failed is dropped without a count
+    if (serial != 0 && command_op[serial] == CMD_APPEND && command_assigned[serial] &&
+        !command_final[serial] && command_broken[serial])
+      return;
     if (serial == 0 || command_op[serial] != CMD_APPEND || !command_assigned[serial] ||
         command_final[serial] || index >= command_count[serial] || command_received[serial][index]) begin
       protocol_errors++;
       return;
     end
-    if (command_broken[serial])
-      return;
+    // The cut itself is no protocol error: the cut append fails and its zone rolls back.
     if (sector_open && (tag != sector_tag || index != sector_index)) begin
       command_broken[sector_serial] = 1;
-      protocol_errors++;
       sector_open = 0;
       if (serial == sector_serial)
         return;
