@@ -5,7 +5,8 @@
 // flag is up, so the core keeps its copies through a configuration reset. A zone command
 // leaves as a one-cycle start flag that the core side takes on its rising edge, and comes back
 // as a done flag held for two core cycles, which clk_cfg samples exactly once. The event
-// counters count in clk_core and are read across the crossing as they stand.
+// counters count in clk_core, and a read takes the addressed one into a clk_cfg register a
+// cycle before it returns it.
 module zae_config #(
   parameter int SB_DEPTH = 64
 ) (
@@ -85,10 +86,13 @@ module zae_config #(
   logic        w_fire;
   logic        write_now;
   logic        read_pending;
+  logic        read_settled;
   logic        read_busy_next;
   logic [11:0] read_addr;
   logic        ar_fire;
   logic [31:0] read_value;
+  logic [31:0] count_value;
+  logic [31:0] count_seen;
   logic        control_cfg;
   logic [23:0] idle_limit_cfg;
   logic [6:0]  entry_limit_cfg;
@@ -102,6 +106,8 @@ module zae_config #(
   logic        zone_accept;
   logic        zone_finish;
   logic        zone_error;
+  logic        active_seen;
+  logic        done_seen;
   logic [31:0] zone_data_low;
   logic [31:0] zone_data_high;
 
@@ -166,11 +172,20 @@ module zae_config #(
     end
   end
 
+  // Zone command flags from clk_core. They pass through plain clk_cfg registers before any enable
+  // uses them, because in zero-delay simulation clk_cfg rises after the clk_core registers have
+  // updated, and a clock gate's latch would then close on the old value while plain flops took
+  // the new one. The done flag is high for two core cycles, so done_seen is high for one cfg cycle.
+  always_ff @(posedge clk_cfg) begin
+    active_seen <= zone_active;
+    done_seen <= done_shift[1];
+  end
+
   // Register writes. A configuration reset clears zone_pending but not the core's zone_active,
   // so a command still in the engine keeps ZONE_CMD busy until it ends, and its answer is dropped.
-  assign zone_busy = zone_pending | zone_active;
+  assign zone_busy = zone_pending | active_seen;
   assign zone_accept = write_now & (write_addr == ADDR_ZONE_CMD) & (write_strb[0] | write_strb[1]) & ~zone_busy;
-  assign zone_finish = zone_pending & done_shift[1];
+  assign zone_finish = zone_pending & done_seen;
 
   assign zone_cmd_next[7:0] = write_strb[0] ? write_data[7:0] : zone_cmd[7:0];
   assign zone_cmd_next[10:8] = write_strb[1] ? write_data[10:8] : zone_cmd[10:8];
@@ -239,17 +254,19 @@ module zae_config #(
 
   // Read address and data
   assign ar_fire = s_axil_arvalid & s_axil_arready;
-  assign read_busy_next = ar_fire | read_pending | (s_axil_rvalid & ~s_axil_rready);
+  assign read_busy_next = ar_fire | read_pending | read_settled | (s_axil_rvalid & ~s_axil_rready);
 
   always_ff @(posedge clk_cfg) begin
     if (cfg_reset) begin
       read_pending <= 1'b0;
+      read_settled <= 1'b0;
       s_axil_arready <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin
       read_pending <= ar_fire;
+      read_settled <= read_pending;
       s_axil_arready <= run_seen & ~read_busy_next;
-      if (read_pending)
+      if (read_settled)
         s_axil_rvalid <= 1'b1;
       else if (s_axil_rready)
         s_axil_rvalid <= 1'b0;
@@ -259,11 +276,26 @@ module zae_config #(
   always_ff @(posedge clk_cfg) begin
     if (ar_fire)
       read_addr <= s_axil_araddr;
-    if (read_pending)
+    if (read_settled)
       s_axil_rdata <= read_value;
   end
 
-  // Counters are read straight from their clk_core registers, a timed single-cycle crossing
+  // The counters keep counting while they are read, so the addressed one is taken by a plain
+  // clk_cfg register in the cycle after the address and returned from there a cycle later.
+  always_comb begin
+    case (read_addr)
+      ADDR_CNT_APPENDS:   count_value = cnt_appends;
+      ADDR_CNT_FINALS:    count_value = cnt_finals;
+      ADDR_CNT_PROTO_ERR: count_value = cnt_proto_err;
+      ADDR_CNT_UNIT_FAIL: count_value = cnt_unit_fail;
+      default:            count_value = cnt_pads;
+    endcase
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    count_seen <= count_value;
+  end
+
   always_comb begin
     case (read_addr)
       ADDR_ID:            read_value = ID_VALUE;
@@ -275,11 +307,11 @@ module zae_config #(
       ADDR_ZONE_CMD:      read_value = {zone_busy, zone_error, 19'd0, zone_cmd};
       ADDR_ZONE_DATA_LO:  read_value = zone_data_low;
       ADDR_ZONE_DATA_HI:  read_value = zone_data_high;
-      ADDR_CNT_APPENDS:   read_value = cnt_appends;
-      ADDR_CNT_FINALS:    read_value = cnt_finals;
-      ADDR_CNT_PROTO_ERR: read_value = cnt_proto_err;
-      ADDR_CNT_UNIT_FAIL: read_value = cnt_unit_fail;
-      ADDR_CNT_PADS:      read_value = cnt_pads;
+      ADDR_CNT_APPENDS:   read_value = count_seen;
+      ADDR_CNT_FINALS:    read_value = count_seen;
+      ADDR_CNT_PROTO_ERR: read_value = count_seen;
+      ADDR_CNT_UNIT_FAIL: read_value = count_seen;
+      ADDR_CNT_PADS:      read_value = count_seen;
       default:            read_value = 32'd0;
     endcase
   end

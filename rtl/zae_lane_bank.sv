@@ -1,6 +1,8 @@
 // Lane bank: pairs the two write halves into one 256-bit word and serves the gearbox's
 // single outstanding read. A write always wins the SRAM cycle, and a read that meets one
-// goes in the next cycle, because halves come at most every other cycle.
+// goes in the next cycle, because halves come at most every other cycle. A new request is
+// read in the first core cycle after the lane edge that raised it, so read_toggle answers
+// within three core cycles and the gearbox sees it at the next lane edge.
 module zae_lane_bank
   import zae_pkg::*;
 (
@@ -27,8 +29,8 @@ module zae_lane_bank
   logic              write;
 
   logic              read_seen;
+  logic              read_request;
   logic              read_pending;
-  logic [7:0]        read_address;
   logic              read_now;
   logic              read_fire;
 
@@ -55,7 +57,12 @@ module zae_lane_bank
   // Halves taken while rst_n was low are dropped here, since reset was sampled with them.
   assign write = half_valid && half_high && !reset;
 
-  // read request from the lane side
+  // Read request from the lane side. The toggle and the address come straight from the
+  // gearbox's clk_lane registers (a timed lane-to-core path), and the address stays put
+  // until read_toggle has answered, so no copy of it is kept here.
+  assign read_request = fetch_toggle != read_seen;
+  assign read_now = (read_request || read_pending) && !write && !reset;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       read_seen <= 1'b0;
@@ -63,12 +70,8 @@ module zae_lane_bank
       read_fire <= 1'b0;
       read_toggle <= 1'b0;
     end else begin
-      if (fetch_toggle != read_seen) begin
-        read_seen <= fetch_toggle;
-        read_pending <= 1'b1;
-      end else if (read_now) begin
-        read_pending <= 1'b0;
-      end
+      read_seen <= fetch_toggle;
+      read_pending <= (read_request || read_pending) && write;
       read_fire <= read_now;
       if (read_fire) begin
         read_toggle <= read_seen;
@@ -76,16 +79,9 @@ module zae_lane_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_toggle != read_seen) begin
-      read_address <= fetch_address;
-    end
-  end
-
   // SRAM port
-  assign read_now = read_pending && !write;
   assign sram_enable = write || read_now;
-  assign sram_address = write ? half_address : read_address;
+  assign sram_address = write ? half_address : fetch_address;
 
   zae_sram_256x256 u_sram (
     .clk        (clk),

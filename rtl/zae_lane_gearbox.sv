@@ -1,7 +1,7 @@
 // Gearbox: one bank word in flight and one held on clk_lane, sent as two 128-bit beats.
-// A request toggles fetch_toggle; the word is there once the bank's read_toggle matches.
-// The next request goes out in the cycle the held word is replaced, which keeps a word
-// ahead of the beats at the worst-case bank latency (two lane cycles).
+// A request toggles fetch_toggle, and the word is there once our copy of the bank's
+// read_toggle matches it, one lane cycle after the request. The next request goes out in
+// the cycle the held word is replaced, which keeps a word ahead of the beats.
 module zae_lane_gearbox
   import zae_pkg::*;
 (
@@ -27,13 +27,21 @@ module zae_lane_gearbox
   input  logic [WORD_W-1:0] read_word
 );
 
+  logic              read_seen;
   logic              request_open;
   logic [4:0]        request_tag;
   logic              word_arrived;
   logic [WORD_W-1:0] holding;
   logic              holding_clk;
 
-  assign word_arrived = request_open && (read_toggle == fetch_toggle);
+  // The bank's toggle goes through a plain register before it reaches an enable. In
+  // zero-delay simulation clk_lane rises after the clk_core registers have updated, so a
+  // clock gate's latch would close on the old toggle while plain flops took the new one.
+  always_ff @(posedge clk) begin
+    read_seen <= read_toggle;
+  end
+
+  assign word_arrived = request_open && (read_seen == fetch_toggle);
   assign taken = word_arrived && (!word_valid || consume);
   assign fetch_accept = fetch && (!request_open || taken);
   assign taken_tag = request_tag;

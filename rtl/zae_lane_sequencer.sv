@@ -191,6 +191,7 @@ module zae_lane_sequencer
   // clk_lane side
 
   logic [15:0]             slot_seen;
+  logic [15:0]             pad_seen;
   logic [15:0]             slot_taken;
   logic [15:0]             slot_busy;
   logic [3:0]              program_seen;
@@ -246,7 +247,9 @@ module zae_lane_sequencer
   end
 
   // Core-side toggles are sampled here and the slot, die and abort tables are read only
-  // as data behind them, which keeps the core-to-lane paths short.
+  // as data behind them, which keeps the core-to-lane paths short. Every enable on this
+  // side is made from clk_lane registers alone, so the pad flags, which steer the slot
+  // and credit enables, are sampled with the toggles that they were written with.
   always_ff @(posedge clk_lane) begin
     if (lane_reset) begin
       slot_seen <= '0;
@@ -257,6 +260,10 @@ module zae_lane_sequencer
       program_seen <= program_posted;
       abort_seen <= abort_write;
     end
+  end
+
+  always_ff @(posedge clk_lane) begin
+    pad_seen <= slot_pad;
   end
 
   assign slot_busy = slot_seen ^ slot_done;
@@ -488,7 +495,7 @@ module zae_lane_sequencer
 
   assign select_slot = {select_die, select_buffer};
   assign select = select_found && (current_free || !upcoming_valid);
-  assign select_pad = slot_pad[select_slot];
+  assign select_pad = pad_seen[select_slot];
 
   // buffer release
   logic [15:0]             release_slot;
