@@ -4,3 +4,15 @@ lane-place-1,zae_lane,place,163.9,0.0,-33.8,,,1517.6,61.7
 lane-cts-1,zae_lane,cts (stopped in hold repair),,,-48.4,,,,
 lane-cts-2,zae_lane,cts,114.5,0.0,14.3,,,1795.4,65.6
 lane-grt-1,zae_lane,grt,144.7,0.0,8.0,0,,1744.7,64.9
+lane-route-1,zae_lane,finish,161.2,0.0,2.3,0,0,1744.7,64.9
+top-synth-1,zae_top,synth,,,,,,10587.9,
+top-floorplan-1,zae_top,floorplan,,,,,,10587.9,26.0
+top-place-1,zae_top,place,-436.2,-2861.4,-17.7,,,13228.8,27.2
+top-place-2,zae_top,place,-51.6,-185.8,-17.8,,,10793.1,26.3
+top-place-3,zae_top,place,-15.1,-133.6,-17.5,,,10861.2,26.3
+lane-route-2,zae_lane,finish,114.8,0.0,7.3,0,0,1746.9,64.9
+lane-route-3,zae_lane,finish,71.6,0.0,2.7,0,0,1734.2,64.7
+top-place-4,zae_top,place,-7.9,-15.5,-18.5,,,10919.3,26.4
+top-cts-1,zae_top,cts (trial; stopped in hold repair),,,-1554.0,,,,
+top-cts-2,zae_top,cts (trial; stopped before repair),,,,,,,
+lane-route-4,zae_lane,finish,65.2,0.0,3.2,0,0,1735.6,64.8

@@ -96,24 +96,24 @@ Cell count
 ----------
 
 The first synthesis of the top, with the RTL as it stood then, gave 107,130
-cells against the plan's estimate of 18,000. By the run below the RTL had
-changed and gave 80,125 cells. Flip-flops make up 14,826 of them, and the
-engine's tables hold most of those:
+cells against the plan's estimate of 18,000. The RTL has changed since, and
+the netlist of top-place-4 has 81,303 standard cells in 10,635 um2. Flip-flops
+make up 14,865 of them, and the engine's tables hold most of those:
 
 =====================  =====
 Unit                   Flops
 =====================  =====
 scoreboard             3,707
-tag table              3,589
-packer                 2,684
-assign                 1,273
+tag table              3,590
+packer                 2,685
+assign                 1,275
 west and south arms    1,626
 ingest                   676
-configuration            521
+configuration            556
 lane returns             304
 =====================  =====
 
-The standard cells take about 10,500 um2 of the 197,400 um2 L-shaped core,
+The standard cells take about 10,600 um2 of the 197,400 um2 L-shaped core,
 so the outline is set by the lanes and the PHY, not by the logic.
 
 Not checked

@@ -16,13 +16,25 @@ proc put_near {inst x y} {
 if {![info exists ::zae_tree_started]} {
   set ::zae_tree_started 1
 
+  # Clock wrapper cells
+  # The floorplan marks them dont_touch so that placement keeps the matching delays, but the
+  # tree builder must reconnect their inputs, so the mark is lifted here and put back after.
+  set ::zae_clock_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [string match "u_clocking.*" [$inst getName]]} {
+      $inst setDoNotTouch 0
+      lappend ::zae_clock_cells [$inst getName]
+    }
+  }
+
   # Root
   # The root mux goes to the clock entry at the west edge, in the mouth of the channel
   # between W0 and W1, so that every lane tap and the east end lie within about 520 um.
   set entry [lindex [[$block findBTerm clk_core] getBPins] 0]
   set entry_y [um [[lindex [$entry getBoxes] 0] yMin]]
   set west_edge [um [[[$block findInst u_lane5] getBBox] xMax]]
-  put_near [$block findInst u_clocking.u_root_mux.u_mux] [expr {$west_edge + 2.0}] $entry_y
+  set root [$block findInst u_clocking.u_root_mux.u_mux]
+  put_near $root [expr {$west_edge + 2.0}] $entry_y
 
   # Lane taps
   # Each lane's divider, bypass mux, clock buffer and matching delay sit just north of the
@@ -40,12 +52,27 @@ if {![info exists ::zae_tree_started]} {
         incr row
       }
     }
-    put_near [$block findInst u_clocking.u_lane_mux$k.u_mux] $x $y
+    set mux [$block findInst u_clocking.u_lane_mux$k.u_mux]
+    put_near $mux $x $y
     put_near [$block findInst u_clocking.u_lane_clk_buf$k.u_buf] [expr {$x + 1.5}] $y
     put_near [$block findInst u_clocking.u_lane_core_delay$k.u_delay] [expr {$x + 1.5}] [expr {$y + 0.54}]
+    # The divider's output inverter, which synthesis adds after the QN flop, goes with it.
+    set divider_output [[[$mux findITerm A1] getNet] getFirstOutput]
+    if {$divider_output ne "NULL" && ![[[$divider_output getInst] getMaster] isSequential]} {
+      put_near [$divider_output getInst] [expr {$x - 1.5}] $y
+    }
   }
   detailed_placement
   check_placement
+
+  # The tree builder may move the root towards the centre of its sinks, so the root and the
+  # lane taps are fixed where they now stand.
+  $root setPlacementStatus FIRM
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_clocking\.u_lane_(div|mux|clk_buf|core_delay)[0-7]\.} [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
 
   # Zone-table SRAM
   # The tree builder would put the SRAM on a macro tree of its own and clock it well ahead of
@@ -97,6 +124,11 @@ foreach entry $::zae_sram_pins {
   $pin connect $best
   puts [format "zae_top: %s/clk joins %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
     [um $best_distance]]
+}
+
+# Clock wrapper cells kept again
+foreach name $::zae_clock_cells {
+  [$block findInst $name] setDoNotTouch 1
 }
 
 # Repair against the built tree

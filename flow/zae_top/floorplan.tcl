@@ -2,7 +2,6 @@
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
 
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 proc dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }

@@ -1,9 +1,12 @@
 # zae_top targets, beside the stage targets that every block gets
 
-# lane views at the top
+# early lane views
 # Until the lane is routed and its views are written, the top floorplans and places with an
-# abstract of the lane's placed database. It has the lane's size and pins, but its timing
-# views come from placement, so top timing across the lane's ports is an estimate then.
+# abstract of the lane's placed database (make zae_top-place LANE_VIEWS=build/flow_top/early_lane/views).
+# It has the lane's size and pins, but its timing views come from placement, so top timing
+# across the lane's ports is an estimate then. Its clock pins also carry the lane's clock
+# nets before the lane's tree is built (several hundred fF), so the top's clock tree waits for
+# the lane's own views.
 EARLY_LANE := $(BUILD)/flow_top/early_lane
 EARLY_LANE_RESULTS := $(EARLY_LANE)/results/asap7/zae_lane/base
 
