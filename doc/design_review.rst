@@ -2,14 +2,16 @@ Design review
 =============
 
 The plan was reviewed twice by reviewers who had only the requirements and the
-plan, and who worked concrete cases through it. The table keeps each failing
-case, its severity, the change made and the bench run (``+test=NAME``) or flow
-run that covers it. Cases R1 to R12 come from the first review and S1 to S6
-from the second.
+plan, and who worked concrete cases through it. R1 to R12 come from the first
+review and S1 to S6 are the second review's cases 1 to 6. Rows B1 to B5 are
+faults in the plan that turned up while building, each with its failing case.
+The last column names the testbench runs (``+test=NAME``, run by
+``bash tb/run.sh``), the Murphi models (``make model``), the flow runs in
+``runs/`` and the own checks that cover each row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 32 20
+   :widths: 6 34 8 30 22
 
    * - Case
      - Failing case
@@ -25,7 +27,8 @@ from the second.
      - A rollback cancels every unretired unit of the zone, passed ones
        included, takes the zone's retire turn, and squashes and replays an
        assignment already in the pipeline.
-     - rollback
+     - rollback; message and pipeline models (the passed-head counterexample
+       with CANCEL_PASSED false)
    * - R2
      - Sixteen zones each left with a partial unit filled every open-zone
        slot, and the seventeenth zone blocked the command port for good. A
@@ -42,7 +45,7 @@ from the second.
      - Every cancelled unit without a final status gets an abort, the lane
        answers each with exactly one message after any earlier one and
        returns dropped credits, and the top frees only on that answer.
-     - abort
+     - abort; message model (abort crossing a fail)
    * - R4
      - A pass sent in the cycle the lane reset fell reached a reused entry and
        retired 16 KiB that were never written.
@@ -51,21 +54,22 @@ from the second.
        ``lr_active`` follows its status through the same registers, and the
        engine ignores the lane while it is seen. A core reset resets every
        lane.
-     - resets
+     - resets; message model (lane reset as the fault of a run)
    * - R5
      - A first sector sent before its append was assigned stalled the data
        port, so the sectors that would have freed a die never arrived.
      - high
      - Data follows ``CPL_ASSIGNED``. A beat of an unassigned tag is discarded,
        counted and never stalls.
-     - protocol
+     - protocol (fails: CNT_PROTO_ERR reads 99 where the testbench expects
+       100, see below)
    * - R6
      - One slot per die, freed only after a whole 2 KiB had been read, carried
        about 20% of the rate for data in offset order.
      - high
      - Four sector buffers per die with one credit each, and the full rate
        stated for data interleaved at sector boundaries over all channels.
-     - workload, single
+     - single (one unit at 98.47% of a lane), workload
    * - R7
      - An append's data sent before an earlier append's data in the same unit
        failed the zone although nothing was wrong.
@@ -78,21 +82,22 @@ from the second.
      - medium
      - Cache program, a new unit for a die only once its previous program has
        started, and 64 entries.
-     - workload, depth
+     - depth (next unit waits 8 cycles at 64 entries, 8,217 at 32), workload
    * - R9
      - With S0 in the corner the four west lanes needed about 660 um of height
        against 540 um.
      - high
      - W0 in the corner raised 12 um, the south row starting one channel east
        of W0 (x = 92 um for an 80 um lane), and a die of 470 by 560 um.
-     - first top floorplan
+     - top-floorplan-1: the west column ends 32.5 um below the top edge
    * - R10
      - From a root at the east end the farthest lane tap was about 735 um away,
        and clk_core insertion reached 575 to 770 ps against 600 ps.
      - high
      - The root moved to the west edge between W0 and W1, within about 520 um
        of every sink, and the divider delay matched only in part.
-     - top clock tree measured flat
+     - not done yet: the top's clock tree and the flat timing script (make
+       flat-timing) will measure it
    * - R11
      - In shift mode the full matching delay put clk_core about 95 ps after
        clk_lane, and lane-to-core scan links failed hold at FF, unseen by
@@ -101,13 +106,15 @@ from the second.
      - A partial match of about 35 ps, the offsets as source latency per mode
        in the lane's constraints, lane views per corner, and a flat timing
        script over both levels.
-     - flat timing in both modes at both corners
+     - not done yet: flat timing in both modes at both corners needs the
+       routed top; only the lane's func crossing skew is measured (59 ps,
+       lane-cts-1)
    * - R12
      - Bank writes of 128-bit halves took the bank for 32 cycles per sector and
        starved the gearbox.
      - low
      - The lane pairs two halves into one 256-bit write.
-     - workload
+     - workload (drain_rate_pct 100.00)
    * - S1
      - A unit that passed and was then cancelled by a rollback is on flash,
        and the replayed unit is on another die. Nothing told the mapping
@@ -115,7 +122,8 @@ from the second.
      - high
      - ``CPL_RETIRED`` records with zone, unit and die, sent before the finals
        that depend on them. Only a record makes a copy valid.
-     - rollback, workload
+     - rollback, and the record check in every run, which holds each
+       CPL_RETIRED against the flash image
    * - S2
      - A die kept programming across a lane reset and its late pass marked a
        new entry on the same die.
@@ -123,7 +131,7 @@ from the second.
      - The lane resets its dies after every lane reset and ignores their
        status until each reset is done. The top gives a die no unit before
        ``ST_DIE_READY``.
-     - resets
+     - resets; message model (the stale die-reset counterexample, B1)
    * - S3
      - A reset asserted straight into synchronous-reset logic reached two
        domains on different edges, and a crossing left one side in reset and
@@ -131,7 +139,7 @@ from the second.
      - medium
      - Assertion and release of every reset are synchronized into each domain,
        with minimum lengths that hold both sides of each crossing.
-     - resets
+     - resets, align
    * - S4
      - Beats of two sectors mixed on the data port left partial sectors in
        buffers that nothing would finish.
@@ -139,7 +147,7 @@ from the second.
      - A sector's beats are contiguous. A beat of another sector first is a
        protocol error that fails the append and frees its buffer, with no
        stall.
-     - protocol
+     - protocol (fails on CNT_PROTO_ERR as for R5)
    * - S5
      - Lanes released before the dividers were aligned talked to their
        channels on a phase that the controllers did not share.
@@ -155,8 +163,71 @@ from the second.
      - The first align pulse loads the clk_cfg divider too, and the slave is
        not ready until then.
      - align
+   * - B1
+     - A lane reset during the die reset sequence leaves a die reset running
+       in the die. Its CHS_RESET_DONE arrives after the lane has left reset
+       and is taken for the new reset, so ST_DIE_READY is sent while the die
+       still resets and a column of the next unit is lost (message model, 112
+       states).
+     - high
+     - The lane ignores channel status for 72 lane cycles after its reset and
+       takes a reset answer only while it waits for one. The controller
+       answers a die reset within 64 lane cycles and holds every command to a
+       die until its reset has finished.
+     - message model (with the hold removed it finds the lost column in
+       139,000 states); tests/cases/stale_die_reset_done.txt; resets
+   * - B2
+     - Two appends to one zone back to back in a two-stage assign. The second
+       reads the allocation pointer before the first has written it and gets
+       the same offset (pipeline model with ALLOCATION_BYPASS false). The
+       plan stated no bypass.
+     - high
+     - The assign stage handles one command at a time, so there is nothing to
+       forward.
+     - pipeline model; tests/cases/back_to_back_same_zone.txt; workload,
+       zones
+   * - B3
+     - The plan let the lane's clk_lane side enter reset one lane edge after
+       its clk_core side. In that edge it still offered a CH_PROGRAM or
+       started a sector of a unit that the top had already written off after
+       lr_active (found reading the lane RTL, shown by a directed lane case).
+     - high
+     - The clk_lane side also takes the clk_core side's registered reset, so
+       it has no normal edge after edge 1 of the reset. The reset timing at
+       the lane pins is now given edge by edge.
+     - resets
+   * - B4
+     - A clock gate on clk_lane whose enable came from a clk_core register
+       closed on the old enable at a coincident edge while plain flops took
+       the new data, so the gearbox lost a sector's first word and the unit
+       failed its CRC. Ten of the eleven testbench runs failed on it.
+     - high
+     - Every clk_core signal enters a divided domain through a plain flop of
+       that domain, and enables there come only from that domain's flops.
+     - scripts/check_gate_enables.py (failed on the old RTL in lane gates and
+       the top, passes now); every testbench run
+   * - B5
+     - The plan said a failed append's final goes once all its sectors are
+       received, without saying when a cut or duplicate sector counts. The
+       engine sent the final at the first beat of the last sector, so up to
+       31 beats followed a freed tag.
+     - high
+     - A transfer counts at its 32nd beat or when it is cut, and the final
+       never goes while a transfer of its tag is open. The rule is in the
+       interface, Finals.
+     - abort, protocol
 
-Every case held against the plan as it was reviewed, and none was set aside.
-Each one changed the plan as its row says. The runs in the last column are the
-evidence that the changed plan holds, and a case counts as closed only once
-its run has passed.
+Every review case held against the plan as it was reviewed. Each one was a
+real fault of the plan, none was set aside, and each changed the plan as its
+row says. Of the second review's cases, S1 (no way to tell the valid copy of a
+replayed unit) and S2 (a late pass across a lane reset) reached the protocol
+itself, and the rest were about resets, clocks and the data port. B1 and B2
+were found by the models before the RTL was written against them, and B3 to
+B5 while building and testing the RTL.
+
+The testbench runs listed pass in the last full run, except protocol, which
+fails on one count. The engine counts 99 discarded beats there, and the
+testbench expects 100 because it also counts the beat that cuts a sector in
+S4, which the interface says is not counted. The testbench will be brought in
+line with the interface. R10 and R11 stay open until the top's clock tree and
+the flat timing across both levels have run.

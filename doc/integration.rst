@@ -41,9 +41,9 @@ through every reset. In shift mode (``scan_mode`` high) clk_test drives
 everything and the dividers are bypassed.
 
 The SoC must drive a ``div_align`` pulse, synchronous to clk_core, after it
-releases ``rst_core_n``. The first clk_core edge A that samples it high counts,
-and every divided clock, ours and the SoC's, must have its first rising edge at
-A+2. The same pulse must therefore load the dividers of the eight channel
+releases ``rst_core_n``, sampled on the third clk_core edge after the release
+or later. The first clk_core edge S that samples it high counts, and every
+divided clock, ours and the SoC's, must have its first rising edge at S+2. The same pulse must therefore load the dividers of the eight channel
 controllers and of the AXI4-Lite master in the same way. Later pulses are
 ignored until the next core reset, so the SoC cannot shift the phase while the
 block runs.
@@ -59,10 +59,10 @@ Reset sequence
 
 #. Assert ``rst_core_n`` for at least 16 clk_core cycles with clk_core running.
    ``rst_cfg_n`` and ``rst_lane_n`` may be asserted with it.
-#. Release it, then give the ``div_align`` pulse.
-#. Wait for STATUS.running. It rises once the lanes have been held for eight
-   lane periods after the align load (34 core cycles after the pulse is
-   sampled) and at least 288 core cycles after the core reset was released.
+#. Release it, then give the ``div_align`` pulse no earlier than the third
+   clk_core edge after the release.
+#. Wait for STATUS.running. It rises at the later of 34 core cycles after the
+   pulse is sampled and 289 core cycles after the core reset was released.
    Until then every ready output, the AXI4-Lite ones included, is low, so
    software polls STATUS only after its read is accepted.
 #. Write CONTROL, IDLE_LIMIT and ENTRY_LIMIT if their reset values do not suit.
@@ -96,6 +96,11 @@ The controller of channel k must:
   another unit,
 - accept a CH_DATA transfer that a lane reset cuts off before its last beat,
   followed by CH_DIE_RESET to each die,
+- answer every CH_DIE_RESET within 64 lane cycles of taking it, and hold
+  every command to a die until that die's reset has finished, because the
+  lane ignores channel status for only 72 lane cycles after its reset,
+- accept the rest of a CH_DATA transfer that had started when its unit was
+  aborted, which the lane always finishes,
 - keep the program time within the bounds in the specification, Throughput and
   scoreboard depth, to hold the full rate.
 

@@ -133,60 +133,96 @@ ZS_OFFLINE         5
 Ingest and completion
 ---------------------
 
-Commands are taken in order. Up to six commands, and up to six data beats,
-wait in the ingest stages between the east end and the corner before the
-port's ready falls.
+Commands are taken in order. The command, data and completion ports each have
+two skid-buffer stages, one at the east end and one at the corner, and every
+ready output is registered. Opcode 3 acts as ``CMD_FLUSH``.
 
-An append is checked in this order. If the tag is in use, it gets one
-``CPL_ASSIGNED`` with ``STS_TAG_BUSY`` and the tag's own state is unchanged.
-If the zone's state is neither EMPTY nor OPEN, it gets ``STS_ZONE_STATE``. If
-the allocation pointer plus the length passes the capacity, it gets
-``STS_BOUNDARY``. A rejected append gets only that one completion, with
-``cpl_lba`` set to ``{zone, 0}``. An accepted
-append gets ``CPL_ASSIGNED`` with ``STS_OK`` and its first LBA
-``{zone, allocation pointer}``. The allocation pointer moves by the length,
-the zone becomes OPEN, and it becomes FULL when the allocation pointer reaches
-the capacity. The tag stays in use until the append's ``CPL_FINAL`` has been
-taken.
+An append is checked in this order. If the tag is in use, it gets
+``STS_TAG_BUSY`` and the tag's own state is unchanged. If the zone's state is
+neither EMPTY nor OPEN, it gets ``STS_ZONE_STATE``. If the allocation pointer
+plus the length passes the capacity, it gets ``STS_BOUNDARY``. A rejected
+append gets exactly one completion, a ``CPL_ASSIGNED`` with that status and
+``cpl_lba`` set to ``{zone, 0}``. An accepted append gets ``CPL_ASSIGNED``
+with ``STS_OK`` and its first LBA ``{zone, allocation pointer}``. The
+allocation pointer moves by the length, the zone becomes OPEN, and it becomes
+FULL when the allocation pointer reaches the capacity.
+
+A flush or finish takes a tag like an append, gets no ``CPL_ASSIGNED`` and
+exactly one ``CPL_FINAL``. It is rejected with ``STS_TAG_BUSY`` if its tag is
+in use and with ``STS_ZONE_STATE`` if the zone is READONLY or OFFLINE, and
+that final carries ``{zone, 0}`` and leaves the tag's own state unchanged.
+Otherwise the zone's partial unit, if any, is padded to its end, and the final
+carries ``{zone, padded allocation pointer}``. It is ``STS_OK`` once the write
+pointer has reached that pointer, and ``STS_WRITE_FAIL`` if the zone rolls back
+first. A finish makes the zone FULL when it is committed, before its pad
+completes. A rollback returns a FULL zone to OPEN.
+
+A tag counts as assigned from the handshake of its ``CPL_ASSIGNED`` at the
+engine's completion register, and it is free again once its ``CPL_FINAL`` is
+loaded into that register. Both happen before the two completion skid stages,
+so a tag can be reused a few cycles before its final leaves the port.
 
 The assignment waits, and the command port with it, while there is no free
-entry below ENTRY_LIMIT, no ready die without a loading unit, or while an
-open-zone slot is being drained for reuse.
+entry below ENTRY_LIMIT, no ready die without a loading unit, a pad job is
+running, or an open-zone slot is being drained for reuse.
 
-A flush or finish takes a tag like an append and gets exactly one
-``CPL_FINAL``. It is rejected with ``STS_TAG_BUSY`` if its tag is in use and
-with ``STS_ZONE_STATE`` if the zone is READONLY or OFFLINE, and that final then
-carries ``{zone, 0}`` and leaves the tag's own state unchanged. Otherwise the
-zone's partial unit, if any, is padded to its end, and the final carries the
-zone and the padded allocation pointer. It is ``STS_OK`` once the write pointer
-has reached that pointer, and ``STS_WRITE_FAIL`` if the zone rolls back first.
-A finish leaves the zone FULL. A rollback returns a FULL zone to OPEN.
+Data port
+~~~~~~~~~
 
-An append's ``CPL_FINAL`` is ``STS_OK`` once the write pointer has passed the
-append's last sector. If the append fails (its zone rolls back first, or its
-data broke the rules below), the final is ``STS_WRITE_FAIL`` and is sent once
-all its sectors have been received, so that no later beat can carry a reused
-tag. The tag is free again from the cycle in which its final enters the
-completion pipeline, a few cycles before it leaves the port.
+The 32 beats of a sector are expected back to back. A sector transfer starts
+at its first beat and ends at its 32nd beat, or earlier when a beat of another
+tag or sector index cuts it short. Each transfer is judged once, at its first
+beat, and all its beats follow that decision:
 
-The data port takes beats under these rules:
+==========================================================  ====================  ==============
+Transfer                                                    Outcome               CNT_PROTO_ERR
+==========================================================  ====================  ==============
+tag assigned, index below the length, column not yet        written to a buffer   no
+claimed, unit loading
+tag not assigned (free, or its ``CPL_ASSIGNED`` not yet     discarded             every beat
+taken at the engine's completion register)
+tag assigned and not failed, index at or past the length    discarded             every beat
+tag not failed, column already claimed or unit no longer    discarded             every beat
+loading, and its zone not rolling back
+any transfer of a failed append                             discarded             no
+==========================================================  ====================  ==============
 
-#. A beat whose tag has no ``CPL_ASSIGNED`` sent yet, or is free, whose sector
-   index is past the append, or whose sector has already been received, is
-   taken and discarded, and counted in CNT_PROTO_ERR.
-#. A beat of a failed append is taken and discarded.
-#. The 32 beats of a sector follow each other. A beat of another tag or sector
-   index before the 32nd beat ends the partial sector. The append that was cut
-   off fails, its partial buffer is freed, its zone rolls back, and the new
-   beat is taken as beat 0 of its own sector. The cut itself is not counted.
-#. The first beat of a sector needs a free buffer in its die's slot. With none
-   free, ``ing_dat_ready`` falls until the lane returns one.
+A sector that is cut short fails its append, its partial buffer is freed and
+its zone rolls back. The beat that cuts it is not counted for the cut, and it
+is judged as the first beat of its own transfer. A failed append is one whose
+failed flag is set at the first beat. A cut sets that flag one cycle after the
+cut, and a rollback sets it when the sweep of the tag table reaches the tag,
+up to one sweep later. A discarded beat never stalls the port. The first beat
+of a sector needs a free buffer in its die's slot, and with none free
+``ing_dat_ready`` falls until the lane returns one.
 
-A discarded beat never stalls the port.
+Finals
+~~~~~~
+
+An append's ``CPL_FINAL`` is ``STS_OK`` once the write pointer has passed its
+last sector. If the append fails (its zone rolls back first, or one of its
+sectors is cut short), the final is ``STS_WRITE_FAIL`` and is sent only after
+the append has received as many sector transfers as its length. A transfer
+counts once, when its 32nd beat is taken or when it is cut short, and only if
+its index is below the length and its tag was assigned at its first beat. Cut
+transfers, duplicates and transfers of the failed append all count. The final
+never goes while any transfer of its tag is open. Note that if the front end
+sends a cut sector again, the append sees one transfer more than its length,
+and its final may leave before that last transfer ends.
+
+Finals leave in the order of a walk over the tags, up to one walk (64 steps or
+more) after the write pointer passes. A final from the walk (``STS_OK`` or
+``STS_WRITE_FAIL``) waits while any retire record is pending in the
+scoreboard.
+
+Completions
+~~~~~~~~~~~
 
 Completions leave one per cycle. When several are ready in one cycle,
-``CPL_RETIRED`` goes first, then ``CPL_ASSIGNED``, then ``CPL_FINAL``. Every
-retired record of a unit leaves before any final that depends on it.
+``CPL_RETIRED`` goes first, then ``CPL_ASSIGNED`` and the finals of rejected
+flushes and finishes, then the walk's ``CPL_FINAL``. Retire records leave in
+entry-index order, and an entry is freed when its record is handed to the
+completion port.
 
 ==============  ===========  ===================  ===========================  =========
 Kind            cpl_tag      cpl_status           cpl_lba                      cpl_die
@@ -195,8 +231,9 @@ CPL_ASSIGNED    the append   OK, TAG_BUSY,        first LBA, or ``{zone, 0}``  0
                              ZONE_STATE,          when rejected
                              BOUNDARY
 CPL_FINAL       the command  OK, WRITE_FAIL,      first LBA of an append,      0
-                             TAG_BUSY or          padded pointer of a flush,
-                             ZONE_STATE           ``{zone, 0}`` if rejected
+                             TAG_BUSY or          padded pointer of a flush
+                             ZONE_STATE           or finish, ``{zone, 0}`` if
+                                                  rejected
 CPL_RETIRED     0            OK                   ``{zone, unit, 5'b0}``       the unit's
                                                                                die
 ==============  ===========  ===================  ===========================  =========
@@ -204,6 +241,16 @@ CPL_RETIRED     0            OK                   ``{zone, unit, 5'b0}``       t
 Only a ``CPL_RETIRED`` record makes a programmed unit valid. A unit that passed
 and was then cancelled by a rollback gets no record, and its copy on flash must
 be treated as stale.
+
+Pads
+~~~~
+
+An open zone whose allocation pointer is not on a unit boundary is padded when
+it has seen no sector and no commit for the idle time, if CONTROL bit 0 is set.
+The pad starts between IDLE_LIMIT + 8 and 9/8 x IDLE_LIMIT + 18 core cycles
+after the zone's last sector or commit, and only while the assign stage is
+idle. With IDLE_LIMIT at 0 it starts after 9 cycles. CNT_PADS counts every pad
+sector.
 
 Channel protocol
 ----------------
@@ -216,35 +263,44 @@ Operation         Beats  Fields                                          chK_las
 ================  =====  ==============================================  =========
 CH_DATA (0)       32     die, col, zone, unit held for all 32, and the   beat 31
                          scrambled beat
-CH_PROGRAM (1)    1      die, zone, unit                                 1
-CH_DIE_RESET (2)  1      die                                             1
+CH_PROGRAM (1)    1      die, zone, unit, with col 0                     1
+CH_DIE_RESET (2)  1      die, with col 0, zone 0 and unit 0              1
 ================  =====  ==============================================  =========
+
+On ``CH_PROGRAM`` and ``CH_DIE_RESET`` beats ``chK_data`` is don't-care.
 
 A die accepts data for its next unit while it programs the previous one. The
 controller answers every ``CH_PROGRAM`` with exactly one ``CHS_PASS`` (0) or
 ``CHS_FAIL`` (1) for that die, unless a ``CH_DIE_RESET`` of the die comes
 first, in which case that program gets no status. Every ``CH_DIE_RESET`` gets
-exactly one ``CHS_RESET_DONE`` (2). Status has no ready and may arrive in any
-cycle, a transfer's cycles included. The lane registers it and acts on it one
-lane cycle later.
+exactly one ``CHS_RESET_DONE`` (2), within 64 lane cycles of the reset being
+taken, and the controller holds every command to a die until that die's reset
+has finished. Status has no ready and may arrive in any cycle, a transfer's
+cycles included. The lane registers it and acts on it one lane cycle later.
+For 72 lane cycles after a lane reset the lane ignores every status.
 
 Between transfers the lane chooses in this order:
 
 #. a pending die reset, lowest die first,
 #. a program whose 32 sectors have all been sent and whose die has reported
    the status of its previous program, lowest die first,
-#. a ready sector, taking the dies in round-robin order and the lowest buffer
-   of the chosen die first.
+#. the next ready sector, taking the dies in round-robin order and the lowest
+   buffer of the chosen die first.
 
 So a ``CH_PROGRAM`` is never held back by the controller for a busy die. The
 lane drains one beat per lane cycle while it holds a complete sector and the
-channel is ready, and sends back-to-back sectors without a gap.
+channel is ready, and sends back-to-back sectors without a gap. On an idle
+lane the first ``CH_DATA`` beat of a sector is on the channel 24 core cycles
+after its ``UC_SECTOR`` at the lane pins, because the bank reads a new request
+only in the first core cycle after a lane edge.
 
 Some columns of a unit can reach the die without a program following them. A
 unit with a CRC error, or one aborted while it loads, has its remaining
 sectors dropped, and a lane reset cuts off even a transfer in progress. The
 controller must discard such data when the die next gets a reset or the data
-of another unit.
+of another unit. Note that a sector of an aborted unit whose first beat was
+already on the channel finishes its 32 beats, so ``CH_DATA`` of that unit can
+follow its ``ST_ABORT_DONE``.
 
 Scrambler
 ~~~~~~~~~
@@ -265,8 +321,10 @@ x[30]       1, so the state is never zero
 ==========  ====================
 
 Bit j of beat b (b from 0 to 31, j from 0 to 127) is XORed with
-x[31 + 128b + j]. For example, zone 3, unit 1, column 0 on die position 2 gives
-the seed 0x60300020, and the keystream words of beats 0 and 1 are
+x[31 + 128b + j], so ``chK_data[j]`` of beat b is data bit j XOR
+x[31 + 128b + j]. The keystream is the same for a pad sector. For example, zone 3, unit 1, column 0 on die position 2 gives
+the seed 0x60300020 (x[30] is the most significant bit), and the keystream
+words of beats 0 and 1, bit 127 first, are
 0x4c22c0641b21b60914d860102c360024 and 0x08f6602481d60041274492d962d34c34. The
 testbench descrambles with the same generator.
 
@@ -297,8 +355,8 @@ uc_die        in    2      clk_core    die position
 uc_buf        in    2      clk_core    UC_SECTOR: buffer in the die's slot
 uc_col        in    5      clk_core    UC_SECTOR: column
 uc_pad        in    1      clk_core    UC_SECTOR: pad sector, nothing is read
-uc_zone       in    8      clk_core    UC_SECTOR and UC_PROGRAM: zone
-uc_unit       in    15     clk_core    UC_SECTOR and UC_PROGRAM: unit
+uc_zone       in    8      clk_core    UC_SECTOR: zone
+uc_unit       in    15     clk_core    UC_SECTOR: unit
 sl_valid      out   1      clk_core    buffer credit valid
 sl_die        out   2      clk_core    die position
 sl_buf        out   2      clk_core    buffer
@@ -333,60 +391,91 @@ Top to lane
 Bank halves arrive in order, the low half before the high half of the same
 address, and a sector's beats are contiguous for each lane. The word is
 written when the high half arrives. Halves come at most every other cycle.
+After an interrupted or cancelled sector the stream can carry a low half with
+no high half, and the next low half replaces it.
 
 ``UC_SECTOR`` says that the sector is complete in buffer ``uc_buf`` of die
-``uc_die``, or that it is a pad. The lane queues it for its die and sends it as
-CH_DATA with column ``uc_col``. Every ``UC_SECTOR``, a pad included, holds one
-buffer credit. ``UC_PROGRAM`` follows the unit's 32 ``UC_SECTOR`` messages.
-``UC_ABORT`` names the entry and its die. The top sends no other message for an
-entry after its abort. A die holds at most two units without a final status,
-so at most eight aborts can be outstanding in a lane, and the lane queues 16.
+``uc_die``, or that it is a pad. It follows the sector's last write half by 2
+core cycles. The lane queues it for its die and sends it as CH_DATA with
+column ``uc_col``. Every ``UC_SECTOR``, a pad included, holds one buffer
+credit. ``UC_PROGRAM`` follows the unit's 32nd ``UC_SECTOR`` by 1 cycle.
+``UC_ABORT`` names the entry and its die. On ``UC_PROGRAM`` and ``UC_ABORT``,
+``uc_buf``, ``uc_col``, ``uc_zone`` and ``uc_unit`` are don't-care. The top
+sends no other message for an entry after its abort, and it sends no sector
+of a die's next unit before ``ST_PROG_STARTED``, ``ST_CRC_FAIL`` or
+``ST_ABORT_DONE`` of the unit that the die is loading. A die holds at most two
+units without a final status, so at most eight aborts can be outstanding in a
+lane, and the lane queues 16.
 
 Lane to top
 ~~~~~~~~~~~
 
-The lane returns a credit on ``sl_`` once it has read the sector's last word
-from the bank, once it has chosen a pad for sending, or when it drops a sector.
-Credits leave at most one per core cycle, lowest die and buffer first, and are
-not queued behind status.
+The lane returns one credit on ``sl_`` for every ``UC_SECTOR``:
 
-Status leaves on clk_core, at most one message per cycle, with no ready, and
-the top always takes it. The messages of one entry keep their order. The lane
-produces up to three messages in one lane cycle, and they leave in this order:
-the answer to a channel status, then the program message, then an abort
-answer. For every unit the lane sends ``ST_PROG_STARTED`` when it sends the
-program, and then ``ST_PASS`` or ``ST_FAIL``. A unit in which a non-pad sector
-fails its CRC is not programmed. Its remaining sectors are dropped and their
-credits returned, and once its ``UC_PROGRAM`` has arrived and its buffers are
-free the lane sends ``ST_CRC_FAIL`` in place of ``ST_PROG_STARTED``.
+=========================================  ===========================================
+Sector                                     Credit returned
+=========================================  ===========================================
+data sector                                when its word 15 reaches the gearbox's
+                                           holding register
+pad                                        when it is picked for sending
+dropped, nothing fetched yet               at once
+dropped after part of it was read ahead    after it has been read out, unsent
+=========================================  ===========================================
 
-The lane answers ``UC_ABORT`` with exactly one ``ST_ABORT_DONE``:
+Credits leave at most one per core cycle, lowest buffer first (the buffer
+index is ``{die position, buffer}``), and are not queued behind status.
+
+Status leaves on clk_core from a queue of four, one message per cycle, with no
+ready, and the top takes every message. The messages of one entry keep their
+order. The lane produces up to three messages in one lane cycle, and they
+leave in this order: the answer to a channel status, then the program message,
+then an abort answer. For every unit the lane sends ``ST_PROG_STARTED`` when
+it sends the program, and then ``ST_PASS`` or ``ST_FAIL``.
+
+The lane runs CRC-32C over all 512 bytes of each non-pad sector and checks for
+the residue 0xB798B438. A sector that fails is still sent in full. The later
+sectors of its unit are not sent, and any already read ahead are discarded,
+with their credits returned. Once ``UC_PROGRAM`` has arrived and no sector of
+the unit remains, the lane sends ``ST_CRC_FAIL`` in place of
+``ST_PROG_STARTED``, without ``CH_PROGRAM`` and without waiting for the die.
+
+The lane takes one abort per lane cycle from its queue, and no die starts a
+program while an abort is queued. It answers each ``UC_ABORT`` with exactly
+one ``ST_ABORT_DONE``:
 
 =================================================  ========================================
 State of the entry when the abort is taken         Answer
 =================================================  ========================================
 nothing held, or its final status already sent     ``ST_ABORT_DONE`` at once
-loading, with no program sent yet                  queued sectors dropped with their
-                                                   credits, no program, ``ST_ABORT_DONE``
-                                                   at once
+loading, no program sent yet                       sectors not yet started are not sent,
+                                                   their credits are returned, a pending
+                                                   ``UC_PROGRAM`` is dropped, and
+                                                   ``ST_ABORT_DONE`` goes at once
 program sent, status not back                      ``ST_ABORT_DONE`` when the status
                                                    arrives, in place of pass or fail
 =================================================  ========================================
 
-A sector whose transfer has started is sent whole and its credit returned
-after it. After a lane reset the lane sends ``CH_DIE_RESET`` to each of its
-four dies, ignores every other status of a die until that die's
-``CHS_RESET_DONE``, and then sends ``ST_DIE_READY`` for it.
+A sector whose first beat is on the channel finishes its 32 beats and returns
+its credit after them. When a program status and an abort of the same entry
+meet in one lane cycle, ``ST_PASS`` or ``ST_FAIL`` goes first and the abort
+then finds nothing held.
+
+After a lane reset the lane waits 72 lane cycles, sends ``CH_DIE_RESET`` to
+each of its four dies, ignores every other status of a die until that die's
+``CHS_RESET_DONE``, and then sends ``ST_DIE_READY`` for it. The reset timing
+at the lane pins is given in the specification, Resets.
 
 Register map
 ------------
 
 The AXI4-Lite slave has 32-bit registers at byte addresses. It takes one write
-and one read at a time. The write address and data may come in either order or
-together, and the response follows once both are in. A read returns its data
-two clk_cfg cycles after its address is taken. Every ready output is low until
-STATUS.running is 1. Other addresses read 0 and ignore writes, every response
-is OKAY, and ``wstrb`` is honoured per byte.
+and one read at a time, and its ready outputs are registered. The write
+address and data may come in either order or together, and the response
+follows once both are in. A read's ``s_axil_rvalid`` and data come three
+clk_cfg cycles after its address is taken. Every ready output is low until the
+engine runs and clk_cfg is out of reset. The address is decoded on all 12
+bits, so an unaligned address is another address. Other addresses read 0 and
+ignore writes, every response is OKAY, and ``wstrb`` is honoured per byte.
 
 ========  =============  ======  ==========  ==========================================================
 Address   Name           Access  Reset       Fields
@@ -396,7 +485,7 @@ Address   Name           Access  Reset       Fields
 0x008     IDLE_LIMIT     RW      0x010000    [23:0]: core cycles without a sector or assignment
                                              before an open zone's partial unit is padded
 0x00C     ENTRY_LIMIT    RW      SB_DEPTH    [6:0]: entries in use, where 0 or above SB_DEPTH
-                                             means SB_DEPTH, read back as written
+                                             means SB_DEPTH, read back as written (raw)
 0x010     STATUS         RO                  bit 0: running, bit 1: zone command busy
 0x014     ZONE_ARG       RW      0           [19:0]: argument of the next zone command
 0x018     ZONE_CMD       RW      0           write: [7:0] zone, [10:8] op. Read: [31] busy,
@@ -405,8 +494,9 @@ Address   Name           Access  Reset       Fields
 0x020     ZONE_DATA_HI   RO      0           zone entry [63:32] from the last READ
 0x030     CNT_APPENDS    RO      0           appends accepted
 0x034     CNT_FINALS     RO      0           final completions
-0x038     CNT_PROTO_ERR  RO      0           data protocol errors
-0x03C     CNT_UNIT_FAIL  RO      0           units failed
+0x038     CNT_PROTO_ERR  RO      0           discarded beats, as in Data port
+0x03C     CNT_UNIT_FAIL  RO      0           one per ST_FAIL or ST_CRC_FAIL, units killed by a
+                                             lane reset not counted
 0x040     CNT_PADS       RO      0           pad sectors
 ========  =============  ======  ==========  ==========================================================
 
@@ -417,22 +507,30 @@ the engine. The counters count on clk_core, one cycle after each event, wrap at
 A write to ZONE_CMD that enables byte 0 or 1 starts a zone command, unless one
 is busy, in which case the write is ignored. STATUS bit 1 and ZONE_CMD bit 31
 stay high until the command is done, and ZONE_CMD bit 30 then tells whether it
-was refused. A refused command changes nothing.
+was refused. Busy and done are seen through clk_cfg copies of the engine's
+flags, so they can lag by one clk_cfg cycle. A refused command changes
+nothing. ZONE_DATA_LO and ZONE_DATA_HI change only on a READ, which returns
+the entry as it stands after the command. After a configuration reset a
+command still in the engine keeps the busy bit high until it ends, and its
+answer is dropped.
 
 ============  ====  ================================================================
 Op            Code  Action
 ============  ====  ================================================================
 READ          0     copies the zone entry to ZONE_DATA_LO and ZONE_DATA_HI
 RESET         1     makes the zone EMPTY with both pointers 0 and its capacity kept,
-                    refused while the zone has units in flight, a partial unit or a
-                    pad running, and for an OFFLINE zone
+                    refused while the zone has units in flight, a partial unit, a
+                    pad running or a retire record pending, and for an OFFLINE
+                    zone. On a zone resident in an open-zone slot it waits one
+                    walk of the tag table first
 FINISH        2     pads the zone's partial unit and makes the zone FULL, without a
                     completion, refused for a READONLY or OFFLINE zone
 SET_CAPACITY  3     sets the capacity to ZONE_ARG, refused unless the zone is EMPTY
                     and ZONE_ARG is a multiple of 32
 SET_STATE     4     sets READONLY (4) or OFFLINE (5) from ZONE_ARG[2:0], and any other
                     value is refused
-5 to 7        \     refused
+5 to 7        \     refused by the configuration block, which sets the error bit
+                    without sending the command to the engine
 ============  ====  ================================================================
 
 Where requests meet
@@ -474,8 +572,9 @@ each request still acts whole.
    * - AXI4-Lite zone command and ingest command to the same zone
      - Both pass the assign stage one after the other, and each sees the zone
        as the other left it. When both are waiting for a free assign stage,
-       the zone command goes first. A RESET while the zone has units in
-       flight, a partial unit or a pad running is refused.
+       the zone command goes first, and a due idle pad goes before both. A
+       RESET while the zone has units in flight, a partial unit, a pad running
+       or a record pending is refused.
    * - Second ZONE_CMD write while a zone command is busy
      - The write is ignored and gets an OKAY response. The busy command is not
        affected.
@@ -499,27 +598,31 @@ each request still acts whole.
    * - Die reset, program and sector ready at one boundary
      - Die reset first, then program, then sector.
    * - Two completions ready in one cycle
-     - One leaves. The order is retired, assigned, final, and the other waits.
+     - One leaves. The order is retired, then assigned (with the finals of
+       rejected flushes and finishes), then the walk's final, and the other
+       waits.
    * - Tag of a final in flight and a new append with that tag
-     - The tag is free from the cycle its final enters the completion
-       pipeline. An append with that tag that reaches the assign stage earlier
-       gets ``STS_TAG_BUSY``, and one that reaches it later is accepted even if
-       the final has not yet left the port.
+     - The tag is free from the cycle its final is loaded into the engine's
+       completion register. An append with that tag that reaches the assign
+       stage earlier gets ``STS_TAG_BUSY``, and one that reaches it later is
+       accepted even if the final has not yet left the port.
    * - Beat of an append in the cycle its zone rolls back
      - The beat is taken. A sector that it completes is dropped by the lane on
-       abort, and later beats of the append are discarded.
+       abort, and later beats of the append are discarded. Until the rollback's
+       sweep reaches the tag, a beat past the append's length is still
+       counted in CNT_PROTO_ERR, and a duplicate is not.
    * - Credit return and a sector that needs a buffer of that die
      - The returned buffer can be taken from the cycle after the credit
        reaches the engine.
    * - Lane reset in the same cycle as a status
-     - A status that leaves the lane up to one cycle after ``rst_n`` falls at
-       the lane pin reaches the engine ahead of ``lr_active`` and is acted on.
-       Any later status is lost with the queue, and its unit counts as not
-       passed.
+     - A status that leaves the lane at edge 1, the first core edge that
+       samples ``rst_n`` low, reaches the engine ahead of ``lr_active`` and is
+       acted on. Any later status is lost with the queue, and its unit counts
+       as not passed.
    * - Lane reset and unit commands on their way
-     - Commands and bank writes that reach the lane's port registers while its
-       clk_core side is in reset are dropped. The engine frees the lane's
-       unfinished entries without an answer.
+     - Commands and bank writes sampled at edge 1 or later are dropped, and
+       the lane accepts again from edge 1 after ``rst_n`` rises. The engine
+       frees the lane's unfinished entries without an answer.
    * - Retired record and a final that depends on it
      - Records go first. A final is sent only after every record that its
        range needs has been taken.
@@ -530,10 +633,12 @@ each request still acts whole.
      - Assertion is synchronized into each domain. Each crossing flag is a
        pair of toggles that both sides reset to 0, and the minimum reset
        lengths hold both sides in reset together for at least one edge of the
-       slower clock.
+       slower clock. The clk_lane side of a lane has no normal edge between
+       edge 1 of its reset and core edge 6 after release.
    * - Beat of another sector before the 32nd beat
      - The cut-off append fails, its partial buffer is freed, its zone rolls
-       back, and the port does not stall.
+       back, and the port does not stall. The cutting beat is judged as the
+       first beat of its own transfer.
    * - Traffic before start-up is done
      - The ingest and AXI4-Lite ready outputs are low, and the lanes are held
        in reset, until start-up ends. A second align pulse is ignored.

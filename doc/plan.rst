@@ -41,11 +41,11 @@ pointer by 32 sectors and puts a ``CPL_RETIRED`` record on the completion port.
 An append's ``CPL_FINAL`` follows once the write pointer has passed its last
 sector.
 
-The return path from a lane to the write pointer is fixed. A status that leaves
-a lane's output register at core edge 0 passes the two transport registers at
-edges 1 and 2 and the scoreboard's input register at edge 3, marks its entry
-at edge 4, and a retire moves the write pointer at edge 5, within the six
-cycles allowed.
+The return path from a lane to the write pointer is fixed. A status at a
+lane's pins in core cycle 0 is in the two transport registers in cycles 1 and
+2 and in the scoreboard's input register after that, marks its entry in cycle
+3 and retires in cycle 4. The write pointer register takes its new value at
+core edge 5, within the six cycles allowed.
 
 As an example, take zone 3 with its write and allocation pointers at 24. An
 append of 16 sectors gets LBA ``{3, 24}``, covers offsets 24 to 39, finishes
@@ -124,12 +124,17 @@ specification.
 
 #. A sector's 32 beats are contiguous on the data port. The packer therefore
    keeps only one partial sector. A beat of another sector before the 32nd beat
-   fails the append that was cut off and frees its partial buffer, and the new
-   beat is taken as the start of its own sector.
+   fails the append that was cut off, frees its partial buffer and rolls its
+   zone back, as a CRC error does, because the unit could otherwise never be
+   complete. The new beat is taken as the start of its own sector.
 
-#. A unit gets its die when it is assigned. The allocator takes the next die in
-   round-robin order that is ready and has no unit loading. Dies use cache
-   program, so a die holds at most two units, one programming and one loading.
+#. A unit gets its entry and die when it is assigned. The allocator takes the
+   lowest free entry below ENTRY_LIMIT, and the next die in round-robin order,
+   counting from the die it gave out last, that is ready and has no unit
+   loading. Dies use cache program, so a die holds at most two units, one
+   programming and one loading. A unit stops loading at its
+   ``ST_PROG_STARTED``, ``ST_CRC_FAIL`` or ``ST_ABORT_DONE``, and the top sends
+   no sector of a die's next unit before then.
 
 #. Sector order within a unit is free. A sector takes any free buffer of its
    die's slot and carries its column to the lane. Each buffer is a credit that
@@ -139,6 +144,8 @@ specification.
 
 #. A unit is programmed once all 32 columns are in the die. The lane sends the
    program only after the die has reported the status of its previous program.
+   A unit with a CRC error is never programmed, and the lane reports it
+   without waiting for the die.
 
 #. The engine closes partial units itself with pad sectors, which the lane
    generates as zeros with a correct CRC. Pads are started by a flush or finish
@@ -165,7 +172,40 @@ specification.
 
 #. After every lane reset the lane resets its four dies and reports each one
    ready. The top allocates no unit to a die before that report, so a status
-   from a program that outlived the reset can never reach a reused entry.
+   from a program that outlived the reset can never reach a reused entry. The
+   lane first waits out a quiet time in which it ignores every channel status,
+   so that the answer to a die reset sent before the lane reset cannot be
+   taken for the new one.
+
+Engine pipeline
+---------------
+
+The assign stage handles one command at a time, so no allocation pointer has
+to be forwarded between its stages. The message model found that a
+two-stage assign without that bypass gives two appends the same offset
+(the design review, B2). An append to a resident zone takes 8 + 2 x (units it
+starts) core cycles in the stage, and a slot fill from the zone table adds
+about 5. A zone command wins over a waiting ingest command, and a due idle pad
+goes before either.
+
+Only one pad job runs at a time, and commands wait for it. The least recently
+used slot is chosen by fills and commits. A slot is released only when its
+write pointer equals its allocation pointer, no pad runs and no retire record
+of it is pending. The idle timer of a slot restarts on every sector and every
+assignment of its zone.
+
+Finals come from a walker that visits the 64 tags in turn, one tag table read
+per step, sharing the read port with the packer's first-beat lookup. A final
+therefore leaves up to one walk (64 steps or more) after the write pointer
+passes its append. A rollback fails the zone's tags through one sweep of the
+tag table (at least 66 steps), and the assign stage holds that zone for about
+70 cycles meanwhile. Releasing a slot and a zone RESET of a resident zone also
+wait one walk.
+
+A data beat at the engine's input in cycle 0 is on the arm's write bus in
+cycle 5. ``UC_SECTOR`` follows the sector's last write half by 2 cycles, and
+``UC_PROGRAM`` follows the unit's 32nd ``UC_SECTOR`` by 1 cycle. The lane's
+tap registers load only messages for their own lane.
 
 Clocks
 ------
@@ -188,10 +228,14 @@ The root clock (clk_root) is ``clk_test`` when ``scan_mode`` is high and
 eight lane dividers are placed at the top, each lane's divider next to that
 lane's clock pins, because a clock generated inside a hardened partition has no
 place in its timing view. Each divider output passes a bypass mux, which selects
-clk_root in scan mode, and then a clock buffer. The generated clock is defined
-on that buffer's output and enters the lane at its ``clk_lane`` pin. The lane's
-``clk_core`` pin is fed from the same tap through one delay cell of about
-35 ps, which matches part of the divider's delay. At the lane pins clk_lane
+clk_root in scan mode, and then a clock buffer. The generated clocks are
+defined on those buffers' outputs, ``u_clocking/u_cfg_clk_buf/u_buf/Y`` for
+clk_cfg and ``u_clocking/u_lane_clk_buf{k}/u_buf/Y`` for lane k, and each lane
+clock enters its lane at the ``clk_lane`` pin. The lane's ``clk_core`` pin is
+fed from the same tap through one delay cell of about 35 ps
+(``u_clocking/u_lane_core_delay{k}/u_delay``), which matches part of the
+divider's delay. The clock buffers and delay cells are BUFx4, and the root mux
+and bypass muxes are AO22x2. At the lane pins clk_lane
 therefore arrives about 55 ps after clk_core in func mode and about 10 ps after
 it in shift mode. The lane's constraints give each clock pin that offset as
 source latency, per mode.
@@ -204,28 +248,42 @@ under a valid, toggle or pointer protocol, all timed by STA. Synchronizers sit
 only on the asynchronous reset inputs. The crossing registers between clk_core
 and clk_lane are all inside the lanes.
 
+Every clk_core signal that enters clk_lane or clk_cfg is taken first by a plain
+flop of that domain, and every flop enable and clock-gate enable in a divided
+domain comes only from that domain's own flops. No clk_core register may sit
+in the enable cone of a clock gate or flop enable of clk_lane or clk_cfg. The
+reason is that a divided clock and clk_core rise on the same edge. In
+zero-delay simulation the divided clock's gate latch then closes on the old
+enable while plain flops take the new data, and the gated netlist does the
+opposite, so the two disagree. The first RTL had such a gate on the gearbox's
+holding register, which lost a sector's first word.
+``scripts/check_gate_enables.py`` synthesizes both levels, lists every clk_core
+register in such a cone and fails on any. It is not yet a make target.
+
 Align timing
 ~~~~~~~~~~~~
 
 The dividers have no reset and run freely from power-up, so the divided clocks
-keep running through every reset. ``div_align`` is registered on clk_core. Take
-edge A as the clk_core edge at which that register first captures the pulse
-high after a core reset has been released. At edge A+1 the clk_cfg divider and
-all eight lane dividers are loaded together, each with its output low, and from
-then on every divided clock has its rising edges on fixed core edges:
+keep running through every reset, the core reset included. ``div_align`` is
+registered on clk_core. Take edge S as the clk_core edge at which that register
+first captures the pulse high after a core reset. At edge S+1 the clk_cfg
+divider and all eight lane dividers are loaded together, and every divided
+clock is low after that edge. From then on every divided clock rises on fixed
+core edges:
 
 ============  ==========================================================
 Clock         Rising edges after the align pulse
 ============  ==========================================================
-clk_cfg       A+2, A+4, A+6 and every second core edge after
-clk_laneK     A+2, A+6, A+10 and every fourth core edge after, every K
+clk_cfg       S+2+2n (S+2, S+4, S+6, ...)
+clk_laneK     S+2+4n (S+2, S+6, S+10, ...), the same for every K
 ============  ==========================================================
 
-A pulse that is high for more than one cycle acts only at its first sampled
-edge, and every later pulse is ignored until the next core reset. A pulse
-sampled while the core reset is still asserted is ignored too. The SoC's channel controllers and its
-AXI4-Lite master load their own dividers from the same pulse so that their
-first rising edge is also at A+2.
+The pulse must be sampled on the third clk_core edge after ``rst_core_n``
+rises, or later. An earlier pulse can still meet the synchronized core reset
+and is then lost. A pulse that is high for more than one cycle acts only at its
+first sampled edge, and every later pulse is ignored until the next core
+reset. The SoC's channel controllers and its AXI4-Lite master load their own
+dividers from the same pulse so that their first rising edge is also at S+2.
 
 Resets
 ------
@@ -258,24 +316,45 @@ only once it has completed.
 
 A lane reset alone resets one lane. The top's lane reset k is the OR of the
 synchronized ``rst_lane_n[k]``, the core reset and the start-up hold, and it is
-registered before it leaves the top as the lane's ``rst_n``. The lane registers
-``rst_n`` once on clk_core, which resets its clk_core side, and registers that
-again on clk_lane, which resets its clk_lane side. Counting from the core edge
-at which ``rst_n`` falls at the lane pin as edge 0, the lane's clk_core side is
-in reset from edge 1, and ``st_valid`` is low and ``lr_active`` high at the
-lane's pins from edge 2. A status that left the status queue before that still
-reaches the engine ahead of ``lr_active``. Bank writes and unit commands that
-reach the lane's port registers while its clk_core side is in reset are
-dropped. The clk_lane side must enter reset no later than the clk_core side,
-because the sequencer's crossing toggles would otherwise show a stale sector or
-program to a clk_lane side that is still running. A channel transfer in
-progress is cut off by the reset.
+registered before it leaves the top as the lane's ``rst_n``. The lane
+registers ``rst_n`` on clk_core, and its clk_lane side takes both that
+registered reset and a clk_lane copy of it. The table counts clk_core edges at
+the lane, with edge 1 the first edge that samples the new level of ``rst_n``.
+
+=========  ===========================================  ==========================================
+Edge       Entering reset                               Leaving reset
+=========  ===========================================  ==========================================
+1          the clk_core side stops accepting, so bank   the clk_core side accepts again
+           writes and unit commands sampled at edge 1
+           or later are dropped
+2          the clk_core side is reset, ``lr_active``    ``lr_active`` falls
+           rises and ``st_valid`` is forced low
+2 to 5     the clk_lane side is reset at the first
+           lane edge after edge 1
+6 to 9                                                  first normal edge of the clk_lane side
+=========  ===========================================  ==========================================
+
+A status that left the lane at edge 1 still leaves, and it reaches the engine
+ahead of ``lr_active``. The clk_lane side has no normal edge after edge 1, so
+it can start neither a program nor a sector that the top has already written
+off. A channel transfer in progress is cut off by the reset. The top's
+registers that carry ``lr_active`` to the engine reset to 1.
 
 While the engine sees ``lr_active`` it ignores the lane's status and credits,
 fails every unit of that lane that has not passed (which rolls each zone back),
 frees those entries without an abort, marks all 16 buffers of the lane free and
-marks its dies not ready. After release the lane sends ``CH_DIE_RESET`` to each
-die, and the dies get new units only after their ``ST_DIE_READY``.
+marks its dies not ready. Units killed this way are not counted in
+CNT_UNIT_FAIL.
+
+After leaving reset the lane waits 72 lane cycles, ignoring every channel
+status, and then sends ``CH_DIE_RESET`` to each die. A die gets
+``ST_DIE_READY`` after its ``CHS_RESET_DONE``, and the engine gives it units
+only after that. The quiet time is there because a die reset sent before the
+lane reset may still be running in the die. The channel controller must answer
+a die reset within 64 lane cycles of taking it, so its answer lands in the
+quiet time, and it must hold every command to a die until that die's reset has
+finished. The message model found the fault that this closes (the design
+review, B1).
 
 A core reset resets all of this at once. The divided clocks keep running, and
 the lanes stay in reset until start-up is done.
@@ -285,16 +364,17 @@ Start-up
 
 After a core reset is released, the engine runs once both of these are done:
 
-#. The first ``div_align`` pulse has loaded the dividers at edge A+1, and
-   the lanes have then been held in reset for eight more clk_lane periods. Each
-   lane's ``rst_n`` rises at edge A+34, on the ninth lane edge.
+#. The first ``div_align`` pulse has loaded the dividers at edge S+1, and the
+   lanes have then been held in reset for eight more clk_lane periods. Each
+   lane's ``rst_n`` rises at edge S+34, on the ninth lane edge.
 #. The zone table has been written, all 256 zones EMPTY with both pointers 0
-   and capacity 0x80000. The table takes 256 core cycles from the release of
-   the core reset, and the start-up counter allows 288.
+   and capacity 0x80000. The 256 writes are done 257 core cycles after the
+   release of the core reset.
 
-The internal run signal then rises, STATUS.running reads 1, and the ingest and
-AXI4-Lite ready outputs may rise. Until then every ready output of the design is
-low.
+The internal run signal rises at the later of edge S+34 and 289 core cycles
+after the core reset's release. STATUS.running then reads 1, and the ingest
+and AXI4-Lite ready outputs may rise. Until then every ready output of the
+design is low.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -304,33 +384,28 @@ synchronizer that it feeds, and then long enough that every pipeline and
 handshake it clears is held in reset on both sides of each crossing. Lengths
 are counted in clk_core cycles of 1.176 ns, with clk_core running.
 
-rst_core_n
-   The clk_cfg synchronizer must see the input low at one clk_cfg edge, which
-   takes at most three core cycles from any start. Every clk_core and clk_cfg
-   register behind it has a synchronous reset and is cleared on its first
-   edge in reset, and the lanes are covered by the start-up hold, which keeps
-   them in reset for eight lane periods after the align load. The derived
-   minimum is 4 core cycles. We specify **16 clk_core cycles**.
+==============  ==========  =========  ==============================================
+Reset           Specified   Needed     What sets the need
+==============  ==========  =========  ==============================================
+rst_core_n      16          3          the clk_cfg synchronizer must see the input
+                                       low at one clk_cfg edge, and every register
+                                       behind it is cleared on its first edge in
+                                       reset, while the start-up hold covers the lanes
+rst_cfg_n       16          3          the same clk_cfg synchronizer, and the
+                                       clk_core copy that clears the counters
+rst_lane_n[k]   32          about 9    the clk_lane side must see one lane edge in
+                                       reset, and the clk_core side must still be in
+                                       reset when the last unit command that the
+                                       engine sent before it saw ``lr_active``
+                                       reaches the lane (engine input register,
+                                       synchronizer, two transport registers, the
+                                       engine's reaction, and the corner and tap
+                                       registers on the way back)
+==============  ==========  =========  ==============================================
 
-rst_cfg_n
-   The same clk_cfg synchronizer argument gives 3 core cycles, and the clk_core
-   copy that clears the counters needs two. The settings transfer and the zone
-   command handshake are each one flag that is cleared whole on the clk_cfg
-   side. The derived minimum is 4 core cycles. We specify **16 clk_core
-   cycles**.
-
-rst_lane_n[k]
-   The lane's clk_lane side must see the reset at one lane edge at least, which
-   needs ``rst_n`` low for four core cycles, and two lane edges for margin need
-   eight. The engine must also still find the lane's clk_core side in reset
-   when the last unit command that it sent before seeing ``lr_active`` arrives.
-   That command can leave the engine as late as cycle 4, passes the corner and
-   tap registers, reaches the lane's port register at edge 7 and is checked in
-   cycle 7, so ``rst_n`` must stay low through cycle 6. With one cycle for the
-   engine's input register and one for the synchronizer, the derived minimum is
-   9 core cycles. We specify **32 clk_core cycles** (8 clk_lane periods),
-   which also leaves the engine time to free the lane's entries while
-   ``lr_active`` is high.
+We specify 16, 16 and 32 clk_core cycles, well above the need. The 32 cycles
+(eight lane periods) also give the engine time to free the lane's entries while
+``lr_active`` is high.
 
 Modes
 -----
@@ -359,8 +434,16 @@ program time is at most that interval. The full ingest rate is therefore
 sustained for program times up to about 38.5 us. When one lane's four dies take
 that lane's full 3.4 GB/s, each die receives a unit every 4,096 lane cycles
 (19.3 us), which is the bound on the program time there. The testbench's
-channel controller model must use program times within these bounds in the
-sustained workload.
+channel controller model uses 1,024 lane cycles (4.8 us) in the sustained
+workload, well within both bounds.
+
+The workload run (``+test=workload``) measured ``FIGURE ingest_rate_pct``
+100.00 and ``FIGURE drain_rate_pct`` 100.00. The drain rate counts a sector as
+held from its last ingest beat plus the smallest ingest-to-channel latency
+seen on its channel. The single run (``+test=single``) gave one unit's data
+98.47% of one lane's rate, and a 64 KiB append sent in offset order 27.92% of
+the ingest rate. These are RTL simulation figures in Verilator, so no SRAM
+timing enters them.
 
 The scoreboard depth follows from the same figures. An entry lives from
 assignment until retire, that is one loading period plus one program time.
@@ -378,7 +461,14 @@ earlier unit of their zone, which helps when program times differ between dies.
 Any depth from 32 to 96 is legal. The entry field is 7 bits wide on every port,
 so the lane does not depend on the depth. The testbench never overrides
 ``SB_DEPTH``, and it uses the ENTRY_LIMIT register to run the engine with fewer
-entries.
+entries. In the depth run (``+test=depth``) the first unit of a die's next
+burst waited 8 core cycles for its entry with 64 entries and 8,217 cycles with
+32.
+
+The scoreboard is the largest unit of the engine (see Cell counts below). A
+smaller depth would shrink it, but a burst striped over all 32 dies would then
+stall as shown above, so ``SB_DEPTH`` stays 64. The cell count at other depths
+has not been measured.
 
 Floorplan
 ---------
@@ -391,26 +481,36 @@ and the bank SRAM (33.25 by 84 um, 2,793 um\ :sup:`2`). With A\ :sub:`cells`
 the lane's cell area at placement, the core area is
 (A\ :sub:`cells` + 2,793) / 0.58.
 
-The RTL synthesis of the lane (Yosys with the ASAP7 RVT libraries at SS,
-1,176 ps) measures 7,232 cells and 1,264 um\ :sup:`2`, of which 1,727 are
-flip-flops. The flip-flops were mapped to cells of the same area as the scan
-flip-flops that replace them in the flow, so scan adds almost nothing to this
-figure. Placement repair adds about 5% and tap cells about 1% of the core,
-which gives A\ :sub:`cells` of about 1,330 um\ :sup:`2` and a core of about
-7,160 um\ :sup:`2`.
+The first synthesis of the lane (lane-synth-1, Yosys with the ASAP7 LVT and
+RVT libraries at the slow corner) gave 8,927 cells with 1,727 flip-flops and
+1,243 um\ :sup:`2` of cell area, and the tap and end cells add 29 um\ :sup:`2`.
+The flip-flops are mapped to cells of the same area as the scan flip-flops that
+replace them in the flow, so scan adds almost nothing. The core for 58% is then
+(1,243 + 29 + 2,793) / 0.58 = 7,008 um\ :sup:`2`.
 
 The height is fixed at 120 um. It holds the 84 um SRAM with its 5 um keep-outs
 and rows above and below it for the bank's port and read registers, and four
 lanes with their channels fit in the top's west column at that height. The
-width then follows from the area, 7,160 / 120 = 59.7 um, rounded up to the
-site grid: the lane is **60.048 by 120 um**. The first lane placement confirms
-the utilization, and the width is refit from its measured cell area if it
-lands outside 55% to 60%. After the clock tree and timing repair the
-utilization will be several points higher.
+core is 58.968 by 119.34 um (1,092 sites by 442 rows), inset by one row and
+four sites, so the lane is **59.4 by 120 um**. The inset keeps the M1 and M2
+rails off the boundary, and only the M6 straps become supply pins.
 
 The architecture's first estimate of 20,000 cells per lane gave 80 by 120 um.
-The measured lane is about a third of that, and we size the outline from the
-measurement.
+The lane measured under half of that, and we size the outline from the
+measurement. The utilization grows through the flow:
+
+==================  =================  ============  ==========
+Run                 Stage              Cell area     Utilization
+==================  =================  ============  ==========
+lane-synth-1        synthesis          1,243 um2     57.9%
+lane-place-1        placement          1,518 um2     61.7%
+lane-cts-2          clock tree         1,795 um2     65.6%
+lane-route-2        routed             1,747 um2     64.9%
+==================  =================  ============  ==========
+
+The routed lane of lane-route-2 has 11,756 cells, 1,434 of them hold buffers,
+and no SLVT cell. Clock tree and hold repair account for most of the growth
+(lane-cts-1).
 
 The SRAM stands flush with the east edge in R0, 5 um above the south edge, so
 its pin edge faces the logic to its west. Its keep-out is 5 um on the west,
@@ -432,9 +532,9 @@ out as M6 stripes for the top's grid to connect.
 Top
 ~~~
 
-The die is an L of 470 by 560 um. The DRAM PHY takes 45% of the width and 55%
-of the height out of the northeast corner, which leaves a notch of about
-211.5 by 308 um above x = 258.5 um and y = 252 um. The notch has no rows, a hard
+The die is an L of 470.016 by 560.52 um (top-floorplan-1). The DRAM PHY takes 45% of the width and 55%
+of the height out of the northeast corner, which leaves a notch of
+about 211.5 by 308 um above x = 258.498 um and y = 252.18 um. The notch has no rows, a hard
 placement blockage and a routing obstruction on every layer, and the two edges
 that face the PHY carry no pins.
 
@@ -450,21 +550,27 @@ need about 660 um.
 =========  ========  ==================  ==================  =========================
 Instance   Channel   Lower left (um)     Upper right (um)    Channel pins at the die
 =========  ========  ==================  ==================  =========================
-u_lane4    4 (W0)    (0, 12)             (60.05, 132)        west edge, y 0 to 12
-u_lane5    5 (W1)    (0, 144)            (60.05, 264)        west edge, y 132 to 144
-u_lane6    6 (W2)    (0, 276)            (60.05, 396)        west edge, y 264 to 276
-u_lane7    7 (W3)    (0, 408)            (60.05, 528)        west edge, y 396 to 408
-u_lane0    0 (S0)    (72.05, 1.08)       (132.10, 121.08)    south edge, under the lane
-u_lane1    1 (S1)    (144.10, 1.08)      (204.14, 121.08)    south edge, under the lane
-u_lane2    2 (S2)    (216.14, 1.08)      (276.19, 121.08)    south edge, under the lane
-u_lane3    3 (S3)    (288.19, 1.08)      (348.24, 121.08)    south edge, under the lane
+u_lane4    4 (W0)    (0.576, 12.0)       (59.976, 132.0)     west edge, y 0 to 12
+u_lane5    5 (W1)    (0.576, 144.0)      (59.976, 264.0)     west edge, y 132 to 144
+u_lane6    6 (W2)    (0.576, 276.0)      (59.976, 396.0)     west edge, y 264 to 276
+u_lane7    7 (W3)    (0.576, 408.0)      (59.976, 528.0)     west edge, y 396 to 408
+u_lane0    0 (S0)    (71.952, 1.08)      (131.352, 121.08)   south edge, under the lane
+u_lane1    1 (S1)    (143.376, 1.08)     (202.776, 121.08)   south edge, under the lane
+u_lane2    2 (S2)    (214.752, 1.08)     (274.152, 121.08)   south edge, under the lane
+u_lane3    3 (S3)    (286.176, 1.08)     (345.576, 121.08)   south edge, under the lane
 =========  ========  ==================  ==================  =========================
 
-With the architecture's 80 um estimate the same rules put S0 at x = 92 um and
-end the row at 448 um. Each west lane's channel wires leave its south edge
+These are the positions of top-floorplan-1. The floorplan script derives the
+south row from the lane's width, so with the architecture's 80 um lane the
+same rules put S0 at x = 92 um. The south row now ends at 345.6 um, which leaves
+an east end about 124 um wide for ingest, completion and configuration. The
+channel width check (``make channel-widths``) on the top's placed database
+measured the gaps between S0 and S1 and between S2 and S3 at 12.024 um, 24 nm
+over the 12 um limit, because each lane is snapped to the site and track grid.
+The check fails until the floorplan puts those gaps on the limit. Each west lane's channel wires leave its south edge
 westward through the channel below it, and its core-side wires leave its north
-edge eastward through the channel above it, which is why the two pin groups sit
-in opposite halves of the lane. Soft blockages keep placed logic out of the
+edge eastward through the channel above it, which is why the two pin groups
+sit in opposite halves of the lane. Soft blockages keep placed logic out of the
 channels, and buffers may still go there.
 
 A channel carries 168 wires. On the 11 um of west edge in front of a channel,
@@ -495,6 +601,21 @@ PHY-facing edges                       none
 =====================================  ==================================================  ========
 
 The top routes signals on M2 to M7 and may use M8 and M9 for its supply grid.
+
+Cell counts
+~~~~~~~~~~~
+
+The architecture estimated 18,000 cells for the top. The engine alone is
+42,569 cells at ``SB_DEPTH`` 64 in its own synthesis with clock gating, and the
+whole top about 51,000 in that synthesis. The scoreboard (about 18,800) and
+the tag table (about 8,300) are the largest units. These counts come from the
+engine's synthesis script and have no run record yet. The flow's synthesis of
+the top, which is the figure of record, gave 80,125 cells with 14,826
+flip-flops (top-floorplan-1), and 81,368 cells of 10,861 um\ :sup:`2` after
+the third placement (top-place-3). Either way the top's own cells take a
+small part of the 197,400 um\ :sup:`2` L-shaped core, which is 35% used with
+the lanes included (top-place-3), so the outline is set by the lanes and the
+PHY and the overrun costs no area.
 
 Clock plan
 ----------
@@ -534,9 +655,18 @@ hold buffers on the core-to-lane bus and the slow corner the setup on the
 status return.
 
 Neither level's own sign-off sees a register inside a lane from the top. A flat
-timing script therefore reads both levels' netlists and each lane copy's
-parasitics, and reports insertion, skew and the clk_core to clk_lane skew at
-the crossing registers of every lane, in both modes and at both corners.
+timing script (``make flat-timing``) therefore reads both levels' netlists and
+each lane copy's parasitics, and reports insertion, skew and the clk_core to
+clk_lane skew at the crossing registers of every lane, in both modes and at
+both corners.
+
+Only the lane's own tree has been built so far. After its clock tree the mean
+arrivals at the slow corner were 215.5 ps for clk_core and 274.5 ps for
+clk_lane, 55 ps of which is the source latency, so the two clocks reach the
+crossing registers about 59 ps apart (lane-cts-1). The top's clock tree has not
+been run, so the insertion budget above is still an estimate, and the flat
+timing script fails until the top is routed. The crossing skew in shift mode
+is not measured yet.
 
 Port timing budgets
 -------------------
@@ -590,35 +720,58 @@ The cell power of each level is to be measured by the power run of the
 sustained workload on that level's final netlist, and the grid pitch of each
 level is set from it.
 
+The flow's own estimate of the lane's drop at the slow corner is 0.47% on VDD
+and 0.49% on VSS with the M5 straps at 2.7 um (lane-route-2, down from 0.81%
+and 0.96% in lane-route-1). It rests on the estimated macro power, so it is an
+estimate. Sign-off's IR check at the typical corner with the workload's
+activity will measure both levels, and it has not been run.
+
 Targets
 -------
 
 All timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold is also met
-at FF.
+at FF. The last column gives the best figure so far and the run that made it.
+Every timing figure of the lane includes paths to and from the bank SRAM,
+whose only view is typical (derated by 10%), so those figures are estimates,
+and none of them is a sign-off figure yet.
 
-==============================================  ================================
-Target                                          Value
-==============================================  ================================
-clk_core period                                 1.176 ns (850 MHz)
-setup uncertainty                               3% of each period
-hold uncertainty                                10 ps
-ingest and completion port delay                470 ps, in and out
-AXI4-Lite port delay                            1,180 ps, in and out
-channel port delay                              2,590 ps, from the lane's
-                                                ``clk_lane`` pin
-skew within each clock, all lanes included      100 ps
-clk_core to clk_lane skew at crossing           100 ps
-registers
-insertion delay, clk_core                       600 ps
-insertion delay, divided clocks                 710 ps
-lane utilization                                58%
-channel between partitions                      12 um at most
-SLVT cells                                      25% of cells at most
-static IR drop                                  3% per rail (1% lane, 2% top)
-sustained ingest                                one beat per core cycle
-                                                (``FIGURE ingest_rate_pct``)
-lane drain                                      one beat per lane cycle while
-                                                a sector is ready and the
-                                                channel is ready, at least 99%
-                                                (``FIGURE drain_rate_pct``)
-==============================================  ================================
+=============================  ========================  ============================================
+Target                         Value                     Measured so far
+=============================  ========================  ============================================
+clk_core period                1.176 ns (850 MHz)        lane routed: setup WNS +196.0 ps on
+                                                         clk_core and +114.8 ps on clk_lane, hold
+                                                         +7.3 ps at FF, estimates (lane-route-2);
+                                                         top placed with ideal clocks: clk_core
+                                                         -15.1 ps (top-place-3)
+setup uncertainty              3% of each period         in the SDC of both levels
+hold uncertainty               10 ps                     in the SDC of both levels
+ingest and completion port     470 ps, in and out        not measured, needs the routed top
+delay
+AXI4-Lite port delay           1,180 ps, in and out      not measured, needs the routed top
+channel port delay             2,590 ps, from the        1.5 ns or more of slack at the top's
+                               lane's ``clk_lane`` pin   placement, estimate (top-place-3)
+skew within each clock, all    100 ps                    not measured, needs the top's clock tree
+lanes included                                           and the flat timing script
+clk_core to clk_lane skew at   100 ps                    about 59 ps inside one lane at SS
+crossing registers                                       (lane-cts-1), estimate, func only
+insertion delay, clk_core      600 ps                    215.5 ps mean inside the lane (lane-cts-1);
+                                                         the top's tree is not built
+insertion delay, divided       710 ps                    274.5 ps mean inside the lane (lane-cts-1)
+clocks
+lane utilization               58%                       57.9% at synthesis (lane-synth-1), 64.9%
+                                                         routed (lane-route-2)
+channel between partitions     12 um at most             12.000 to 12.024 um, two gaps over
+                                                         (``make channel-widths``)
+SLVT cells                     25% of cells at most      0% in the lane (lane-route-2); the top is
+                                                         not routed
+static IR drop                 3% per rail (1% lane,     lane 0.49% flow estimate (lane-route-2);
+                               2% top)                   sign-off not run
+sustained ingest               one beat per core cycle   100.00% (``+test=workload``)
+                               (``FIGURE
+                               ingest_rate_pct``)
+lane drain                     at least 99% of lane      100.00% (``+test=workload``)
+                               cycles with a sector
+                               and a ready channel
+                               (``FIGURE
+                               drain_rate_pct``)
+=============================  ========================  ============================================
