@@ -345,10 +345,10 @@ module zae_assign
     end
   end
 
-  always_comb begin
-    for (int s = 0; s < OPEN_SLOTS; s++) begin
-      idle_due[s] = slot_valid[s] && (slot_idle[s] == 4'd9) && (slot_ap[s][4:0] != 5'd0);
-    end
+  // A generate loop keeps the slot index constant, because Icarus cannot take a part
+  // select after a variable index into a packed array.
+  for (genvar s = 0; s < OPEN_SLOTS; s++) begin : idle_check
+    assign idle_due[s] = slot_valid[s] && (slot_idle[s] == 4'd9) && (slot_ap[s][4:0] != 5'd0);
   end
 
   zae_first_one #(.WIDTH(16)) u_idle (
@@ -482,7 +482,11 @@ module zae_assign
         A_DECIDE: begin
           if (cur_zone_cmd) begin
             zone_remote <= !looked_hit;
-            state <= looked_hit ? A_ZONE_LOCAL : A_ZONE_WAIT;
+            if (looked_hit) begin
+              state <= A_ZONE_LOCAL;
+            end else begin
+              state <= A_ZONE_WAIT;
+            end
           end else if (looked_tag_busy) begin
             result_status <= STS_TAG_BUSY;
             state <= A_EMIT;

@@ -295,10 +295,8 @@ module zae_engine
   );
 
   // write pointers in units
-  always_comb begin
-    for (int s = 0; s < OPEN_SLOTS; s++) begin
-      slot_wp_unit[s] = slot_wp[s][19:5];
-    end
+  for (genvar s = 0; s < OPEN_SLOTS; s++) begin : slot_unit
+    assign slot_wp_unit[s] = slot_wp[s][19:5];
   end
 
   zae_tag_table u_tag_table (

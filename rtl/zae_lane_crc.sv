@@ -32,23 +32,25 @@ module zae_lane_crc
   endfunction
 
   // The update is linear, so each remainder bit is the parity of a fixed set of
-  // {beat, remainder} bits. Writing it as a mask keeps the xor trees balanced.
-  function automatic logic [31:0][INPUTS-1:0] update_matrix();
-    logic [31:0][INPUTS-1:0] matrix;
-    logic [INPUTS-1:0]       unit_input;
-    logic [31:0]             column;
+  // {beat, remainder} bits. Writing it as a mask keeps the xor trees balanced. Row i
+  // of the mask sits at bits [i*INPUTS +: INPUTS] of one flat vector, because Icarus
+  // does not take packed array parameters.
+  function automatic logic [32*INPUTS-1:0] update_matrix();
+    logic [32*INPUTS-1:0] matrix;
+    logic [INPUTS-1:0]    unit_input;
+    logic [31:0]          column;
     for (int k = 0; k < INPUTS; k++) begin
       unit_input = '0;
       unit_input[k] = 1'b1;
       column = advance(unit_input[31:0], unit_input[INPUTS-1:32]);
       for (int i = 0; i < 32; i++) begin
-        matrix[i][k] = column[i];
+        matrix[i*INPUTS+k] = column[i];
       end
     end
     return matrix;
   endfunction
 
-  localparam logic [31:0][INPUTS-1:0] MATRIX = update_matrix();
+  localparam logic [32*INPUTS-1:0] MATRIX = update_matrix();
 
   logic [31:0] remainder;
   logic [31:0] start_value;
@@ -58,7 +60,7 @@ module zae_lane_crc
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      next_value[i] = ^({data, start_value} & MATRIX[i]);
+      next_value[i] = ^({data, start_value} & MATRIX[i*INPUTS +: INPUTS]);
     end
   end
 

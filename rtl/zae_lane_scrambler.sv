@@ -23,23 +23,25 @@ module zae_lane_scrambler
     return sequence_bits[BEAT_W+30:31];
   endfunction
 
-  // each keystream bit as the parity of a fixed set of window bits
-  function automatic logic [BEAT_W-1:0][30:0] expand_matrix();
-    logic [BEAT_W-1:0][30:0] matrix;
-    logic [30:0]             unit_window;
-    logic [BEAT_W-1:0]       column;
+  // Each keystream bit is the parity of a fixed set of window bits. Row j of the mask
+  // sits at bits [j*31 +: 31] of one flat vector, because Icarus does not take packed
+  // array parameters.
+  function automatic logic [BEAT_W*31-1:0] expand_matrix();
+    logic [BEAT_W*31-1:0] matrix;
+    logic [30:0]          unit_window;
+    logic [BEAT_W-1:0]    column;
     for (int k = 0; k < 31; k++) begin
       unit_window = '0;
       unit_window[k] = 1'b1;
       column = expand(unit_window);
       for (int j = 0; j < BEAT_W; j++) begin
-        matrix[j][k] = column[j];
+        matrix[j*31+k] = column[j];
       end
     end
     return matrix;
   endfunction
 
-  localparam logic [BEAT_W-1:0][30:0] MATRIX = expand_matrix();
+  localparam logic [BEAT_W*31-1:0] MATRIX = expand_matrix();
 
   logic [30:0] state;
   logic [30:0] start_state;
@@ -48,7 +50,7 @@ module zae_lane_scrambler
 
   always_comb begin
     for (int j = 0; j < BEAT_W; j++) begin
-      keystream[j] = ^(start_state & MATRIX[j]);
+      keystream[j] = ^(start_state & MATRIX[j*31 +: 31]);
     end
   end
 

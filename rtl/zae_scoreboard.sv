@@ -199,9 +199,14 @@ module zae_scoreboard
       e_head[e] = e_rank[e] == '0;
       e_ready[e] = e_chain[e] && e_head[e] && e_final[e] && e_passed[e];
       e_failed[e] = e_chain[e] && e_final[e] && !e_passed[e];
-      e_lane_reset[e] = lane_reset[e_die[e][2:0]];
       e_rollback[e] = |(slot_rollback & e_slot_hot[e]);
     end
+  end
+
+  // Lane reset by entry, in a generate loop because Icarus cannot take a part select
+  // after a variable index into a packed array.
+  for (genvar e = 0; e < SB_DEPTH; e++) begin : entry_lane
+    assign e_lane_reset[e] = lane_reset[e_die[e][2:0]];
   end
 
   // rank steps, from the retire of the entry's slot
