@@ -9,8 +9,9 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export TMPDIR := /tmp
 
-# Runs repeat exactly only at a fixed thread count.
+# Runs repeat exactly only at a fixed thread count, so each block has its own.
 NUM_CORES := 6
+NUM_CORES_zae_top := 4
 
 # The platform sets DONT_USE_CELLS with '=', so the list only holds from the command line.
 # DFFHQx4 is added because it has no scan twin.
@@ -29,7 +30,7 @@ all: finish
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(or $(NUM_CORES_$(1)),$(NUM_CORES)) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	ZAE_LANE_VIEWS=$(LANE_VIEWS)
 
@@ -173,26 +174,27 @@ lane-views: $(BUILD)/zae_lane/stamps/finish.done
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/zae_lane.gds
 
 # checks
-# ci-place takes the lane through global placement, with the scan chains stitched, and
-# fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro
-# or an unconnected supply. Each SDC is read as the flow reads it and as sign-off does.
+# ci-place takes the lane through placement, with the scan chains stitched after global
+# placement, and fails on an unconstrained endpoint, an SDC name that matches nothing, an
+# illegal macro or an unconnected supply. Each SDC is read as the flow reads it and as
+# sign-off does. The floorplan checks and the early sign-off run want legal rows, so the
+# placement is legalized first (about 25 s more than global placement alone).
 LANE_LOGS := $(BUILD)/zae_lane/logs/asap7/zae_lane/base
 
 .PHONY: ci-place
-ci-place: $(BUILD)/zae_lane/stamps/floorplan.done
-	$(call orfs,zae_lane) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+ci-place: $(BUILD)/zae_lane/stamps/place.done
 	for session in flow:func func:func shift:shift; do \
 	  mode=$${session#*:}; name=$${session%:*}; \
 	  $(call orfs,zae_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \
-	    ZAE_CHECK_DATABASE=3_3_place_gp.odb ZAE_CHECK_SDC=$(CURDIR)/constraints/zae_lane_$$mode.sdc \
+	    ZAE_CHECK_DATABASE=3_place.odb ZAE_CHECK_SDC=$(CURDIR)/constraints/zae_lane_$$mode.sdc \
 	    $$([ $$name = flow ] || echo SIGNOFF_MODE=$$mode) RUN_LOG_NAME_STEM=ci_place_$$name; \
 	  if grep -E "^\[(WARNING|ERROR) STA-[0-9]+\].*'[^']*' not found" $(LANE_LOGS)/ci_place_$$name.log; then \
 	    echo "ci-place: $$mode SDC names something that does not exist"; exit 1; \
 	  fi; \
 	done
-	cp $(LANE_RESULTS)/3_3_place_gp.odb $(BUILD)/zae_lane/placed.odb
+	cp $(LANE_RESULTS)/3_place.odb $(BUILD)/zae_lane/placed.odb
 	$(call orfs,zae_lane) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
-	  ZAE_CHECK_DATABASE=3_3_place_gp.odb RUN_LOG_NAME_STEM=check_floorplan
+	  ZAE_CHECK_DATABASE=3_place.odb RUN_LOG_NAME_STEM=check_floorplan
 
 .PHONY: check-floorplan
 check-floorplan: $(BUILD)/zae_lane/stamps/place.done
@@ -214,3 +216,5 @@ check-floorplan-test: $(BUILD)/zae_lane/stamps/place.done
 
 -include flow/zae_top/top.mk
 -include model/model.mk
+-include scripts/checks.mk
+include ci.mk

@@ -9,6 +9,13 @@ create_clock -name clk_lane -period 4704 [get_ports clk_lane]
 # clk_core branch, so clk_lane reaches its pin about 55 ps after clk_core.
 set_clock_latency -source 55 [get_clocks clk_lane]
 
+# The flow repairs both modes from this file. In shift clk_lane comes only about 10 ps
+# after clk_core, and hold from clk_lane into clk_core (the SRAM address above all) must
+# hold there too, so outside sign-off the early latency is the shift value.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_clock_latency -source -early 10 [get_clocks clk_lane]
+}
+
 set_clock_uncertainty -setup 35.3 [get_clocks clk_core]
 set_clock_uncertainty -setup 141.2 [get_clocks clk_lane]
 set_clock_uncertainty -hold 10 [all_clocks]

@@ -3,12 +3,15 @@ source /opt/signoff/sdc.tcl
 
 # clock
 # In shift the top's root carries clk_test and every divider is bypassed, so both clock pins
-# carry the same clock. clk_lane keeps about 10 ps of the divider's bypass path.
-create_clock -name clk_test -period 10000 [get_ports {clk_core clk_lane}]
-set_clock_latency -source 10 [get_ports clk_lane]
+# carry the test clock. The one on the clk_lane pin is named clk_lane here, because it keeps
+# about 10 ps of the divider's bypass path as source latency, which sign-off takes only on a
+# clock. The two are one clock in phase and are timed together.
+create_clock -name clk_test -period 10000 [get_ports clk_core]
+create_clock -name clk_lane -period 10000 [get_ports clk_lane]
+set_clock_latency -source 10 [get_clocks clk_lane]
 
-set_clock_uncertainty -setup 300 [get_clocks clk_test]
-set_clock_uncertainty -hold 10 [get_clocks clk_test]
+set_clock_uncertainty -setup 300 [get_clocks {clk_test clk_lane}]
+set_clock_uncertainty -hold 10 [get_clocks {clk_test clk_lane}]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

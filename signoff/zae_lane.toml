@@ -2,7 +2,7 @@ include = "signoff/zae_lane.limits.toml"
 design = "designs/zae_lane.json"
 
 # clk_lane is the top's divide-by-four of clk_core, loaded in phase by the align pulse
-related_clocks = [["clk_core", "clk_lane"]]
+related_clocks = [["clk_core", "clk_lane"], ["clk_test", "clk_lane"]]
 
 [files]
 synth = "build/zae_lane/results/asap7/zae_lane/base/1_2_yosys.v"
@@ -63,3 +63,10 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# in shift the test clock on the clk_lane pin carries its own name and source latency
+[[timing.clock]]
+name = "clk_lane"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]

@@ -1,6 +1,7 @@
 # Placement checks for CI: constraints, macros and supplies
 source $::env(SCRIPTS_DIR)/util.tcl
 
+source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ZAE_CHECK_DATABASE)
 source $::env(LAYER_PARASITICS_FILE)
@@ -60,9 +61,7 @@ for {set index 0} {$index < [llength $macros]} {incr index} {
 }
 
 # supplies
-# Cells that placement added have no supply nets until the rules are applied, and cells
-# off their rows miss the rails, so the rules are applied here and the grid is checked
-# for itself.
+# Cells that repair added have no supply nets until the rules are applied again.
 global_connect
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -73,7 +72,7 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
-    if {[catch {check_power_grid -net [$net getName] -floorplanning} message]} {
+    if {[catch {check_power_grid -net [$net getName]} message]} {
       lappend failures "supply net [$net getName]: $message"
     }
   }

@@ -54,4 +54,41 @@ if {[llength $plain]} {
   error "scan_swap: flops without a scan twin: [join $plain {, }]"
 }
 
-puts "scan_swap: $swapped flops swapped to SDFH"
+# clock gate test enables
+# Synthesis ties the test enable of the clock gates that it adds low, so in shift their
+# flops would see no clock. Every gate takes scan_en instead, and a tie left without a
+# load is removed.
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICGx*_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $enable_net} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    $test_enable disconnect
+    lappend ties $net
+  }
+  $test_enable connect $enable_net
+  incr joined
+}
+foreach net [lsort -unique $ties] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+puts "scan_swap: $swapped flops swapped to SDFH, $joined clock gates joined to scan_en"

@@ -14,6 +14,7 @@ ZAE_LANE_RTL = zae_pkg.sv zae_lane.sv zae_lane_bank.sv zae_lane_gearbox.sv zae_l
 
 export VERILOG_FILES      = $(addprefix $(ZAE_ROOT)/rtl/,$(ZAE_LANE_RTL))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT       = $(ZAE_ROOT)/flow/common/synth.tcl
 export SDC_FILE           = $(ZAE_ROOT)/constraints/zae_lane_func.sdc
 
 # SDC_FILE is gone by the clock tree step, which sources the SDC again.

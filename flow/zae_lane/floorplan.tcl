@@ -20,7 +20,7 @@ set bank [lindex $banks 0]
 # The SRAM stands flush with the east edge in R0, so its pin edge faces the logic. Its 5 um
 # keep-out on the west, north and south sides is the row halo (MACRO_ROWS_HALO_X and _Y), so
 # it stands 5 um above the south edge, rounded up to the M4 pitch to put its pins on tracks.
-set keepout 5.0
+set keepout $::env(MACRO_ROWS_HALO_Y)
 set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
 set bank_x [expr {[ord::dbu_to_microns [$core xMax]] - [ord::dbu_to_microns [[$bank getMaster] getWidth]]}]
 set bank_y [expr {ceil(([ord::dbu_to_microns [$core yMin]] + $keepout) / $pitch) * $pitch}]

@@ -1,135 +1,468 @@
-# zae_top clock tree: root at the west-edge entry, a tap at each lane, register trees
+# zae_top clock tree: designed clk_core trunk from the west-edge root, taps at the lanes, register trees
 
 # The flow sources this file twice, as PRE_CTS_TCL ahead of the tree builder and as
-# POST_CTS_TCL after it.
+# POST_CTS_TCL after it. Hooks run inside a procedure, so shared state lives in ::zae_clock.
 set block [ord::get_db_block]
 
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 
-# Moves an instance's lower left corner to x y (um). Detailed placement legalizes it after.
 proc put_near {inst x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
 }
 
-if {![info exists ::zae_tree_started]} {
-  set ::zae_tree_started 1
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A clock buffer at x y (um) with a new output net of the same name.
+proc clock_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  put_near $inst $x $y
+  return $inst
+}
+
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Mean slow-corner arrival (ps) of the rising clock at a list of pins, by name.
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+      if {$clock ne "clk_core" || ![dict exists $corners slow]} continue
+      set sum [expr {$sum + [dict get $corners slow]}]
+      incr count
+    }
+  }
+  if {$count == 0} { error "zae_top: no clk_core arrival at [lindex $pins 0]" }
+  return [expr {$sum / $count * 1e12}]
+}
+
+# Puts count buffers ahead of an input pin, named after prefix.
+proc pad_input {input prefix count} {
+  set net [$input getNet]
+  lassign [centre [$input getInst]] x y
+  set first [llength [lsearch -all -glob [dict get $::zae_clock pads] "${prefix}_pad*"]]
+  for {set i $first} {$i < $first + $count} {incr i} {
+    set pad [clock_buffer "${prefix}_pad$i" $::zae_clock_pad_cell [expr {$x - 0.6 * ($i + 1)}] $y]
+    [$pad findITerm A] connect $net
+    set net [[$pad findITerm Y] getNet]
+    dict lappend ::zae_clock pads [$pad getName]
+  }
+  move_pin $input $net
+}
+
+# Late slow-corner arrival (ps) of the rising clock at a pin.
+proc late_arrival {name clock} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  return [expr {[dict get [::clock_arrival::edges $vertex rise max] [list $clock slow rise]] * 1e12}]
+}
+
+# The divider's next-state logic goes with its flops: every cell whose outputs only reach
+# the divider is moved beside it, so that its QN and D wires stay short.
+proc move_divider {flops x y} {
+  set group $flops
+  set row 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $group {
+      foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [[$term getMTerm] getName] eq "CLK"} continue
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        if {$cell in $group || [[$cell getMaster] isSequential] || [$cell isDoNotTouch]} continue
+        set inside 1
+        foreach output [$cell getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          foreach load [[$output getNet] getITerms] {
+            if {$load ne $output && [$load getInst] ni $group} { set inside 0 }
+          }
+        }
+        if {!$inside} continue
+        put_near $cell [expr {$x - 6.0}] [expr {$y + 0.27 * $row}]
+        incr row
+        lappend group $cell
+        set changed 1
+      }
+    }
+  }
+}
+
+if {![info exists ::zae_clock]} {
+  set ::zae_clock [dict create pads {} taps {} regions {}]
+  set side_buffers {}
+  source /opt/signoff/sdc.tcl
 
   # Clock wrapper cells
-  # The floorplan marks them dont_touch so that placement keeps the matching delays, but the
-  # tree builder must reconnect their inputs, so the mark is lifted here and put back after.
-  set ::zae_clock_cells {}
+  # They are dont_touch from the floorplan. The mark is lifted while their inputs move to
+  # the taps, and set again before the tree builder runs.
+  set wrapper_cells {}
   foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch] && [string match "u_clocking.*" [$inst getName]]} {
       $inst setDoNotTouch 0
-      lappend ::zae_clock_cells [$inst getName]
+      lappend wrapper_cells $inst
     }
   }
 
-  # Root
-  # The root mux goes to the clock entry at the west edge, in the mouth of the channel
-  # between W0 and W1, so that every lane tap and the east end lie within about 520 um.
+  set root [$block findInst u_clocking.u_root_mux.u_mux]
+  set root_net [[$root findITerm Y] getNet]
   set entry [lindex [[$block findBTerm clk_core] getBPins] 0]
   set entry_y [um [[lindex [$entry getBoxes] 0] yMin]]
-  set west_edge [um [[[$block findInst u_lane5] getBBox] xMax]]
-  set root [$block findInst u_clocking.u_root_mux.u_mux]
-  put_near $root [expr {$west_edge + 2.0}] $entry_y
+  put_near $root 1.0 $entry_y
+
+  # Zone-table SRAM off the tree
+  # The builder would give it a macro tree of its own. It is hung on the nearest register
+  # leaf after the tree is built.
+  set ::zae_sram_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    set pin [$inst findITerm clk]
+    lappend ::zae_sram_pins $pin
+    $pin disconnect
+  }
+
+  # Trunk
+  # BUFx24 about every 65 um, one branch east along the south lanes' north edges and one
+  # north along the west lanes' east edges, with a node at every lane's clock pins. The
+  # estimate takes clock wires on M5.
+  set trunk_cell BUFx24_ASAP7_75t_L
+  set trunk_root [clock_buffer clk_trunk_root_south $trunk_cell 3.0 $entry_y]
+  move_pin [$trunk_root findITerm A] $root_net
+  set west_root [clock_buffer clk_trunk_root_west $trunk_cell 3.0 [expr {$entry_y + 1.08}]]
+  [$west_root findITerm A] connect $root_net
+  set trunk [list $trunk_root $west_root]
+
+  set south_y [expr {[um [[[$block findInst u_lane0] getBBox] yMax]] + 3.5}]
+  set previous $trunk_root
+  set i 0
+  foreach x {62 112 182 252 322 385 440} {
+    set buffer [clock_buffer clk_trunk_south$i $trunk_cell $x $south_y]
+    [$buffer findITerm A] connect [[$previous findITerm Y] getNet]
+    lappend trunk $buffer
+    set previous $buffer
+    incr i
+  }
+
+  set west_x [expr {[um [[[$block findInst u_lane4] getBBox] xMax]] + 3.0}]
+  set previous $west_root
+  set i 0
+  foreach y {200 268 332 400 464 532} {
+    set buffer [clock_buffer clk_trunk_west$i $trunk_cell $west_x $y]
+    [$buffer findITerm A] connect [[$previous findITerm Y] getNet]
+    lappend trunk $buffer
+    set previous $buffer
+    incr i
+  }
 
   # Lane taps
   # Each lane's divider, bypass mux, clock buffer and matching delay sit just north of the
-  # lane's clock pins, so the tree reaches every lane at one tap and the two branches into
-  # the lane are a few micrometres long.
+  # lane's clock pins and hang on one tap buffer, so the two branches into the lane are a
+  # few micrometres long and differ only by the divider path.
   for {set k 0} {$k < 8} {incr k} {
     set lane [$block findInst u_lane$k]
-    set pin [[$lane findITerm clk_lane] getBBox]
-    set x [um [$pin xMin]]
+    set x [um [[[$lane findITerm clk_lane] getBBox] xMin]]
     set y [expr {[um [[$lane getBBox] yMax]] + 2.0}]
+    set tap [clock_buffer clk_tap_lane$k BUFx8_ASAP7_75t_L [expr {$x - 6.0}] $y]
+    set tap_net [[$tap findITerm Y] getNet]
     set row 0
+    set flops {}
     foreach inst [$block getInsts] {
       if {[string match "u_clocking.u_lane_div$k.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
         put_near $inst [expr {$x - 3.0}] [expr {$y + 0.54 * $row}]
+        move_pin [$inst findITerm CLK] $tap_net
+        lappend flops $inst
         incr row
       }
     }
+    move_divider $flops $x $y
     set mux [$block findInst u_clocking.u_lane_mux$k.u_mux]
     put_near $mux $x $y
+    move_pin [$mux findITerm B1] $tap_net
     put_near [$block findInst u_clocking.u_lane_clk_buf$k.u_buf] [expr {$x + 1.5}] $y
-    put_near [$block findInst u_clocking.u_lane_core_delay$k.u_delay] [expr {$x + 1.5}] [expr {$y + 0.54}]
+    set delay [$block findInst u_clocking.u_lane_core_delay$k.u_delay]
+    put_near $delay [expr {$x + 1.5}] [expr {$y + 0.54}]
+    move_pin [$delay findITerm A] $tap_net
     # The divider's output inverter, which synthesis adds after the QN flop, goes with it.
     set divider_output [[[$mux findITerm A1] getNet] getFirstOutput]
     if {$divider_output ne "NULL" && ![[[$divider_output getInst] getMaster] isSequential]} {
       put_near [$divider_output getInst] [expr {$x - 1.5}] $y
     }
+    dict set ::zae_clock taps $tap lane$k
   }
+
+  # Configuration clock
+  # The clk_cfg divider goes to the middle of its registers, with its own tap.
+  set cfg_buffer [$block findInst u_clocking.u_cfg_clk_buf.u_buf]
+  set cfg_net [[$cfg_buffer findITerm Y] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach term [$cfg_net getITerms] {
+    if {[$term isOutputSignal]} continue
+    lassign [centre [$term getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set divider [$block findInst {u_clocking.u_cfg_div.clk_out$_SDFF_PP0_}]
+  put_near $divider [expr {$x - 3.0}] $y
+  move_divider [list $divider] $x $y
+  set mux [$block findInst u_clocking.u_cfg_mux.u_mux]
+  put_near $mux $x $y
+  put_near $cfg_buffer [expr {$x + 1.5}] $y
+  set divider_output [[[$mux findITerm A1] getNet] getFirstOutput]
+  if {![[[$divider_output getInst] getMaster] isSequential]} {
+    put_near [$divider_output getInst] [expr {$x - 1.5}] $y
+  }
+  set ::zae_clock_cfg_net [$cfg_net getName]
+  set cfg_pins [list [$divider findITerm CLK] [$mux findITerm B1]]
+
+  # Register regions
+  # The top's own registers are split into twelve regions by k-means on their positions.
+  # Each region gets a tap buffer at its centre, and the tree builder makes a tree below it.
+  set sinks {}
+  foreach term [$root_net getITerms] {
+    if {[$term isOutputSignal] || [$term getInst] in $trunk} continue
+    lassign [centre [$term getInst]] x y
+    lappend sinks [list $term $x $y]
+  }
+  set sinks [lsort -real -index 1 $sinks]
+  set region_count 12
+  set centres {}
+  for {set r 0} {$r < $region_count} {incr r} {
+    lappend centres [lrange [lindex $sinks [expr {int(($r + 0.5) * [llength $sinks] / $region_count)}]] 1 2]
+  }
+  for {set pass 0} {$pass < 15} {incr pass} {
+    array unset group
+    foreach sink $sinks {
+      lassign $sink term x y
+      set best 0
+      set best_distance 1e18
+      set r 0
+      foreach point $centres {
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $r
+        }
+        incr r
+      }
+      lappend group($best) $sink
+    }
+    set centres {}
+    for {set r 0} {$r < $region_count} {incr r} {
+      if {![info exists group($r)]} { set group($r) {} }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group($r) {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set size [expr {max(1, [llength $group($r)])}]
+      lappend centres [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+    }
+  }
+
+  set notch_x [expr {$::env(ZAE_NOTCH_X) * [um [[$block getDieArea] xMax]]}]
+  set notch_y [expr {$::env(ZAE_NOTCH_Y) * [um [[$block getDieArea] yMax]]}]
+  set region_nets {}
+  for {set r 0} {$r < $region_count} {incr r} {
+    set members $group($r)
+    if {![llength $members]} continue
+    lassign [lindex $centres $r] x y
+    if {$x > $notch_x && $y > $notch_y} { set y [expr {$notch_y - 2.0}] }
+    foreach lane [$block getInsts] {
+      if {![[$lane getMaster] isBlock]} continue
+      set box [$lane getBBox]
+      if {$x > [um [$box xMin]] && $x < [um [$box xMax]] && $y > [um [$box yMin]] && $y < [um [$box yMax]]} {
+        set y [expr {[um [$box yMax]] + 3.0}]
+      }
+    }
+    set tap [clock_buffer clk_tap_region$r BUFx12f_ASAP7_75t_L $x $y]
+    set tap_net [[$tap findITerm Y] getNet]
+    set pins {}
+    foreach sink $members {
+      set term [lindex $sink 0]
+      move_pin $term $tap_net
+      lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    lappend region_nets [$tap_net getName]
+    dict set ::zae_clock taps $tap region$r
+    dict set ::zae_clock regions region$r $pins
+    puts [format "zae_top: region %d, %d registers, tap at %.1f %.1f" $r [llength $members] $x $y]
+  }
+
+  # Taps onto the trunk
+  # Lane taps hang on the nearest trunk node. Region taps are early in any case, so they
+  # hang on a side buffer at their node and leave the trunk wires lightly loaded.
+  dict for {tap name} [dict get $::zae_clock taps] {
+    lassign [centre $tap] x y
+    set best ""
+    set best_distance 1e18
+    foreach buffer $trunk {
+      lassign [centre $buffer] trunk_x trunk_y
+      set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $buffer
+      }
+    }
+    set net [[$best findITerm Y] getNet]
+    if {[string match region* $name]} {
+      set side [$block findInst [$best getName]_side]
+      if {$side eq "NULL"} {
+        lassign [centre $best] trunk_x trunk_y
+        set side [clock_buffer [$best getName]_side BUFx12f_ASAP7_75t_L $trunk_x [expr {$trunk_y + 1.5}]]
+        [$side findITerm A] connect $net
+        lappend side_buffers $side
+      }
+      set net [[$side findITerm Y] getNet]
+    }
+    [$tap findITerm A] connect $net
+    puts [format "zae_top: %s on %s, %.1f um" [$tap getName] [$net getName] $best_distance]
+  }
+
+  # The clk_cfg divider needs no pads, so it hangs on its node without a tap buffer.
+  lassign [centre [[lindex $cfg_pins 0] getInst]] x y
+  set best_distance 1e18
+  foreach buffer $trunk {
+    lassign [centre $buffer] trunk_x trunk_y
+    set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $buffer
+    }
+  }
+  foreach pin $cfg_pins { move_pin $pin [[$best findITerm Y] getNet] }
+
+  global_connect
   detailed_placement
   check_placement
 
-  # The tree builder may move the root towards the centre of its sinks, so the root and the
-  # lane taps are fixed where they now stand.
+  # The builder must not move the root, the trunk or the taps.
   $root setPlacementStatus FIRM
+  foreach buffer [concat $trunk $side_buffers] { $buffer setPlacementStatus FIRM }
+  dict for {tap name} [dict get $::zae_clock taps] { $tap setPlacementStatus FIRM }
   foreach inst [$block getInsts] {
-    if {[regexp {^u_clocking\.u_lane_(div|mux|clk_buf|core_delay)[0-7]\.} [$inst getName]]} {
+    if {[regexp {^u_clocking\.u_(lane|cfg)_(div|mux|clk_buf|core_delay)[0-7]?\.} [$inst getName]]} {
       $inst setPlacementStatus FIRM
     }
   }
-
-  # Zone-table SRAM
-  # The tree builder would put the SRAM on a macro tree of its own and clock it well ahead of
-  # the registers around it. It is taken off the tree here, with a note of the registers that
-  # share its clock net, and hung on the leaf of the nearest one after.
-  set ::zae_sram_pins {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-    set pin [$inst findITerm clk]
-    set registers {}
-    foreach term [[$pin getNet] getITerms] {
-      if {[[$term getMTerm] getSigType] eq "CLOCK" && [[[$term getInst] getMaster] isSequential]} {
-        lappend registers [list [[$term getInst] getName] [[$term getMTerm] getName]]
-      }
-    }
-    lappend ::zae_sram_pins [list $pin $registers]
-    $pin disconnect
-  }
+  foreach inst $wrapper_cells { $inst setDoNotTouch 1 }
 
   # Tree builder
-  # Large buffers on M5 and above keep the insertion from the west-edge root to the far lanes
-  # inside the budget. Non-default rules are left off, because repair after the tree stops on
+  # Only the region nets and clk_cfg get trees, so the trunk and the lane taps stay as
+  # built here. Non-default rules are left off, because repair after the tree stops on
   # them (ODB-0445).
-  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -distance_between_buffers 60 \
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none \
+    -clk_nets [concat $region_nets $::zae_clock_cfg_net] \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_L -distance_between_buffers 60 \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40]
   return
 }
 
 # Zone-table SRAM onto the register tree
-foreach entry $::zae_sram_pins {
-  lassign $entry pin registers
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+foreach pin $::zae_sram_pins {
+  lassign [centre [$pin getInst]] x y
   set best ""
   set best_distance 1e18
-  foreach register $registers {
-    lassign $register name clock_pin
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] register_x register_y
-    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best [[$inst findITerm $clock_pin] getNet]
+  dict for {region pins} [dict get $::zae_clock regions] {
+    foreach name $pins {
+      set clock [$block findITerm $name]
+      lassign [centre [$clock getInst]] register_x register_y
+      set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [$clock getNet]
+      }
     }
   }
   $pin connect $best
-  puts [format "zae_top: %s/clk joins %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
-    [um $best_distance]]
+  puts [format "zae_top: %s/clk joins %s, %.1f um from its centre" [[$pin getInst] getName] \
+    [$best getName] $best_distance]
 }
 
-# Clock wrapper cells kept again
-foreach name $::zae_clock_cells {
-  [$block findInst $name] setDoNotTouch 1
+# Tap equalization
+# The lanes' clk_core registers see the pin arrival plus the lane's own insertion (167 ps at
+# SS, measured on the routed lane), and the top's registers the tap plus the region tree.
+# Every tap gets pad buffers until its registers arrive with the latest ones. A lane's first
+# pads go between its tap and its matching delay, which brings the clk_lane pin towards 55 ps
+# after the clk_core pin, because the divider path alone is far slower than the delay cell.
+set ::zae_clock_pad_cell BUFx4_ASAP7_75t_L
+set_propagated_clock [all_clocks]
+
+proc tap_arrival {tap} {
+  set name [dict get $::zae_clock taps $tap]
+  if {[string match lane* $name]} {
+    return [expr {[mean_arrival [list "u_$name/clk_core"]] + 167.0}]
+  }
+  set pins [dict get $::zae_clock regions $name]
+  set step [expr {max(1, [llength $pins] / 60)}]
+  set sample {}
+  for {set i 0} {$i < [llength $pins]} {incr i $step} { lappend sample [lindex $pins $i] }
+  return [mean_arrival $sample]
 }
+
+set pad_delay 25.0
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {tap name} [dict get $::zae_clock taps] { dict set arrivals $tap [tap_arrival $tap] }
+  if {$round == 0} { set latest [tcl::mathfunc::max {*}[dict values $arrivals]] }
+  set added {}
+  dict for {tap arrival} $arrivals {
+    set count [expr {int(floor(($latest - $arrival) / $pad_delay + 0.5 * $round))}]
+    set name [dict get $::zae_clock taps $tap]
+    set core_count 0
+    if {$round == 0 && [string match lane* $name]} {
+      set offset [expr {[late_arrival "u_$name/clk_lane" clk_$name] - [late_arrival "u_$name/clk_core" clk_core]}]
+      set core_count [expr {min($count, max(0, int(round(($offset - 55.0) / $pad_delay))))}]
+      set delay [$block findInst u_clocking.u_lane_core_delay[string index $name end].u_delay]
+      if {$core_count > 0} {
+        $delay setDoNotTouch 0
+        pad_input [$delay findITerm A] clk_core_$name $core_count
+        $delay setDoNotTouch 1
+      }
+    }
+    puts [format "zae_top: round %d %-18s %6.1f ps, %d pads, %d on the clk_core branch" \
+      $round [$tap getName] $arrival $count $core_count]
+    if {$count > $core_count} { pad_input [$tap findITerm A] [$tap getName] [expr {$count - $core_count}] }
+    if {$count > 0} { dict set added $tap [list $arrival $count] }
+  }
+  if {$round == 0 && [dict size $added]} {
+    estimate_parasitics -placement
+    set gains {}
+    dict for {tap entry} $added {
+      lassign $entry before count
+      lappend gains [expr {([tap_arrival $tap] - $before) / $count}]
+    }
+    set pad_delay [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+    puts [format "zae_top: %.1f ps a pad" $pad_delay]
+  }
+}
+global_connect
+detailed_placement
+check_placement
 
 # Repair against the built tree
 # Port budgets count from the mean register clock arrival once the tree is built.

@@ -14,6 +14,7 @@ export NUM_CORES      ?= 4
 ZAE_RTL ?= $(ZAE_ROOT)/rtl/zae_pkg.sv $(filter-out %/zae_pkg.sv,$(sort $(wildcard $(ZAE_ROOT)/rtl/*.sv)))
 export VERILOG_FILES      = $(ZAE_RTL) $(PLATFORM_DIR)/verilog/fakeram7_256x256.v
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT       = $(ZAE_ROOT)/flow/common/synth.tcl
 export SYNTH_BLACKBOXES   = zae_lane fakeram7_256x256
 export SDC_FILE           = $(ZAE_ROOT)/constraints/zae_top_func.sdc
 export ZAE_TOP_SDC        = $(SDC_FILE)

@@ -1,0 +1,26 @@
+# Continuous integration and full sign-off
+
+TOP_SYNTH := $(call results,zae_top)/1_2_yosys.v
+
+# ci: the function checks of both levels, the lane through placement with its floorplan
+# checks, and the early sign-off run on each level
+.PHONY: ci
+ci:
+	python3 -m pytest -q tests
+	signoff run signoff/zae_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-top
+	signoff run signoff/zae_lane.toml --only lock,design,bench -j 8 --out build/signoff/ci-lane
+	$(MAKE) --no-print-directory ci-place check-floorplan-test
+	signoff run signoff/zae_lane.toml --early build/zae_lane/placed.odb
+	$(MAKE) --no-print-directory zae_top-synth
+	signoff run signoff/zae_top.toml --early $(TOP_SYNTH)
+
+# signoff: every level from this checkout to GDS, then the sign-off command and the own
+# checks. The lane comes first, since the top is built and judged on its views.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory zae_lane-finish lane-views
+	signoff run signoff/zae_lane.toml
+	$(MAKE) --no-print-directory zae_top-finish
+	signoff run signoff/zae_top.toml
+	$(MAKE) --no-print-directory scan-flush-lane scan-flush-top xcheck flat-timing slvt-share \
+	  channel-widths lane-utilization clock-slew
