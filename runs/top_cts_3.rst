@@ -135,8 +135,10 @@ resized 178 cells and left setup at -255 ps on ``u_lane5/scan_in[1]`` in its
 two-corner session. The setup misses of the lane clocks are all lane scan
 inputs (``u_lane5/scan_in[1]`` -87.7 ps with SS alone).
 
-Global route did not converge. After 30 rounds of overflow removal the
-congestion report still held GRT_COUNT violations, none of them on a clock net.
+Global route did not converge, and we stopped it in its 30th round of
+overflow removal. The summed overflow was 29,670 after round 20 and 35,468
+after round 25 (at least 20,000 violations, the report's limit), none of them
+on a clock net.
 Most are on the south lanes' channel nets (``ch3_data`` alone 2,873 in the
 twentieth round) and their port buffers, at the south edge below the lanes,
 so they come from the floorplan and the pin placement rather than the tree.
