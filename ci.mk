@@ -3,7 +3,9 @@
 TOP_SYNTH := $(call results,zae_top)/1_2_yosys.v
 
 # ci: the function checks of both levels, the lane through placement with its floorplan
-# checks, and the early sign-off run on each level
+# checks, and the early sign-off run on each level. The top is judged early on its
+# synthesized netlist, which needs no lane views, so CI stops its synthesis before the
+# netlist is read into a database.
 .PHONY: ci
 ci:
 	python3 -m pytest -q tests
@@ -11,7 +13,7 @@ ci:
 	signoff run signoff/zae_lane.toml --only lock,design,bench -j 8 --out build/signoff/ci-lane
 	$(MAKE) --no-print-directory ci-place check-floorplan-test
 	signoff run signoff/zae_lane.toml --early build/zae_lane/placed.odb
-	$(MAKE) --no-print-directory zae_top-synth
+	$(call orfs,zae_top) do-yosys-canonicalize do-yosys
 	signoff run signoff/zae_top.toml --early $(TOP_SYNTH)
 
 # signoff: every level from this checkout to GDS, then the sign-off command and the own
