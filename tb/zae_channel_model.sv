@@ -75,6 +75,7 @@ module zae_channel_model #(
 
   // transfer in progress
   int      beat_count = 0;
+  bit      beat_gap = 0;
   longint unsigned data_start = 0;
   logic [1:0]  data_die = '0;
   logic [4:0]  data_col = '0;
@@ -371,6 +372,15 @@ module zae_channel_model #(
     // A lane reset may cut a data transfer; the die resets that follow it drop the partial sector.
     if (transfer && beat_count != 0 && held_op == CH_DIE_RESET) begin
       beat_count = 0;
+      beat_gap = 0;
+    end
+
+    // A sector is only started once the lane holds all of it, so its beats never pause.
+    if (beat_count != 0 && !held_valid)
+      beat_gap = 1;
+    if (transfer && beat_count != 0 && beat_gap && held_op == CH_DATA) begin
+      fail($sformatf("ch%0d: die %0d column %0d paused before data beat %0d", CHANNEL, data_die, data_col, beat_count));
+      beat_gap = 0;
     end
 
     if (transfer) begin
@@ -394,6 +404,7 @@ module zae_channel_model #(
           if (beat_count == 32) begin
             take_sector();
             beat_count = 0;
+            beat_gap = 0;
           end
         end
         CH_PROGRAM: begin

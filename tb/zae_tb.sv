@@ -15,6 +15,7 @@ module zae_tb;
   localparam int LANE_RESET_CYCLES = 32;
   localparam int HOLD_CYCLES = 1 + 32;
   localparam int ZONE_INIT_CYCLES = 256;
+  localparam int LANE_CUT_CYCLES = 9;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -488,6 +489,14 @@ module zae_tb;
         lane_held[k] = 0;
       if (lane_held[k] && ch_valid[k])
         fail($sformatf("channel %0d valid while its lane is in reset", k));
+      // The lane's rst_n takes three core edges to fall and its clk_lane side is reset at
+      // the next lane edge, so a transfer is cut off within eight cycles of the port going low.
+      if (ch_valid[k] && (lane_low[k] > 0 || core_low > 0)) begin
+        int depth;
+        depth = lane_low[k] > core_low ? lane_low[k] : core_low;
+        if (depth >= LANE_CUT_CYCLES)
+          fail($sformatf("channel %0d still valid %0d cycles into a reset", k, depth));
+      end
       if (rst_core_n && aligned_since_reset && ch_valid[k] && !early_reported[k] &&
           cycle < (check_start_up_hold ? run_edge() : align_edge + HOLD_CYCLES)) begin
         fail($sformatf("channel %0d valid at cycle %0d, before the start-up hold ended (align at %0d, reset released at %0d)",
@@ -1044,6 +1053,7 @@ module zae_tb;
     for (int z = 10; z <= 15; z++)
       check_zone(z);
     check_counters(1, 4);
+
   endtask
 
   // R3: abort in every phase of a unit
@@ -1559,7 +1569,9 @@ module zae_tb;
     cycles(2);
     u_axil.present_write(REG_IDLE_LIMIT, 32'h1234);
     u_axil.present_read(REG_ID);
-    cycles(60);
+    // Hold the pulse back past the end of the zone table fill, so that only the align
+    // load can be what lets ingest start.
+    cycles(320);
     if (u_check.serial_count != 0 || u_front.beats_accepted != 0)
       fail("ingest took a transfer before the align pulse");
     u_axil.withdraw();
@@ -1763,6 +1775,32 @@ module zae_tb;
 
     close_zones(40000);
     check_counters(1, 0);
+
+    phase("RESET of zones still in their open-zone slots, one OFFLINE and one idle");
+    first = u_front.next_request;
+    void'(u_front.append(42, 64));
+    void'(u_front.append(43, 32));
+    wait_settled(first, first + 1, 30000);
+    wait_quiet(20000);
+    zone_op(ZONE_SET_STATE, 42, ZS_OFFLINE, refused);
+    u_check.zone_command(42, ZONE_SET_STATE, ZS_OFFLINE);
+    u_check.apply_zone_command(42);
+    zone_op(ZONE_RESET, 42, 0, refused);
+    if (!refused)
+      fail("RESET of an OFFLINE zone was not refused");
+    check_zone(42);
+    zone_op(ZONE_RESET, 43, 0, refused);
+    if (refused)
+      fail("RESET of an idle zone in its open-zone slot was refused");
+    u_check.zone_command(43, ZONE_RESET, 0);
+    u_check.apply_zone_command(43);
+    check_zone(43);
+    first = u_front.append(43, 32);
+    wait_settled(first, first, 20000);
+    expect_final(first, STS_OK, "append after RESET in the slot");
+    if (u_front.offset(first) != 0)
+      fail($sformatf("append after RESET in the slot at offset %0d", u_front.offset(first)));
+    check_zone(42);
 
     phase("RESET of a zone that has left its open-zone slot; sixteen newer zones push it out");
     first = u_front.next_request;
