@@ -32,8 +32,8 @@ Closed:
 
 Open (each stands in `signoff/pending` or below with its figure):
 
-- Mutants: 18 of 30 general mutants caught at the top (bar 26) in run top-func; the bench has
-  since gained tests that catch four more when applied by hand. Control mutants pass.
+- Mutants: 22 of 30 general mutants caught at the top (bar 26) in run top-func-2 on b81f257;
+  control mutants pass.
 - Two bench phases fail on the RTL and are kept in tests/cases/failing_phases.sv.txt, outside
   the sign-off bench until diagnosed: after a burst of 32 units with CRC errors, and after
   completions are held back while eight units are assigned, the engine stops assigning.
@@ -67,7 +67,7 @@ Open (each stands in `signoff/pending` or below with its figure):
 | ingest rate | 99% | 100.00% | bench workload, run top-func, e6893fd |
 | lane drain rate | 99% | 100.00% | bench workload, run top-func, e6893fd |
 | coverage, lines and branches | 90% | pass | run top-func, e6893fd |
-| mutants, general / control | 85% / 70% | 60% / pass | run top-func, e6893fd |
+| mutants, general / control | 85% / 70% | 73% / pass | run top-func-2, b81f257 |
 | router violations, lane | 0 | 0 | lane-route-4, 5dd758d |
 | DRC and LVS, lane | clean | pass | sign-off run lane-first, a55f347 |
 
