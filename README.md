@@ -34,7 +34,7 @@ Open (each stands in `signoff/pending` or below with its figure):
 
 - Mutants: 22 of 30 general mutants caught at the top (bar 26) in run top-func-2 on b81f257;
   control mutants pass.
-- Two bench phases fail on the RTL and are kept in tests/cases/failing_phases.sv.txt, outside
+- Two bench phases fail on the RTL and are kept in tests/cases/failing_phases.sv, outside
   the sign-off bench until diagnosed: after a burst of 32 units with CRC errors, and after
   completions are held back while eight units are assigned, the engine stops assigning.
   The cause is not found; it may be an engine fault or a bench misuse.
