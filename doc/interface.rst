@@ -164,7 +164,10 @@ so a tag can be reused a few cycles before its final leaves the port.
 
 The assignment waits, and the command port with it, while there is no free
 entry below ENTRY_LIMIT, no ready die without a loading unit, a pad job is
-running, or an open-zone slot is being drained for reuse.
+running, or an open-zone slot is being drained for reuse. A die's unit is
+loading from its assignment until its ``ST_PROG_STARTED``, ``ST_CRC_FAIL`` or
+``ST_ABORT_DONE`` reaches the engine. A unit that fails its CRC therefore
+frees its die at ``ST_CRC_FAIL``, although it is never programmed.
 
 Data port
 ~~~~~~~~~
@@ -195,6 +198,12 @@ cut, and a rollback sets it when the sweep of the tag table reaches the tag,
 up to one sweep later. A discarded beat never stalls the port. The first beat
 of a sector needs a free buffer in its die's slot, and with none free
 ``ing_dat_ready`` falls until the lane returns one.
+
+A lane sends one sector per 32 lane cycles (128 core cycles) on its channel,
+so a unit whose data is sent alone is taken at that rate once its die's four
+buffers are full. A 32-sector unit then takes about 3,700 core cycles at the
+data port, and eight units sent one after another take about 30,000. Units on
+different channels drain in parallel when their sectors are interleaved.
 
 Finals
 ~~~~~~

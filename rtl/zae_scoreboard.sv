@@ -376,7 +376,7 @@ module zae_scoreboard
         if (alloc_valid && die_cand_hot[d]) begin
           die_loading[d] <= 1'b1;
           die_live[d] <= 1'b1;
-        end else if (die_loading[d] && st_ok[d % LANES] && ((st_code_q[d % LANES] == ST_PROG_STARTED) || (st_code_q[d % LANES] == ST_ABORT_DONE)) && (st_die_q[d % LANES] == 2'(d / LANES)) && (st_entry_q[d % LANES] == 7'(die_entry_index[d]))) begin
+        end else if (die_loading[d] && st_ok[d % LANES] && ((st_code_q[d % LANES] == ST_PROG_STARTED) || (st_code_q[d % LANES] == ST_CRC_FAIL) || (st_code_q[d % LANES] == ST_ABORT_DONE)) && (st_die_q[d % LANES] == 2'(d / LANES)) && (st_entry_q[d % LANES] == 7'(die_entry_index[d]))) begin
           die_loading[d] <= 1'b0;
           die_live[d] <= 1'b0;
         end else if (slot_rollback[die_slot[d]]) begin

@@ -34,10 +34,6 @@ Open (each stands in `signoff/pending` or below with its figure):
 
 - Mutants: 22 of 30 general mutants caught at the top (bar 26) in run top-func-2 on b81f257;
   control mutants pass.
-- Two bench phases fail on the RTL and are kept in tests/cases/failing_phases.sv, outside
-  the sign-off bench until diagnosed: after a burst of 32 units with CRC errors, and after
-  completions are held back while eight units are assigned, the engine stops assigning.
-  The cause is not found; it may be an engine fault or a bench misuse.
 - The top's clock tree: the designed trunk reaches 621 ps mean and 662 ps worst insertion on
   clk_core at SS against 600 (top-cts-5), and global routing overflows in the south channel.
   The top is not routed, so flat timing, insertion, skew and the core-to-lane crossing table
