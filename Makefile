@@ -11,7 +11,7 @@ export TMPDIR := /tmp
 
 # Runs repeat exactly only at a fixed thread count, so each block has its own.
 NUM_CORES := 6
-NUM_CORES_zae_top := 4
+NUM_CORES_zae_top := 8
 
 # The platform sets DONT_USE_CELLS with '=', so the list only holds from the command line.
 # DFFHQx4 is added because it has no scan twin.
@@ -78,7 +78,7 @@ previous_finish := route
 # Variables that ORFS does not know go with the stage that reads them, and files that a
 # hook sources by itself go with its stage. Any other unknown variable counts everywhere.
 own_variables_place := SCAN_CHAINS SCAN_DOMAIN_ORDER SCAN_AVOID_LAST SCAN_PORT_BUFFER
-own_variables_cts := ZAE_LANE_SDC ZAE_TOP_SDC
+own_variables_cts := ZAE_LANE_SDC ZAE_TOP_SDC ZAE_CLOCK_GATES_TCL
 OWN_VARIABLES := $(foreach stage,$(STAGES),$(own_variables_$(stage)))
 own_files_floorplan := $(CURDIR)/flow/common/pins.tcl
 

@@ -59,13 +59,19 @@ set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 470 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
-# align and scan
+# align
 # div_align comes from the SoC clock generator with clk_core and gets the ingest budget.
-# The scan data ports are timed here as well, on clk_core, because scan_en is free in the flow.
-set control_inputs [get_ports {div_align scan_in[*]}]
-set_input_delay {*}$core_clock -max 470 $control_inputs
-set_input_delay {*}$core_clock -min 0 $control_inputs
-set_output_delay {*}$core_clock -max 470 [get_ports scan_out[*]]
+set_input_delay {*}$core_clock -max 470 [get_ports div_align]
+set_input_delay {*}$core_clock -min 0 [get_ports div_align]
+
+# scan data
+# The scan data ports are static in this mode and carry data only in shift, where they have
+# most of a clk_test period. They are timed here on clk_core with no outside delay, so that
+# every endpoint stays constrained and the flow, which leaves scan_en free, repairs the wires
+# from the west and south edges to the lanes' scan pins without a functional budget to meet.
+set_input_delay {*}$core_clock -max 0 [get_ports scan_in[*]]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$core_clock -max 0 [get_ports scan_out[*]]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out[*]]
 
 # configuration

@@ -38,7 +38,8 @@ from = ["rst_core_n", "rst_cfg_n", "rst_lane_n"]
 modes = ["func"]
 reason = "outside resets, synchronized in assertion and release into each domain"
 
-# ports that the specification gives no budget: align and scan on clk_core in func
+# ports that the specification gives no budget: align on clk_core in func, and the scan
+# data ports, which are static in func and timed there with no outside delay
 [[timing.port]]
 name = "div_align"
 modes = ["func"]
@@ -49,8 +50,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -1,8 +1,9 @@
-# Scan stitch by location after global placement: chain k runs from scan_in[k] to scan_out[k]
+# Scan stitch by location after global placement: chain k runs from scan_in[first + k] to scan_out[first + k]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
+set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
 set avoid_last [expr {[info exists ::env(SCAN_AVOID_LAST)] ? $::env(SCAN_AVOID_LAST) : ""}]
 set domain_order [expr {[info exists ::env(SCAN_DOMAIN_ORDER)] ? $::env(SCAN_DOMAIN_ORDER) : ""}]
 set buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
@@ -131,10 +132,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # scan_in to the first flop, through a port buffer
-  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set port [expr {$first_port + $chain}]
+  set in_port [$block findBTerm "scan_in\[$port\]"]
   set in_net [$in_port getNet]
   if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    set in_net [odb::dbNet_create $block "scan_in\[$port\]"]
     $in_port connect $in_net
   }
   set link [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
@@ -155,7 +157,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # The RTL ties scan_out low. The last flop replaces that tie, through a port buffer,
   # and a tie cell left without loads goes with its net.
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$port\]"]
   set old_net [$out_port getNet]
   set driver [expr {$old_net eq "NULL" ? "" : [net_driver $old_net]}]
   if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -167,7 +169,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$old_net ne "NULL"} {
       $out_port disconnect
     }
-    set port_net [odb::dbNet_create $block "scan_out_port\[$chain\]"]
+    set port_net [odb::dbNet_create $block "scan_out_port\[$port\]"]
     $out_port connect $port_net
     add_buffer $buffer_master "scan_out_buffer_$chain" [beside_port $out_port] $link $port_net
   }

@@ -138,6 +138,9 @@ if {![info exists ::zae_clock]} {
     $pin disconnect
   }
 
+  # Clock gates
+  source $::env(ZAE_CLOCK_GATES_TCL)
+
   # Trunk
   # BUFx24 about every 65 um, one branch east along the south lanes' north edges and one
   # north along the west lanes' east edges, with a node at every lane's clock pins. The
@@ -198,7 +201,8 @@ if {![info exists ::zae_clock]} {
     put_near [$block findInst u_clocking.u_lane_clk_buf$k.u_buf] [expr {$x + 1.5}] $y
     set delay [$block findInst u_clocking.u_lane_core_delay$k.u_delay]
     put_near $delay [expr {$x + 1.5}] [expr {$y + 0.54}]
-    move_pin [$delay findITerm A] $tap_net
+    move_pin [$delay findITerm A1] $tap_net
+    move_pin [$delay findITerm B1] $tap_net
     # The divider's output inverter, which synthesis adds after the QN flop, goes with it.
     set divider_output [[[$mux findITerm A1] getNet] getFirstOutput]
     if {$divider_output ne "NULL" && ![[[$divider_output getInst] getMaster] isSequential]} {
@@ -303,6 +307,7 @@ if {![info exists ::zae_clock]} {
     foreach sink $members {
       set term [lindex $sink 0]
       move_pin $term $tap_net
+      if {[string match ICG* [[[$term getInst] getMaster] getName]]} continue
       lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
     }
     lappend region_nets [$tap_net getName]
@@ -370,8 +375,8 @@ if {![info exists ::zae_clock]} {
   foreach inst $wrapper_cells { $inst setDoNotTouch 1 }
 
   # Tree builder
-  # Only the region nets and clk_cfg get trees, so the trunk and the lane taps stay as
-  # built here. Non-default rules are left off, because repair after the tree stops on
+  # Only the region nets and clk_cfg get trees, so the trunk and the lane taps stay as built
+  # here. The clock gates drive their own flops, as leaf buffers would. Non-default rules are left off, because repair after the tree stops on
   # them (ODB-0445).
   set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none \
     -clk_nets [concat $region_nets $::zae_clock_cfg_net] \
@@ -405,9 +410,9 @@ foreach pin $::zae_sram_pins {
 # Tap equalization
 # The lanes' clk_core registers see the pin arrival plus the lane's own insertion (167 ps at
 # SS, measured on the routed lane), and the top's registers the tap plus the region tree.
-# Every tap gets pad buffers until its registers arrive with the latest ones. A lane's first
-# pads go between its tap and its matching delay, which brings the clk_lane pin towards 55 ps
-# after the clk_core pin, because the divider path alone is far slower than the delay cell.
+# Every tap gets pad buffers until its registers arrive with the latest ones. A lane's pads
+# sit ahead of its divider and its matching delay alike, so they leave the offset between the
+# lane's two clock pins as the clock wrappers set it.
 set ::zae_clock_pad_cell BUFx4_ASAP7_75t_L
 set_propagated_clock [all_clocks]
 
@@ -433,20 +438,13 @@ for {set round 0} {$round < 2} {incr round} {
   dict for {tap arrival} $arrivals {
     set count [expr {int(floor(($latest - $arrival) / $pad_delay + 0.5 * $round))}]
     set name [dict get $::zae_clock taps $tap]
-    set core_count 0
-    if {$round == 0 && [string match lane* $name]} {
-      set offset [expr {[late_arrival "u_$name/clk_lane" clk_$name] - [late_arrival "u_$name/clk_core" clk_core]}]
-      set core_count [expr {min($count, max(0, int(round(($offset - 55.0) / $pad_delay))))}]
-      set delay [$block findInst u_clocking.u_lane_core_delay[string index $name end].u_delay]
-      if {$core_count > 0} {
-        $delay setDoNotTouch 0
-        pad_input [$delay findITerm A] clk_core_$name $core_count
-        $delay setDoNotTouch 1
-      }
+    set offset ""
+    if {[string match lane* $name]} {
+      set offset [format "clk_lane %.1f ps after clk_core" \
+        [expr {[late_arrival "u_$name/clk_lane" clk_$name] - [late_arrival "u_$name/clk_core" clk_core]}]]
     }
-    puts [format "zae_top: round %d %-18s %6.1f ps, %d pads, %d on the clk_core branch" \
-      $round [$tap getName] $arrival $count $core_count]
-    if {$count > $core_count} { pad_input [$tap findITerm A] [$tap getName] [expr {$count - $core_count}] }
+    puts [format "zae_top: round %d %-18s %6.1f ps, %d pads %s" $round [$tap getName] $arrival $count $offset]
+    if {$count > 0} { pad_input [$tap findITerm A] [$tap getName] $count }
     if {$count > 0} { dict set added $tap [list $arrival $count] }
   }
   if {$round == 0 && [dict size $added]} {

@@ -56,6 +56,7 @@ export CORE_AREA         = 0.54 0.54 469.476 559.98
 export ZAE_NOTCH_X       = 0.55
 export ZAE_NOTCH_Y       = 0.45
 export POST_FLOORPLAN_TCL = $(ZAE_TOP_DIR)/floorplan.tcl
+export ZAE_SCAN_SWAP_TCL  = $(ZAE_ROOT)/flow/common/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL           = $(ZAE_TOP_DIR)/pdn.tcl
@@ -67,9 +68,21 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Scan
+# The top's own flops form eight chains on scan_in[39:32] and scan_out[39:32]. The lanes'
+# chains reach their ports through the RTL. No chain ends on a reset synchronizer's first
+# stage, and the clk_cfg flops lead, since their clock comes later through the divider's mux.
+export POST_GLOBAL_PLACE_TCL = $(ZAE_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS           = 8
+export SCAN_FIRST_PORT       = 32
+export SCAN_AVOID_LAST       = *first_stage*
+export SCAN_DOMAIN_ORDER     = u_clocking.u_cfg_mux.u_mux
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_R
+
 # Clock tree and repair
 export HOLD_SLACK_MARGIN      = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(ZAE_TOP_DIR)/clock.tcl
+export ZAE_CLOCK_GATES_TCL    = $(ZAE_ROOT)/flow/common/clock_gates.tcl
 export POST_CTS_TCL           = $(ZAE_TOP_DIR)/clock.tcl
 export SKIP_REPORT_METRICS    = 1

@@ -41,27 +41,37 @@ foreach layer [$tech getLayers] {
 
 # Lanes
 # West column W0..W3 carries channels 4..7 from south to north, W0 raised by one channel.
-# South row S0..S3 carries channels 0..3, west to east, one channel east of the west column
-# (x = 92 um for an 80 um lane).
+# South row S0..S3 carries channels 0..3, west to east, one channel east of the west column.
+# Every lane after the first stands one channel from its neighbour, rounded down to the
+# site and row grid, so that no channel is wider than 12 um.
 set channel 12.0
 set lane_master [[$block findInst u_lane0] getMaster]
 set lane_width [um [$lane_master getWidth]]
 set lane_height [um [$lane_master getHeight]]
-set west_x [um [[$block getCoreArea] xMin]]
-set south_x0 [expr {$west_x + $lane_width + $channel}]
-# The south lanes stand just clear of the edge so that each channel wire is a short straight drop.
-set south_y 1.08
+set core [$block getCoreArea]
+set core_x [um [$core xMin]]
+set core_y [um [$core yMin]]
 
-for {set k 0} {$k < 8} {incr k} {
-  if {$k < 4} {
-    set x [expr {$south_x0 + $k * ($lane_width + $channel)}]
-    set y $south_y
-  } else {
-    set x $west_x
-    set y [expr {$channel + ($k - 4) * ($lane_height + $channel)}]
-  }
-  place_macro -macro_name u_lane$k -location [list $x $y] -orientation R0
+proc snap_down {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+# The south lanes stand 30 rows clear of the edge. The band below them holds the buffers of
+# their channel ports, each straight below its lane pin.
+set south_y [expr {$core_y + 30 * $row_height}]
+
+set y [snap_down $channel $core_y $row_height]
+for {set k 4} {$k < 8} {incr k} {
+  place_macro -macro_name u_lane$k -location [list $core_x $y] -orientation R0
   [$block findInst u_lane$k] setPlacementStatus LOCKED
+  set y [snap_down [expr {$y + $lane_height + $channel}] $core_y $row_height]
+}
+
+set x [snap_down [expr {$core_x + $lane_width + $channel}] $core_x $site_width]
+for {set k 0} {$k < 4} {incr k} {
+  place_macro -macro_name u_lane$k -location [list $x $south_y] -orientation R0
+  [$block findInst u_lane$k] setPlacementStatus LOCKED
+  set x [snap_down [expr {$x + $lane_width + $channel}] $core_x $site_width]
 }
 
 foreach k {0 1 2 3} {
@@ -91,14 +101,19 @@ foreach inst [$block getInsts] {
 # The kit cells of the clock wrappers (root and bypass muxes, clock buffers, matching delays)
 # are kept as written. Timing-driven placement otherwise removes each lane's matching delay
 # as an ordinary buffer, and the lane's clk_core pin then hangs on the root net.
+# They are written with RVT cells, which the simulation models cover, and take the LVT
+# flavour of the same cell here, as the tree's own buffers do.
 set kept 0
 foreach inst [$block getInsts] {
   if {[regexp {^u_clocking\.u_[a-z_0-9]+\.u_(mux|buf|delay)$} [$inst getName]]} {
+    set fast [[ord::get_db] findMaster [regsub {_R$} [[$inst getMaster] getName] _L]]
+    if {$fast eq "NULL"} { error "zae_top: no LVT flavour of [[$inst getMaster] getName]" }
+    $inst swapMaster $fast
     $inst setDoNotTouch 1
     incr kept
   }
 }
-puts "zae_top: $kept clock wrapper cells kept as written"
+puts "zae_top: $kept clock wrapper cells kept as written, in LVT"
 
 # Channel keep-outs
 # Soft blockages keep logic out of the channels between lanes, which carry the channel wires
@@ -245,3 +260,6 @@ foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue
   if {[llength [$term getBPins]] == 0} { error "zae_top: port [$term getName] has no pin" }
 }
+
+# Scan flops
+source $::env(ZAE_SCAN_SWAP_TCL)
