@@ -19,3 +19,4 @@ lane-route-4,zae_lane,finish,65.2,0.0,3.2,0,0,1735.6,64.8
 top-cts-3,zae_top,cts (trial; stopped in setup repair),-203.1,-30686.3,,,,,
 top-cts-4,zae_top,cts (trial; no repair),-273.9,-19470.0,,,,,
 top-cts-5,zae_top,cts (grt stopped with overflow),-87.7,-208.9,14.8,35468,,,
+signoff-lane-2,zae_lane,sign-off (27 pass; mutants 24/30),165.7,0.0,2.9,,0,1657.2,63.6
