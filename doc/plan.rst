@@ -232,12 +232,14 @@ clk_root in scan mode, and then a clock buffer. The generated clocks are
 defined on those buffers' outputs, ``u_clocking/u_cfg_clk_buf/u_buf/Y`` for
 clk_cfg and ``u_clocking/u_lane_clk_buf{k}/u_buf/Y`` for lane k, and each lane
 clock enters its lane at the ``clk_lane`` pin. The lane's ``clk_core`` pin is
-fed from the same tap through one delay cell of about 35 ps
-(``u_clocking/u_lane_core_delay{k}/u_delay``), which matches part of the
-divider's delay. The clock buffers and delay cells are BUFx4, and the root mux
-and bypass muxes are AO22x2. At the lane pins clk_lane
-therefore arrives about 55 ps after clk_core in func mode and about 10 ps after
-it in shift mode. The lane's constraints give each clock pin that offset as
+fed from the same tap through a copy of the bypass mux with its second term held
+off (``u_clocking/u_lane_core_delay{k}/u_delay``), which matches part of the
+divider's delay. The clock buffers are BUFx4, and the root mux, the bypass
+muxes and the matching delay are AO22x2. The RTL names the RVT cells, which the
+simulation models cover, and the layout uses their LVT flavour. At the lane
+pins clk_lane therefore arrives after clk_core by the divider flop and the clock
+buffer in func mode (about 55 ps) and by the buffer alone in shift mode (about
+10 ps). The lane's constraints give each clock pin that offset as
 source latency, per mode.
 
 All clocks are synchronous. Every crossing between clk_core, clk_cfg and
@@ -624,8 +626,8 @@ clk_core and clk_test enter on the west edge between W0 and W1. The root mux
 sits next to the pins and drives a trunk that we build ourselves. It runs east
 along the south band to the east end and north along the west band to W3, with
 a tap at each lane's north edge. Each tap drives that lane's divider and
-bypass mux, the matching delay cell to the lane's ``clk_core`` pin, and the top
-registers in its region. The farthest sinks (the east end and W3's tap) lie
+bypass mux, and the matching delay to the lane's ``clk_core`` pin. The top's
+registers are split into regions, each with a tap of its own on the trunk. The farthest sinks (the east end and W3's tap) lie
 within about 520 um of the root, and the trunk pads the nearer taps so that all
 taps arrive together.
 
@@ -638,8 +640,8 @@ Stage                                          clk_core        clk_laneK
 input buffer and root mux                      40 ps           40 ps
 trunk to the farthest sink (520 um)            210 ps          210 ps
 tap buffer                                     30 ps           30 ps
-matching delay cell, or divider, bypass mux    35 ps           90 ps
-and clock buffer
+matching delay, or divider, bypass mux and    35 ps           90 ps
+clock buffer
 lane or local tree                             150 to 200 ps   150 to 200 ps
 total at the farthest flop                     465 to 515 ps   520 to 570 ps
 target                                         600 ps          710 ps
@@ -653,6 +655,15 @@ between the directions. A core-to-lane path gains it for setup and loses it for
 hold, and a lane-to-core path does the opposite, so the fast corner decides the
 hold buffers on the core-to-lane bus and the slow corner the setup on the
 status return.
+
+Synthesis gives every enable that four or more flops share an integrated clock
+gate (ICGx1, with its test enable on ``scan_en``), about 55 in a lane and 500 at
+the top. Ahead of the tree builder each gate is sized to its flops, and a gate
+with more than sixteen is cloned so that each copy drives up to sixteen flops
+that lie together. A gate then stands in the tree where a leaf buffer would, and
+its flops arrive with the free ones. Left to the tree builder, every gated net
+got a subtree of two or three levels below a leaf, and the free registers were
+delayed to match them.
 
 Neither level's own sign-off sees a register inside a lane from the top. A flat
 timing script (``make flat-timing``) therefore reads both levels' netlists and

@@ -43,8 +43,9 @@ foreach layer [$tech getLayers] {
 # West column W0..W3 carries channels 4..7 from south to north, W0 raised by one channel.
 # South row S0..S3 carries channels 0..3, west to east, one channel east of the west column.
 # Every lane after the first stands one channel from its neighbour, rounded down to the
-# site and row grid, so that no channel is wider than 12 um.
-set channel 12.0
+# site and row grid. place_macro then moves a lane by up to 0.048 um to put its pins on the
+# routing tracks, so the lanes are spaced 0.1 um closer than the 12 um limit.
+set channel 11.9
 set lane_master [[$block findInst u_lane0] getMaster]
 set lane_width [um [$lane_master getWidth]]
 set lane_height [um [$lane_master getHeight]]
