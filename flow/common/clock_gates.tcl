@@ -49,7 +49,9 @@ foreach gate $gates {
       foreach pin {CLK ENA SE} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set clone_net [odb::dbNet_create $block $name]
+      # The net takes its own name, since SPEF readers mistake a net named like an
+      # instance for that instance's pins.
+      set clone_net [odb::dbNet_create $block "${name}_gated_clock"]
       $clone_net setSigType CLOCK
       [$clone findITerm GCLK] connect $clone_net
       set sum_x 0

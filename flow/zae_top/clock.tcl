@@ -408,7 +408,7 @@ foreach pin $::zae_sram_pins {
 }
 
 # Tap equalization
-# The lanes' clk_core registers see the pin arrival plus the lane's own insertion (167 ps at
+# The lanes' clk_core registers see the pin arrival plus the lane's own insertion (182 ps at
 # SS, measured on the routed lane), and the top's registers the tap plus the region tree.
 # Every tap gets pad buffers until its registers arrive with the latest ones. A lane's pads
 # sit ahead of its divider and its matching delay alike, so they leave the offset between the
@@ -419,7 +419,7 @@ set_propagated_clock [all_clocks]
 proc tap_arrival {tap} {
   set name [dict get $::zae_clock taps $tap]
   if {[string match lane* $name]} {
-    return [expr {[mean_arrival [list "u_$name/clk_core"]] + 167.0}]
+    return [expr {[mean_arrival [list "u_$name/clk_core"]] + 182.0}]
   }
   set pins [dict get $::zae_clock regions $name]
   set step [expr {max(1, [llength $pins] / 60)}]
