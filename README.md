@@ -15,35 +15,35 @@ the interface of both levels, the review table and the integration notes.
 
 ## Status
 
-Nothing is signed off yet: no level has had a whole `signoff` run, and neither gives
-SIGNOFF PASS. The figures below come from the runs named beside them, on the commits named.
+Nothing is signed off yet: neither level gives SIGNOFF PASS. The figures below come from
+the runs named beside them, on the commits named.
 
 Closed:
 
 - RTL of both levels, complete at full size, with the lane hardened once and placed eight
-  times. The top-level testbench passes all eleven runs on commit e6893fd (run top-func of
-  the sign-off command: design, bench and coverage pass).
+  times. The top-level testbench passes all eleven runs on 9ca6073, including the CRC-error
+  burst and completion back-pressure phases that failed before the scoreboard fix there.
 - Both Murphi models run clean under `make model`; the reference model's 23 tests pass.
-- The lane goes from RTL to GDS with no router violation, meets setup and hold in func and
-  shift at SS and FF in the flow's sign-off-style reading (lane-route-4), and passed the
-  sign-off command's equivalence, rtl, crossings, placement, grid, macros, routing,
-  electrical, clocks, constrained, exceptions, drc and lvs checks in run lane-first.
-- The top is placed on its L outline within 5% of every period at SS (top-place-4).
+- The lane's first whole sign-off run (lane-2, on 965e3b4) passed 27 checks, among them
+  bench, coverage, gate-level simulation, equivalence, crossings, slack in both modes at SS,
+  TT and FF, clocks, electrical, routing, IR drop (0.11%), DRC and LVS.
+- Channels between partitions are at most 11.88 um in the top's floorplan (own
+  channel-widths check on the top-floorplan-6 database, commit 2d72768).
 
 Open (each stands in `signoff/pending` or below with its figure):
 
-- Mutants: 22 of 30 general mutants caught at the top (bar 26) in run top-func-2 on b81f257;
-  control mutants pass.
-- The top's clock tree: the designed trunk reaches 621 ps mean and 662 ps worst insertion on
-  clk_core at SS against 600 (top-cts-5), and global routing overflows in the south channel.
-  The top is not routed, so flat timing, insertion, skew and the core-to-lane crossing table
-  over the whole hierarchy, the top's scan flush, IR drop and SLVT share are not measured.
-- The lane's own mutant draw is not in CI yet; the lane's last sign-off run predates the
-  clock-gating synthesis and the shift clock rename.
-- Channel widths: two south channels read 12.024 um in the placed top (limit 12).
-- The top synthesizes to about 81,000 cells without clock gating (estimate 18,000); the
-  engine alone is 42.6k with clock gating. The lane is about 8,900 cells (estimate 20,000),
-  so it is 59.4 um wide, not 80.
+- Mutants: 22 of 30 general mutants caught at the top (bar 26) in run top-func-2 on b81f257,
+  and 24 of 30 in the lane (run lane-2), where two control mutants survived as well.
+- The lane's run with `--record`, which the sign-off command's record check wants.
+- The lane is being rebuilt with clock gates that drive their own flops: the mean clk_core
+  insertion inside the lane fell from 255 ps to 182 ps at SS (lane-route-6, placement of
+  lane-route-5 rebuilt), and its sign-off has to be run again on it.
+- The top is placed (top-place-6) but has no clock tree, routing or sign-off yet, so flat
+  timing, insertion, skew and the core-to-lane crossing table over the whole hierarchy, the
+  top's scan flush, IR drop and SLVT share are not measured. The last trunk trial
+  (top-cts-5) reached 621 ps mean and 662 ps worst clk_core insertion at SS against 600.
+- The top synthesizes to 57,375 cells with clock gating (estimate 18,000); the lane to
+  about 7,900 (estimate 20,000), so it is 59.4 um wide, not 80.
 
 ## Targets and measured results
 
@@ -57,7 +57,7 @@ Open (each stands in `signoff/pending` or below with its figure):
 | clk_core insertion, top (trunk trial) | 600 ps | 662 ps worst, 621 ps mean | top-cts-5 (not committed as a stage) |
 | clk_core to clk_lane skew at crossing registers, lane alone | 100 ps | 46 to 68 ps | own flat-timing on lane-route-3 |
 | lane utilization | 58% | 57.9% at synthesis, 64.8% final | lane-synth-1, lane-route-4 |
-| channels between partitions | 12 um | 12.024 um on two | own channel-widths on top-place-3 |
+| channels between partitions | 12 um | 11.88 um widest | own channel-widths on top-floorplan-6, 2d72768 |
 | SLVT share | 25% | 0% in the lane; top not measured | lane-route-4 |
 | static IR drop, lane | 1% | 0.4% (flow estimate at WC, not sign-off) | lane-route-4 |
 | ingest rate | 99% | 100.00% | bench workload, run top-func, e6893fd |
