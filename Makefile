@@ -82,6 +82,9 @@ own_variables_cts := ZAE_LANE_SDC ZAE_TOP_SDC ZAE_CLOCK_GATES_TCL
 OWN_VARIABLES := $(foreach stage,$(STAGES),$(own_variables_$(stage)))
 own_files_floorplan := $(CURDIR)/flow/common/pins.tcl
 
+# A block may run a script of its own after a stage (after_BLOCK_STAGE), whose file then
+# counts in that stage's signature (own_files_BLOCK_STAGE).
+
 # ORFS lists the results that a block already has in these, which are outputs.
 OUTPUT_VARIABLES := RESULTS_DEF RESULTS_GDS RESULTS_OAS RESULTS_ODB RESULTS_V
 
@@ -94,7 +97,7 @@ $(BUILD)/$(1)/stamps/$(2).sig: $(BUILD)/$(1)/stamps/vars.sh $(if $(previous_$(2)
 	  | sed 's/.*/export &=/' > $$@.skip
 	@{ $(if $(previous_$(2)),cat $(BUILD)/$(1)/stamps/$(previous_$(2)).sig;) \
 	   grep -v -F -f $$@.skip $$<; \
-	   for word in $$$$(grep -v -F -f $$@.skip $$< | tr -s ' ="' '\n\n\n' | sort -u) $(own_files_$(2)); do \
+	   for word in $$$$(grep -v -F -f $$@.skip $$< | tr -s ' ="' '\n\n\n' | sort -u) $(own_files_$(2)) $(own_files_$(1)_$(2)); do \
 	     case $$$$word in $(BUILD)/$(1)/*|$(CURDIR)/flow/$(1)/config.mk) ;; \
 	       /*) if [ -f $$$$word ]; then sha256sum $$$$word; fi ;; esac; \
 	   done; } > $$@.next
@@ -108,6 +111,7 @@ $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).sig $(if $(previous_$(
 	@echo "$(1) $(2): running"
 	$(if $(filter synth,$(2)),rm -f $(call results,$(1))/clock_period.txt)
 	$(call orfs,$(1)) $(orfs_targets_$(2))
+	$$(after_$(1)_$(2))
 	touch $$@
 
 .PHONY: $(1)-$(2)

@@ -463,12 +463,15 @@ detailed_placement
 check_placement
 
 # Repair against the built tree
-# Port budgets count from the mean register clock arrival once the tree is built.
+# Port budgets count from the mean register clock arrival once the tree is built. Only setup
+# is repaired here. With both corners loaded a divided clock takes the slow corner's latency
+# up to its divider at the fast one too, and hold repair chased 412 ps of such false misses
+# into clk_cfg. Hold is repaired next, in a session with the fast corner alone (hold.tcl).
 set ::clock_tree_built 1
 source $::env(ZAE_TOP_SDC)
 
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 
 detailed_placement
 check_placement -verbose

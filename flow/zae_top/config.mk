@@ -86,3 +86,8 @@ export PRE_CTS_TCL            = $(ZAE_TOP_DIR)/clock.tcl
 export ZAE_CLOCK_GATES_TCL    = $(ZAE_ROOT)/flow/common/clock_gates.tcl
 export POST_CTS_TCL           = $(ZAE_TOP_DIR)/clock.tcl
 export SKIP_REPORT_METRICS    = 1
+
+# Global route
+# Repair after global route would load both corners again, with the false hold misses of the
+# divided clocks. Hold and setup are repaired after the tree instead.
+export SKIP_INCREMENTAL_REPAIR = 1

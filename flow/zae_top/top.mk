@@ -1,5 +1,10 @@
 # zae_top targets, beside the stage targets that every block gets
 
+# hold repair after the clock tree, with the fast corner alone
+own_files_zae_top_cts := $(CURDIR)/flow/zae_top/hold.tcl
+after_zae_top_cts = $(call orfs,zae_top) run RUN_SCRIPT=$(CURDIR)/flow/zae_top/hold.tcl \
+  CORNERS=fast RUN_LOG_NAME_STEM=4_2_hold
+
 # early lane views
 # Until the lane is routed and its views are written, the top floorplans and places with an
 # abstract of the lane's placed database (make zae_top-place LANE_VIEWS=build/flow_top/early_lane/views).
