@@ -73,4 +73,4 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ZAE_LANE_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 12
