@@ -66,12 +66,12 @@ set_input_delay {*}$core_clock -min 0 [get_ports div_align]
 
 # scan data
 # The scan data ports are static in this mode and carry data only in shift, where they have
-# most of a clk_test period. They are timed here on clk_core with no outside delay, so that
+# most of a clk_test period. They are timed here on clk_core with 100 ps outside, so that
 # every endpoint stays constrained and the flow, which leaves scan_en free, repairs the wires
 # from the west and south edges to the lanes' scan pins without a functional budget to meet.
-set_input_delay {*}$core_clock -max 0 [get_ports scan_in[*]]
+set_input_delay {*}$core_clock -max 100 [get_ports scan_in[*]]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$core_clock -max 0 [get_ports scan_out[*]]
+set_output_delay {*}$core_clock -max 100 [get_ports scan_out[*]]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out[*]]
 
 # configuration

@@ -39,7 +39,7 @@ modes = ["func"]
 reason = "outside resets, synchronized in assertion and release into each domain"
 
 # ports that the specification gives no budget: align on clk_core in func, and the scan
-# data ports, which are static in func and timed there with no outside delay
+# data ports, which are static in func and timed there with 100 ps outside
 [[timing.port]]
 name = "div_align"
 modes = ["func"]
@@ -50,8 +50,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
