@@ -237,7 +237,17 @@ if {![info exists ::zae_clock]} {
   if {![[[$divider_output getInst] getMaster] isSequential]} {
     put_near [$divider_output getInst] [expr {$x - 1.5}] $y
   }
-  set ::zae_clock_cfg_net [$cfg_net getName]
+  # The clock buffer drives one tap at the middle of the registers, below which the tree
+  # builder works. Left to itself, the builder rooted two subtrees up to 270 um away and the
+  # BUFx4 drove both wires (101 ps at FF in top-cts-6).
+  set cfg_tap [clock_buffer clk_tap_cfg BUFx12f_ASAP7_75t_L [expr {$x + 3.0}] $y]
+  set cfg_tap_net [[$cfg_tap findITerm Y] getNet]
+  foreach term [$cfg_net getITerms] {
+    if {[$term isOutputSignal]} continue
+    move_pin $term $cfg_tap_net
+  }
+  [$cfg_tap findITerm A] connect $cfg_net
+  set ::zae_clock_cfg_net [$cfg_tap_net getName]
   set cfg_pins [list [$divider findITerm CLK] [$mux findITerm B1]]
 
   # Register regions
@@ -365,7 +375,7 @@ if {![info exists ::zae_clock]} {
 
   # The builder must not move the root, the trunk or the taps.
   $root setPlacementStatus FIRM
-  foreach buffer [concat $trunk $side_buffers] { $buffer setPlacementStatus FIRM }
+  foreach buffer [concat $trunk $side_buffers $cfg_tap] { $buffer setPlacementStatus FIRM }
   dict for {tap name} [dict get $::zae_clock taps] { $tap setPlacementStatus FIRM }
   foreach inst [$block getInsts] {
     if {[regexp {^u_clocking\.u_(lane|cfg)_(div|mux|clk_buf|core_delay)[0-7]?\.} [$inst getName]]} {
