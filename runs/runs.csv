@@ -20,3 +20,5 @@ top-cts-3,zae_top,cts (trial; stopped in setup repair),-203.1,-30686.3,,,,,
 top-cts-4,zae_top,cts (trial; no repair),-273.9,-19470.0,,,,,
 top-cts-5,zae_top,cts (grt stopped with overflow),-87.7,-208.9,14.8,35468,,,
 signoff-lane-2,zae_lane,sign-off (27 pass; mutants 24/30),165.7,0.0,2.9,,0,1657.2,63.6
+top-cts-6,zae_top,cts (stopped in hold repair; both corners),,,,,,,
+top-cts-7,zae_top,cts (setup WNS +0.9 ps at SS estimate; hold stopped at -132 ps),0.9,0.0,-132.1,,,,

@@ -1,0 +1,72 @@
+top-cts-6 and top-cts-7: the trunk on the clock-gated top
+=========================================================
+
+Both runs start from the top-place-6 database (synthesis with clock gating and the
+scoreboard fix of 9ca6073, scan chains, the new floorplan) and the lane views of
+lane-route-6. The lane views changed after the top's placement, so the stage stamps
+would have synthesized the top again. The clock tree stage was therefore run through
+ORFS directly (``do-cts``, then ``hold.tcl``), not through ``make zae_top-cts``.
+
+What the tree does
+------------------
+
+The 500 clock gates from synthesis were sized and cloned ahead of the tree
+(``clock_gates.tcl``: 490 clones), and the twelve register regions, the lane taps
+and the trunk were built as in top-cts-5. Equalization then padded every tap to the
+latest one at SS (estimate, placement parasitics, clock wires on M5):
+
+::
+
+   zae_top: round 1 clk_tap_lane7       628.0 ps, 0 pads clk_lane 239.8 ps after clk_core
+   zae_top: round 1 clk_tap_lane0       622.4 ps, 0 pads clk_lane 130.8 ps after clk_core
+   zae_top: round 1 clk_tap_region8     599.0 ps, 1 pads
+
+The latest tap is still lane 7 (W3), whose clk_core pin is reached at about 446 ps and
+whose registers follow 182 ps later. Every region and lane mean sits between 599 and
+628 ps, so the clk_core insertion target of 600 ps is missed by about 30 ps at the
+mean, and by more at the latest register.
+
+The clk_lane pin of each lane comes 126 to 131 ps after its clk_core pin on lanes 0,
+1, 4 and 5, and 171 to 240 ps on lanes 2, 3, 6 and 7 (late path at SS). The plan and
+the lane's constraints assume about 55 ps. The divider path (scan flop, inverter,
+AND-OR mux and BUFx4) is slower than the AND-OR copy on the clk_core branch by more
+than the plan allowed, and on the far lanes the divider cells sit further from the tap.
+This is not yet understood in full and is the next item for the clock plan.
+
+Repair
+------
+
+top-cts-6 repaired setup and hold in one session with both corners loaded. Hold repair
+chased a false miss of 412 ps into clk_cfg (the divided clock takes the slow latency
+up to its divider at the fast corner too) and had inserted 2,256 buffers after 1,110
+rounds without moving the worst slack. We stopped it.
+
+top-cts-7 repaired setup only after the tree (WNS +0.9 ps, TNS 0 at SS, estimate), then
+hold in a session with the fast corner alone (``flow/zae_top/hold.tcl``). That session
+found real misses, at most -187 ps:
+
+=====================================================  ==========
+Hold misses at FF before repair (endpoints)            count
+=====================================================  ==========
+clk_core, scan input of a flop (SI)                    1,255
+clk_core, data input                                   632
+clk_cfg, data and scan inputs                          118
+zone table SRAM inputs                                 about 60
+=====================================================  ==========
+
+The worst are clk_core to clk_cfg. clk_cfg reached its registers at about 550 ps at FF
+against 362 ps for the clk_core registers that feed them. Of that, 101 ps was one wire:
+the tree builder rooted clk_cfg's tree in two places up to 270 um from the divider, and
+the wrapper's BUFx4 drove both wires. The divider also hangs on its trunk node with no
+pads, and its own path (flop, inverter, mux, buffer) adds about 140 ps at FF. The next
+run gives clk_cfg a tap at the middle of its registers, as the regions have.
+
+The scan inputs miss because neighbours in a chain sit under different taps, and the
+pads that equalize the taps at SS scale differently from the trunk at FF. The lane
+dividers' own flops, at the taps, arrive about 140 ps before the region registers and
+feed their chain neighbours. Hold repair was fixing these at about 1,900 buffers
+(-132 ps left) when we stopped it to change clk_cfg.
+
+Not measured: global route, routed timing, and every figure over the lanes' own
+registers. These runs decided the clock gate handling, the split of setup and hold
+repair, and the clk_cfg tap.
