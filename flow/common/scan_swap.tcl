@@ -13,10 +13,24 @@ if {$enable_net eq "NULL"} {
   $scan_enable connect $enable_net
 }
 
+# SCAN_KEEP_PLAIN names instances that stay plain flops, matched as glob patterns.
+set keep_plain [expr {[info exists ::env(SCAN_KEEP_PLAIN)] ? $::env(SCAN_KEEP_PLAIN) : ""}]
+proc kept_plain {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} $master_name -> drive flavour]} {
+    continue
+  }
+  if {[kept_plain [$inst getName] $keep_plain]} {
+    incr kept
     continue
   }
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
@@ -46,7 +60,7 @@ foreach inst [$block getInsts] {
 set plain {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL|SDFL)} $master_name]} {
+  if {[regexp {^(DFF|DHL|DLL|SDFL)} $master_name] && ![kept_plain [$inst getName] $keep_plain]} {
     lappend plain "[$inst getName] ($master_name)"
   }
 }
@@ -91,4 +105,4 @@ foreach net [lsort -unique $ties] {
   }
 }
 
-puts "scan_swap: $swapped flops swapped to SDFH, $joined clock gates joined to scan_en"
+puts "scan_swap: $swapped flops swapped to SDFH, $kept kept plain, $joined clock gates joined to scan_en"

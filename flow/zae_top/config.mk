@@ -57,6 +57,10 @@ export ZAE_NOTCH_X       = 0.55
 export ZAE_NOTCH_Y       = 0.45
 export POST_FLOORPLAN_TCL = $(ZAE_TOP_DIR)/floorplan.tcl
 export ZAE_SCAN_SWAP_TCL  = $(ZAE_ROOT)/flow/common/scan_swap.tcl
+# The dividers' flops stay out of the chains. They sit at the lane taps and on the trunk,
+# about 140 ps ahead of the registers around them at FF, and in top-cts-7 hold repair could
+# not mend a chain link out of them (-132 ps). Scan mode bypasses every divider.
+export SCAN_KEEP_PLAIN    = u_clocking.u_lane_div* u_clocking.u_cfg_div*
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL           = $(ZAE_TOP_DIR)/pdn.tcl
