@@ -22,3 +22,4 @@ top-cts-5,zae_top,cts (grt stopped with overflow),-87.7,-208.9,14.8,35468,,,
 signoff-lane-2,zae_lane,sign-off (27 pass; mutants 24/30),165.7,0.0,2.9,,0,1657.2,63.6
 top-cts-6,zae_top,cts (stopped in hold repair; both corners),,,,,,,
 top-cts-7,zae_top,cts (setup WNS +0.9 ps at SS estimate; hold stopped at -132 ps),0.9,0.0,-132.1,,,,
+top-cts-8,zae_top,cts (hold stopped at -132 ps; clk_core SS 319 to 991 ps),,,-132.1,,,,

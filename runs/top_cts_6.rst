@@ -70,3 +70,38 @@ feed their chain neighbours. Hold repair was fixing these at about 1,900 buffers
 Not measured: global route, routed timing, and every figure over the lanes' own
 registers. These runs decided the clock gate handling, the split of setup and hold
 repair, and the clk_cfg tap.
+
+top-cts-8: clk_cfg tap, and the gated registers read in full
+------------------------------------------------------------
+
+top-cts-8 is top-cts-7 with the clk_cfg tap (941d8a4). Its hold session, with the fast
+corner alone, found 10,277 endpoints under the 15 ps margin and a worst slack of
+-187 ps, and stalled at -132 ps on the chain link out of lane 5's divider flop after
+7,900 buffers (TNS -3.8 ns, no longer falling). We stopped it, and the dividers' flops now
+stay out of the chains (f9f0329, from the next placement on).
+
+We then read every register's clock arrival on the tree stage's database (before hold
+repair, placement parasitics, one corner per session):
+
+================  ===========================  ===========================
+Clock             SS                           FF
+================  ===========================  ===========================
+clk_core          319 to 991 ps, mean 711 ps   208 to 665 ps, mean 434 ps
+clk_cfg           834 to 991 ps, mean 856 ps   521 to 665 ps, mean 539 ps
+================  ===========================  ===========================
+
+==========================  ======  ======  ======  ======  ======  ======  ======  ======
+clk_lane after clk_core     lane 0  lane 1  lane 2  lane 3  lane 4  lane 5  lane 6  lane 7
+==========================  ======  ======  ======  ======  ======  ======  ======  ======
+SS, ps                      130.7   126.4   196.6   170.5   125.9   128.0   198.8   239.6
+FF, ps                      64.6    62.7    96.7    84.0    61.7    63.7    97.8    115.9
+==========================  ======  ======  ======  ======  ======  ======  ======  ======
+
+The equalization rounds read 599 to 628 ps, because they sample only the registers
+that hang on a region's tree. The registers behind clock gates were not in the sample,
+and they are far later: the gate clones group their flops in serpentine order over
+rows of 5.4 um that span the die's width, so a clone can drive sixteen flops spread
+over hundreds of micrometres with no tree. That suits the lane, which is 59 um wide,
+and not the top. The top needs clusters formed in two dimensions (or trees below its
+larger gates), and the equalization must sample the gated registers too. clk_cfg is
+still about 145 ps behind clk_core at SS.
