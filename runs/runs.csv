@@ -23,3 +23,4 @@ signoff-lane-2,zae_lane,sign-off (27 pass; mutants 24/30),165.7,0.0,2.9,,0,1657.
 top-cts-6,zae_top,cts (stopped in hold repair; both corners),,,,,,,
 top-cts-7,zae_top,cts (setup WNS +0.9 ps at SS estimate; hold stopped at -132 ps),0.9,0.0,-132.1,,,,
 top-cts-8,zae_top,cts (hold stopped at -132 ps; clk_core SS 319 to 991 ps),,,-132.1,,,,
+top-grt-8,zae_top,grt (no repair; from top-cts-8),,,,0,,,

@@ -105,3 +105,23 @@ over hundreds of micrometres with no tree. That suits the lane, which is 59 um w
 and not the top. The top needs clusters formed in two dimensions (or trees below its
 larger gates), and the equalization must sample the gated registers too. clk_cfg is
 still about 145 ps behind clk_core at SS.
+
+Global route on top-cts-8
+-------------------------
+
+Global route ran on the tree stage's database of top-cts-8 (setup repaired, hold not),
+without its own repair, to judge the new floorplan:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3797983        336670            8.86%             0 /  0 /  0
+   M3             4884655        510931           10.46%             0 /  0 /  0
+   M7             2038635          5280            0.26%             0 /  0 /  0
+   Total         20384298       1246966            6.12%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 853931 um
+
+top-cts-5 had not converged (35,468 overflow after 25 rounds), nearly all on the south
+lanes' channel nets. With the south lanes 30 rows clear of the edge, their port buffers
+stand below them and every channel wire drops straight to its pin, so the overflow is
+gone. Timing was not read at this stage, because hold was not repaired.
