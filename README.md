@@ -10,13 +10,18 @@ on an L-shaped outline around the DRAM PHY.
 
 ![Lane layout](runs/zae_lane_finish.png)
 
+![Top floorplan at global route](runs/zae_top_grt.png)
+
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and clocking,
 the interface of both levels, the review table and the integration notes.
 
 ## Status
 
-Nothing is signed off yet: neither level gives SIGNOFF PASS. The figures below come from
-the runs named beside them, on the commits named.
+Nothing is signed off: neither level gives SIGNOFF PASS. The lane is routed and passes
+every check of the sign-off command but mutants (run lane-3). The top has a clock tree
+and a global route without overflow, but its hold repair does not converge, so it is not
+routed, has no GDS and has had no whole sign-off run. The figures below come from the runs
+named beside them; runs/ holds a record of each.
 
 Closed:
 
@@ -24,50 +29,54 @@ Closed:
   times. The top-level testbench passes all eleven runs on 9ca6073, including the CRC-error
   burst and completion back-pressure phases that failed before the scoreboard fix there.
 - Both Murphi models run clean under `make model`; the reference model's 23 tests pass.
-- The lane's first whole sign-off run (lane-2, on 965e3b4) passed 27 checks, among them
-  bench, coverage, gate-level simulation, equivalence, crossings, slack in both modes at SS,
-  TT and FF, clocks, electrical, routing, IR drop (0.11%), DRC and LVS.
-- Channels between partitions are at most 11.88 um in the top's floorplan (own
-  channel-widths check on the top-floorplan-6 database, commit 2d72768).
+- The lane (lane-route-7) passes 27 checks of the sign-off command in run lane-3, among
+  them bench, coverage, gate-level simulation, equivalence, crossings, slack in both modes
+  at SS, TT and FF, clocks, electrical, routing, IR drop, DRC and LVS.
+- The top's floorplan: channels between partitions at most 11.88 um (own channel-widths
+  check), and global route without overflow at 6.1% usage (top-grt-8).
 
-Open (each stands in `signoff/pending` or below with its figure):
+Open (each stands in `signoff/pending` with its figure):
 
-- Mutants: 22 of 30 general mutants caught at the top (bar 26) in run top-func-2 on b81f257,
-  and 24 of 30 in the lane (run lane-2), where two control mutants survived as well.
-- The lane's run with `--record`, which the sign-off command's record check wants.
-- The lane is being rebuilt with clock gates that drive their own flops: the mean clk_core
-  insertion inside the lane fell from 255 ps to 182 ps at SS (lane-route-6, placement of
-  lane-route-5 rebuilt), and its sign-off has to be run again on it.
-- The top is placed (top-place-6) but has no clock tree, routing or sign-off yet, so flat
-  timing, insertion, skew and the core-to-lane crossing table over the whole hierarchy, the
-  top's scan flush, IR drop and SLVT share are not measured. The last trunk trial
-  (top-cts-5) reached 621 ps mean and 662 ps worst clk_core insertion at SS against 600.
+- Mutants: 22 of 30 general mutants caught at the top (bar 26, run top-func-2 on b81f257)
+  and 25 of 30 in the lane (run lane-3).
+- The top's clock tree misses its targets. In top-cts-8, clk_core reaches the top's
+  registers at 319 to 991 ps at SS (mean 711, target 600), clk_cfg at 834 to 991 ps (710),
+  and clk_lane comes 126 to 240 ps after clk_core at the lane pins, where the lane's
+  constraints assume 55 ps. The gate clones group their flops along rows that span the
+  die, so many drive scattered flops without a tree; the divider path is slower than
+  planned. Hold repair found 10,277 endpoints under its margin and stalled at -132 ps on a
+  chain link out of a divider flop, which the next placement leaves out of the chains.
+- Because the top is not routed, flat timing over the hierarchy, the crossing-skew table,
+  the top's scan flush, IR drop and SLVT share have not been measured.
 - The top synthesizes to 57,375 cells with clock gating (estimate 18,000); the lane to
-  about 7,900 (estimate 20,000), so it is 59.4 um wide, not 80.
+  7,910 (estimate 20,000), so it is 59.4 um wide, not 80.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, lane | slack >= 0 | +252.1 ps | lane-route-4, 5dd758d |
-| clk_lane setup at SS, lane | slack >= 0 | +271.4 ps | lane-route-4, 5dd758d |
-| hold at FF, lane (func, shift) | slack >= 0 | +4.5 ps, +4.5 ps | lane-route-4, 5dd758d |
-| clk_core setup at SS, top (placed, ideal clocks) | slack >= 0 | -7.9 ps | top-place-4, 1117248 |
-| clk_lane0..7 setup at SS, top (placed) | slack >= 0 | +4.9 ps or better | top-place-4, 1117248 |
-| clk_core insertion, top (trunk trial) | 600 ps | 662 ps worst, 621 ps mean | top-cts-5 (not committed as a stage) |
-| clk_core to clk_lane skew at crossing registers, lane alone | 100 ps | 46 to 68 ps | own flat-timing on lane-route-3 |
-| lane utilization | 58% | 57.9% at synthesis, 64.8% final | lane-synth-1, lane-route-4 |
+| setup at SS, lane, func | slack >= 0 | +243.0 ps | sign-off lane-3, fa9f1ac |
+| hold at FF, lane, func and shift | slack >= 0 | +7.8 ps | sign-off lane-3, fa9f1ac |
+| setup at SS, top (tree stage, estimate) | slack >= 0 | +0.9 ps | top-cts-7, 1780efe |
+| hold at FF, top (tree stage, estimate) | slack >= 0 | -187 ps before repair, -132 ps when stopped | top-cts-8, 941d8a4 |
+| clk_core insertion, lane registers | (share of 600 ps) | mean 170 ps at SS | sign-off lane-3 |
+| clk_core insertion, top registers | 600 ps | 319 to 991 ps, mean 711 ps (estimate) | top-cts-8, 941d8a4 |
+| clk_cfg insertion | 710 ps | 834 to 991 ps (estimate) | top-cts-8, 941d8a4 |
+| clk_lane after clk_core at the lane pins | lane assumes 55 ps | 126 to 240 ps at SS, 62 to 116 ps at FF | top-cts-8, 941d8a4 |
+| skew within clk_core, lane alone | 100 ps | 52.1 ps | sign-off lane-3 |
+| lane utilization | 58% | 57.9% at synthesis, 62.8% final | lane-synth-1, lane-3 |
 | channels between partitions | 12 um | 11.88 um widest | own channel-widths on top-floorplan-6, 2d72768 |
-| SLVT share | 25% | 0% in the lane; top not measured | lane-route-4 |
-| static IR drop, lane | 1% | 0.4% (flow estimate at WC, not sign-off) | lane-route-4 |
-| ingest rate | 99% | 100.00% | bench workload, run top-func, e6893fd |
-| lane drain rate | 99% | 100.00% | bench workload, run top-func, e6893fd |
-| coverage, lines and branches | 90% | pass | run top-func, e6893fd |
-| mutants, general / control | 85% / 70% | 73% / pass | run top-func-2, b81f257 |
-| router violations, lane | 0 | 0 | lane-route-4, 5dd758d |
-| DRC and LVS, lane | clean | pass | sign-off run lane-first, a55f347 |
+| global route overflow, top | 0 | 0 | top-grt-8, 941d8a4 |
+| SLVT share | 25% | 0% (the flow uses LVT and RVT only) | lane-3 |
+| static IR drop, lane | 1% | 0.11% | sign-off lane-3 |
+| ingest rate | 99% | 100.00% | bench workload, sign-off lane-3 |
+| lane drain rate | 99% | 100.00% | bench workload, sign-off lane-3 |
+| coverage, lines and branches | 90% | 100%, 100% | sign-off lane-3 |
+| mutants, general, top / lane | 85% | 73% / 83% | top-func-2 (b81f257), lane-3 |
+| DRC and LVS, lane | clean | pass | sign-off lane-3 |
 
 Timing figures that include the SRAMs rest on their typical-only views and are estimates.
+The top's figures come from the tree stage with placement parasitics and are estimates.
 
 ## Running it
 
