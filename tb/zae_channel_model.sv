@@ -34,6 +34,7 @@ module zae_channel_model #(
   int ready_percent = 100;
   logic [63:0] random_state = 64'h0;
   int stall_until = 0;
+  int reset_stall = 0;
 
   // outputs
   initial begin
@@ -115,6 +116,11 @@ module zae_channel_model #(
 
   function automatic void stall_for(input int lane_cycles);
     stall_until = lane_cycles;
+  endfunction
+
+  // ready low for this many lane cycles after every die reset taken
+  function automatic void stall_after_reset(input int lane_cycles);
+    reset_stall = lane_cycles;
   endfunction
 
   function automatic int find_program(input int zone, input int unit);
@@ -369,6 +375,13 @@ module zae_channel_model #(
       log_beat.push_back(transfer && held_op == CH_DATA);
     end
 
+    // A transfer that waits for ready keeps every field, and only a lane reset withdraws it.
+    if (held_valid && !transfer && ch_valid &&
+        {ch_op, ch_die, ch_col, ch_zone, ch_unit, ch_data, ch_last} !==
+        {held_op, held_die, held_col, held_zone, held_unit, held_data, held_last})
+      fail($sformatf("ch%0d: transfer changed while it waited for ready (op %0d die %0d column %0d last %0d, was op %0d die %0d column %0d last %0d)",
+                     CHANNEL, ch_op, ch_die, ch_col, ch_last, held_op, held_die, held_col, held_last));
+
     // A lane reset may cut a data transfer; the die resets that follow it drop the partial sector.
     if (transfer && beat_count != 0 && held_op == CH_DIE_RESET) begin
       beat_count = 0;
@@ -416,6 +429,8 @@ module zae_channel_model #(
           if (!held_last)
             fail($sformatf("ch%0d: die reset without last", CHANNEL));
           take_die_reset(held_die);
+          if (reset_stall > stall_until)
+            stall_until = reset_stall;
         end
         default:
           fail($sformatf("ch%0d: unknown op %0d", CHANNEL, held_op));

@@ -1548,6 +1548,164 @@ module zae_tb;
     core_reset_and_start();
   endtask
 
+  // Lane 0 probes. After a core reset the allocator hands out dies in order from die 0, and
+  // units whose data is held keep their dies loading, so the units under test land on known
+  // dies of lane 0 (dies 0, 8, 16 and 24 are its positions 0 to 3).
+  localparam int DIES_READY_CYCLES = 1000;
+
+  // A unit of one held sector and 31 pads loads on die 0, and channel 0 is stalled once
+  // pads flow. The zone's next unit then fails its program, and the abort finds one pad
+  // started on the channel and another picked behind it. Only the started one may reach
+  // the die. Pads are picked from the lowest busy buffer, so the one behind is in buffer 0.
+  task automatic abort_with_pads_waiting(input int zone);
+    int head;
+    int tail;
+    int pads;
+    longint unsigned start;
+    u_check.allow_rollback(zone);
+    inject_program_fail[unit_key(zone, 1)] = 1;
+    pads = u_channel0.pad_sectors;
+    head = u_front.append(zone, 1);
+    u_front.hold(head);
+    void'(u_front.flush(zone));
+    tail = u_front.append(zone, 32);
+    start = cycle;
+    while (u_channel0.pad_sectors < pads + 2 && cycle < start + 20000)
+      step();
+    u_channel0.stall_for(1000000);
+    cycles(40);
+    if (u_channel0.pad_sectors != pads + 2)
+      fail($sformatf("%0d pads reached die 0 before its channel was stalled, expected 2", u_channel0.pad_sectors - pads));
+    while (!u_front.is_final(tail) && cycle < start + 30000)
+      step();
+    expect_final(tail, STS_WRITE_FAIL, "unit behind a padded unit fails its program");
+    cycles(200);
+
+    pads = u_channel0.pad_sectors;
+    u_front.release_data(head);
+    u_channel0.stall_for(0);
+    wait_settled(head, tail, 20000);
+    expect_final(head, STS_WRITE_FAIL, "padded unit aborted while its channel was stalled");
+    wait_quiet(20000);
+
+    // the channel model looks idle between sectors, so give the lane time to send anything left
+    cycles(1000);
+    if (u_channel0.pad_sectors - pads != 1)
+      fail($sformatf("%0d pads of the aborted unit reached die 0 after the abort, expected only the one already on the channel",
+                     u_channel0.pad_sectors - pads));
+  endtask
+
+  // Die 24 programs unit A with its status held back while unit B loads behind it with a
+  // CRC error, and die 16 has a CRC error of its own pending. B must fail at once, without
+  // waiting for A, and must leave die 16's error standing.
+  task automatic crc_error_on_busy_die(input int first_zone);
+    int other_error;
+    int programming;
+    int failing;
+    int dummies;
+    int where;
+    longint unsigned beats;
+    dummies = 0;
+    for (int d = 0; d < 32; d++)
+      if (d == 16) begin
+        other_error = u_front.append(first_zone + 13, 32);
+        u_front.corrupt(other_error, 1);
+        u_front.limit(other_error, 2);
+      end else if (d == 24) begin
+        status_release_cycle[unit_key(first_zone + 14, 0)] = HELD;
+        programming = u_front.append(first_zone + 14, 32);
+      end else begin
+        u_front.hold(u_front.append(first_zone + dummies % 13, 32));
+        dummies++;
+      end
+    failing = u_front.append(first_zone + 15, 32);
+    u_front.hold(failing);
+    u_front.corrupt(failing, 1);
+    u_check.allow_rollback(first_zone + 13);
+    u_check.allow_rollback(first_zone + 15);
+
+    wait_program(first_zone + 14, 0, 20000, where);
+    if (where != 3)
+      fail($sformatf("unit A programs on channel %0d position %0d, not on die 24", where / 4, where % 4));
+    if (!u_channel0.page_open[2] || u_channel0.page_zone[2] != first_zone + 13)
+      fail("the unit with the first CRC error is not loading on die 16");
+    wait_assigned(failing, 5000);
+
+    // A's data came four times faster than the channel drains it and filled every buffer of
+    // die 24, so with the channel stalled again all four must take B's sectors
+    u_channel0.stall_for(100000);
+    cycles(8);
+    beats = u_front.beats_accepted;
+    u_front.release_data(failing);
+    cycles(800);
+    if (u_front.beats_accepted - beats < 4 * 32)
+      fail($sformatf("die 24 took %0d beats with its channel stalled, fewer than four sectors; a buffer was not returned",
+                     u_front.beats_accepted - beats));
+    u_channel0.stall_for(0);
+
+    wait_settled(failing, failing, 20000);
+    expect_final(failing, STS_WRITE_FAIL, "CRC error while the die programs its previous unit");
+    if (find_program(first_zone + 14, 0) != where)
+      fail("unit A's program ended before the CRC error behind it was reported");
+    release_program(where, cycle);
+    u_front.limit(other_error, 32);
+    wait_settled(other_error, other_error, 30000);
+    wait_settled(programming, programming, 10000);
+    expect_final(other_error, STS_WRITE_FAIL, "CRC error on die 16");
+    expect_final(programming, STS_OK, "unit A");
+    if (programmed_anywhere(first_zone + 13, 0))
+      fail("die 16 programmed its unit with a bad sector after die 24 reported its own CRC error");
+  endtask
+
+  // Lane 0 leaves reset while a unit waits for a die and every other die is loading. The
+  // channel holds ready low for a while after each die reset, so die 0 is ready and has a
+  // sector before the lane has sent the last die reset, and the sector must wait for it.
+  task automatic die_resets_held_by_channel(input int first_zone);
+    int first;
+    int waiting;
+    int where;
+    at_quarter();
+    rst_lane_n[0] = 1'b0;
+    first = u_front.next_request;
+    for (int i = 0; i < 28; i++)
+      u_front.hold(u_front.append(first_zone + i % 15, 32));
+    waiting = u_front.append(first_zone + 15, 32);
+    for (int r = first; r < first + 28; r++)
+      wait_assigned(r, 5000);
+    cycles(200);
+    if (u_front.is_assigned(waiting))
+      fail("a unit was assigned while lane 0 was in reset and every other die was loading");
+
+    u_channel0.stall_after_reset(150);
+    at_quarter();
+    rst_lane_n[0] = 1'b1;
+    wait_program(first_zone + 15, 0, 30000, where);
+    if (where != 0)
+      fail($sformatf("the waiting unit programs on channel %0d position %0d, not on die 0", where / 4, where % 4));
+    wait_settled(waiting, waiting, 20000);
+    expect_final(waiting, STS_OK, "unit loaded while lane 0 still sent its die resets");
+    u_channel0.stall_after_reset(0);
+  endtask
+
+  task automatic lane_probes();
+    program_cycles = 200;
+    watchdog = cycle + 120000;
+
+    phase("abort of a padded unit with a pad started on a stalled channel");
+    cycles(DIES_READY_CYCLES);
+    abort_with_pads_waiting(60);
+    core_reset_and_start();
+
+    phase("CRC error on a die that programs, beside another die's pending CRC error");
+    cycles(DIES_READY_CYCLES);
+    crc_error_on_busy_die(60);
+    core_reset_and_start();
+
+    phase("die resets after a lane reset held back by the channel");
+    cycles(DIES_READY_CYCLES);
+    die_resets_held_by_channel(60);
+  endtask
+
   task automatic test_depth();
     longint unsigned wait_small;
     longint unsigned wait_full;
@@ -1565,6 +1723,7 @@ module zae_tb;
     if (wait_small < 4 * program_cycles)
       fail($sformatf("ENTRY_LIMIT 32: the unit after a striped burst waited only %0d cycles, less than a program",
                      wait_small));
+    lane_probes();
   endtask
 
   // all dividers in phase with the channel controllers and the AXI4-Lite master
