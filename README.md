@@ -18,7 +18,8 @@ the interface of both levels, the review table and the integration notes.
 ## Status
 
 Nothing is signed off: neither level gives SIGNOFF PASS. The lane is routed and passes
-every check of the sign-off command but mutants (run lane-3). The top has a clock tree
+every check of the sign-off command in run lane-3 but mutants, which a later bench
+catches in full (run lane-mut-4). The top has a clock tree
 and a global route without overflow, but its hold repair does not converge, so it is not
 routed, has no GDS and has had no whole sign-off run. The figures below come from the runs
 named beside them; runs/ holds a record of each.
@@ -29,6 +30,8 @@ Closed:
   times. The top-level testbench passes all eleven runs on 9ca6073, including the CRC-error
   burst and completion back-pressure phases that failed before the scoreboard fix there.
 - Both Murphi models run clean under `make model`; the reference model's 23 tests pass.
+- The lane's mutants: 30 of 30 general and 85% of the control draw caught (mutant-only
+  run lane-mut-4 on 1aea4e2), now part of CI.
 - The lane (lane-route-7) passes 27 checks of the sign-off command in run lane-3, among
   them bench, coverage, gate-level simulation, equivalence, crossings, slack in both modes
   at SS, TT and FF, clocks, electrical, routing, IR drop, DRC and LVS.
@@ -37,8 +40,8 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Mutants: 22 of 30 general mutants caught at the top (bar 26, run top-func-2 on b81f257)
-  and 25 of 30 in the lane (run lane-3).
+- Mutants at the top: 22 of 30 general mutants caught (bar 26, run top-func-2 on b81f257,
+  and the same in a CI dry run on 80627b8).
 - The top's clock tree misses its targets. In top-cts-8, clk_core reaches the top's
   registers at 319 to 991 ps at SS (mean 711, target 600), clk_cfg at 834 to 991 ps (710),
   and clk_lane comes 126 to 240 ps after clk_core at the lane pins, where the lane's
@@ -72,7 +75,7 @@ Open (each stands in `signoff/pending` with its figure):
 | ingest rate | 99% | 100.00% | bench workload, sign-off lane-3 |
 | lane drain rate | 99% | 100.00% | bench workload, sign-off lane-3 |
 | coverage, lines and branches | 90% | 100%, 100% | sign-off lane-3 |
-| mutants, general, top / lane | 85% | 73% / 83% | top-func-2 (b81f257), lane-3 |
+| mutants, general, top / lane | 85% | 73% / 100% | top-func-2 (b81f257), lane-mut-4 (1aea4e2) |
 | DRC and LVS, lane | clean | pass | sign-off lane-3 |
 
 Timing figures that include the SRAMs rest on their typical-only views and are estimates.
