@@ -2,8 +2,8 @@
 
 TOP_SYNTH := $(call results,zae_top)/1_2_yosys.v
 
-# ci: the function checks of both levels, mutants included, the lane through placement with its floorplan
-# checks, and the early sign-off run on each level. The top is judged early on its
+# ci: the function checks of both levels with their mutants, the lane through placement
+# with its floorplan checks, and the early sign-off run on each level. The top is judged early on its
 # synthesized netlist, which needs no lane views, so CI stops its synthesis before the
 # netlist is read into a database.
 .PHONY: ci
