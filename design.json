@@ -45,7 +45,7 @@
     },
     {
       "port": "clk_test",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -90,7 +90,8 @@
       "+test=depth +seed=8",
       "+test=align +seed=9",
       "+test=zones +seed=10",
-      "+test=single +seed=11"
+      "+test=single +seed=11",
+      "+test=ports +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -293,10 +293,16 @@ module zae_tb;
     .ch_zone(ch_zone[7]), .ch_unit(ch_unit[7]), .ch_data(ch_data[7]), .ch_last(ch_last[7]),
     .ch_st_valid(ch_st_valid[7]), .ch_st_die(ch_st_die[7]), .ch_st_code(ch_st_code[7]));
 
-  // clock
+  // clock; the scan phase stops clk_core low
+  bit core_clock_on = 1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(period_ns / 2.0);
+      if (core_clock_on || clk_core)
+        clk_core = ~clk_core;
+    end
   end
 
   always @(posedge clk_core)
@@ -2302,6 +2308,260 @@ module zae_tb;
     close_zones(60000);
   endtask
 
+  // Scan capture: with scan_mode high, clk_test clocks every register, so eight lanes reset
+  // together must drive the same channel valid, and the same fields while valid, at every
+  // edge. clk_core stops meanwhile, which also stops every bench model, and the channel
+  // models hold ready low.
+  localparam real TEST_PERIOD_NS = 10.0;
+  localparam int SCAN_EDGES = 300;
+
+  bit test_clock_on = 0;
+
+  task automatic scan_capture();
+    logic [7:0][33:0] controls;
+    int die_reset_edge [8];
+    bit reported [8];
+    core_clock_on = 0;
+    wait (!clk_core);
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_lane_n = 8'h00;
+    scan_en = 1'b0;
+    scan_mode = 1'b1;
+    test_clock_on = 1;
+    fork
+      while (test_clock_on || clk_test) begin
+        #(TEST_PERIOD_NS / 2.0);
+        clk_test = ~clk_test;
+      end
+    join_none
+
+    repeat (20) @(posedge clk_test);
+    #(TEST_PERIOD_NS / 4.0);
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    rst_lane_n = 8'hFF;
+    repeat (8) @(posedge clk_test);
+    #(TEST_PERIOD_NS / 4.0);
+    div_align = 1'b1;
+    @(posedge clk_test);
+    #(TEST_PERIOD_NS / 4.0);
+    div_align = 1'b0;
+
+    for (int k = 0; k < 8; k++) begin
+      die_reset_edge[k] = -1;
+      reported[k] = 0;
+    end
+    for (int n = 0; n < SCAN_EDGES; n++) begin
+      @(negedge clk_test);
+      for (int k = 0; k < 8; k++) begin
+        controls[k] = {ch_valid[k], ch_op[k], ch_die[k], ch_col[k], ch_zone[k], ch_unit[k], ch_last[k]};
+        if (ch_valid[k] !== 1'b1)
+          controls[k][32:0] = '0;
+        if (die_reset_edge[k] < 0 && ch_valid[k] && ch_op[k] == CH_DIE_RESET)
+          die_reset_edge[k] = n;
+      end
+      for (int k = 1; k < 8; k++)
+        if (controls[k] !== controls[0] && !reported[k]) begin
+          fail($sformatf("scan mode, clk_test edge %0d after align: channel %0d drives %h, channel 0 drives %h",
+                         n, k, controls[k], controls[0]));
+          reported[k] = 1;
+        end
+    end
+    for (int k = 0; k < 8; k++)
+      if (die_reset_edge[k] < 0)
+        fail($sformatf("scan mode: channel %0d sent no die reset within %0d clk_test edges of the align pulse",
+                       k, SCAN_EDGES));
+    note($sformatf("scan mode: every lane sent its first die reset %0d clk_test edges after align", die_reset_edge[0]));
+
+    // back to functional mode with both clocks low
+    test_clock_on = 0;
+    wait (!clk_test);
+    #(TEST_PERIOD_NS);
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_lane_n = 8'h00;
+    scan_mode = 1'b0;
+    core_clock_on = 1;
+  endtask
+
+  // pad rounds, and the cycles from the flush's handshake to the first cut
+  localparam int PAD_ROUNDS = 12;
+  localparam int PAD_FIRST_DELAY = 4;
+
+  // every queued command and beat taken, held units aside
+  task automatic drain_ports(input int limit);
+    longint unsigned start;
+    start = cycle;
+    while ((u_front.command_queue.size() != 0 || u_front.command_on_port || u_front.beats.size() != 0 ||
+            u_front.beat_on_port) && cycle < start + limit)
+      step();
+    if (cycle >= start + limit)
+      fail($sformatf("commands or beats still queued after %0d cycles", limit));
+  endtask
+
+  task automatic test_ports();
+    int big [4];
+    int first;
+    int where;
+    int free_die;
+    bit refused;
+    watchdog = 200000;
+    program_cycles = 100;
+    scan_capture();
+    startup();
+    u_front.data_order = ORDER_OFFSET;
+
+    // Four 256-sector appends hold one unit on every die. Cutting the first sector of each
+    // rolls all four zones back, and every lane answers four aborts in a row.
+    phase("an abort on every die while its unit loads, then every die must be free");
+    for (int i = 0; i < 4; i++) begin
+      big[i] = u_front.append(60 + i, 256);
+      u_front.hold(big[i]);
+      u_check.allow_rollback(60 + i);
+    end
+    for (int i = 0; i < 4; i++)
+      wait_assigned(big[i], 5000);
+    cycles(50);
+    u_front.scheduler_on = 0;
+    for (int i = 0; i < 4; i++) begin
+      sector_t sector;
+      sector = make_sector(u_front.serial_of(big[i]), 0, 60 + i, u_front.offset(big[i]));
+      for (int b = 0; b < 16; b++)
+        u_front.push_beat(u_front.tag_of(big[i]), 0, sector[128*b +: 128]);
+    end
+    expect_no_stall(200);
+    u_front.scheduler_on = 1;
+    for (int i = 0; i < 4; i++)
+      u_front.release_data(big[i]);
+    wait_settled(big[0], big[3], 40000);
+    for (int i = 0; i < 4; i++)
+      expect_final(big[i], STS_WRITE_FAIL, "append whose first sector was cut");
+    wait_quiet(20000);
+    leak_probe(64);
+    reg_write(REG_ENTRY_LIMIT, 64);
+
+    phase("channel ready low at random inside sectors on every lane");
+    set_ready_percent(50);
+    spread_traffic(80);
+    spread_traffic(88);
+    set_ready_percent(100);
+
+    phase("completion ready held low while rejected appends queue behind it");
+    zone_op(ZONE_SET_STATE, 96, ZS_READONLY, refused);
+    if (refused)
+      fail("SET_STATE READONLY of an empty zone refused");
+    u_check.zone_command(96, ZONE_SET_STATE, ZS_READONLY);
+    u_check.apply_zone_command(96);
+    first = u_front.next_request;
+    u_front.cpl_ready_percent = 0;
+    for (int i = 0; i < 12; i++)
+      void'(u_front.append(96, 1 + i));
+    cycles(120);
+    u_front.cpl_ready_percent = 100;
+    wait_settled(first, first + 11, 5000);
+    for (int r = first; r < first + 12; r++)
+      if (u_front.assigned_status(r) != STS_ZONE_STATE)
+        fail($sformatf("append %0d to a read-only zone behind held completions got status %0d",
+                       r - first, u_front.assigned_status(r)));
+
+    close_zones(40000);
+    check_zone(96);
+
+    // Every die but one holds a loading unit, so each new unit goes to that die. Its zone is
+    // rolled back by a cut sector at a different cycle of the pad job in every round, and
+    // afterwards the die must still take four sectors with its channel stalled.
+    phase("rollbacks at each cycle of a pad job on the one free die, then that die's buffers");
+    core_reset_and_start();
+    u_front.data_order = ORDER_OFFSET;
+    for (int i = 0; i < 4; i++) begin
+      big[i] = u_front.append(100 + i, 256);
+      u_front.hold(big[i]);
+    end
+    for (int i = 0; i < 4; i++)
+      wait_assigned(big[i], 5000);
+    u_front.scheduler_on = 0;
+    for (int s = 64; s < 96; s++) begin
+      sector_t sector;
+      sector = make_sector(u_front.serial_of(big[1]), s, 101, u_front.offset(big[1]) + s);
+      for (int b = 0; b < 32; b++)
+        u_front.push_beat(u_front.tag_of(big[1]), s, sector[128*b +: 128]);
+    end
+    wait_program(101, 2, 20000, where);
+    free_die = (where % 4) * 8 + where / 4;
+    note($sformatf("pad rounds run on die %0d", free_die));
+    while (find_program(101, 2) >= 0 && cycle < watchdog)
+      step();
+    u_front.scheduler_on = 1;
+
+    for (int round = 0; round < PAD_ROUNDS; round++) begin
+      int append_request;
+      int flush_request;
+      int free_tag;
+      sector_t sector;
+      append_request = u_front.append(110 + round % 8, 8);
+      u_front.hold(append_request);
+      u_check.allow_rollback(110 + round % 8);
+      wait_assigned(append_request, 5000);
+      u_front.scheduler_on = 0;
+      sector = make_sector(u_front.serial_of(append_request), 0, 110 + round % 8, u_front.offset(append_request));
+      for (int b = 0; b < 16; b++)
+        u_front.push_beat(u_front.tag_of(append_request), 0, sector[128*b +: 128]);
+      drain_ports(2000);
+      flush_request = u_front.flush(110 + round % 8);
+      drain_ports(2000);
+      cycles(PAD_FIRST_DELAY + round);
+      free_tag = -1;
+      for (int t = 63; t >= 0 && free_tag < 0; t--)
+        if (!u_front.tag_busy[t])
+          free_tag = t;
+      if (free_tag < 0)
+        fail("no free tag for the beat that cuts the sector");
+      u_front.push_beat(free_tag, 0, 128'hC07);
+      u_front.scheduler_on = 1;
+      u_front.release_data(append_request);
+      wait_settled(append_request, flush_request, 20000);
+      expect_final(append_request, STS_WRITE_FAIL, "append whose sector was cut during a pad job");
+      expect_final(flush_request, STS_WRITE_FAIL, "flush of a zone rolled back during its pad job");
+      cycles(200);
+    end
+
+    begin
+      int probe;
+      longint unsigned beats;
+      probe = u_front.append(109, 32);
+      u_front.hold(probe);
+      wait_assigned(probe, 5000);
+      case (free_die % 8)
+        0: u_channel0.stall_for(100000);
+        1: u_channel1.stall_for(100000);
+        2: u_channel2.stall_for(100000);
+        3: u_channel3.stall_for(100000);
+        4: u_channel4.stall_for(100000);
+        5: u_channel5.stall_for(100000);
+        6: u_channel6.stall_for(100000);
+        default: u_channel7.stall_for(100000);
+      endcase
+      cycles(100);
+      beats = u_front.beats_accepted;
+      u_front.release_data(probe);
+      cycles(600);
+      if (u_front.beats_accepted - beats < 4 * 32)
+        fail($sformatf("die %0d took %0d beats with its channel stalled after the pad rounds, fewer than four sectors",
+                       free_die, u_front.beats_accepted - beats));
+      u_channel0.stall_for(0);
+      u_channel1.stall_for(0);
+      u_channel2.stall_for(0);
+      u_channel3.stall_for(0);
+      u_channel4.stall_for(0);
+      u_channel5.stall_for(0);
+      u_channel6.stall_for(0);
+      u_channel7.stall_for(0);
+      wait_settled(probe, probe, 20000);
+      expect_final(probe, STS_OK, "unit on the die of the pad rounds");
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2324,6 +2584,7 @@ module zae_tb;
       "align": test_align();
       "zones": test_zones();
       "single": test_single();
+      "ports": test_ports();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
