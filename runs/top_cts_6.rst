@@ -125,3 +125,31 @@ top-cts-5 had not converged (35,468 overflow after 25 rounds), nearly all on the
 lanes' channel nets. With the south lanes 30 rows clear of the edge, their port buffers
 stand below them and every channel wire drops straight to its pin, so the overflow is
 gone. Timing was not read at this stage, because hold was not repaired.
+
+top-cts-9: compact gate groups, dividers out of the chains
+----------------------------------------------------------
+
+top-cts-9 starts from a new placement (top-place-9: the dividers' flops stay plain, out of
+the chains). Ahead of the tree, a gate is now cloned whenever its flops number more than
+sixteen or lie more than 30 um apart (half-perimeter), and each clone takes a group found
+by halving the flops along the longer side of their area. On top-place-9 this gives
+1,154 clones, and the half-perimeter of a gate's net fell from a median of 21 um, 83 um
+at the 95th percentile and 211 um at most (row grouping) to 13, 29 and 48 um. The
+equalization now samples the gated flops of each region as well.
+
+Setup after the tree: WNS +0.3 ps, TNS 0 at SS (estimate). Hold was not repaired in this
+run. Arrivals read as for top-cts-8:
+
+=============================  ===========================  ===========================
+Clock                          SS                           FF
+=============================  ===========================  ===========================
+clk_core, top registers        319 to 791 ps, mean 677 ps   207 to 524 ps, mean 415 ps
+clk_cfg                        726 to 791 ps, mean 745 ps   469 to 524 ps, mean 485 ps
+clk_lane after clk_core, pins  117.5 to 119.9 ps            57.6 to 59.8 ps
+=============================  ===========================  ===========================
+
+The latest registers moved from 991 to 791 ps and clk_cfg from 834 to 991 ps to 726 to
+791 ps, and the eight lanes now see the same offset between their clock pins, since the
+divider flops are plain DFFHQN cells placed at each tap. Both insertion targets are still
+missed, and the offset is about twice the 55 ps that the lane's constraints assume at SS
+(at FF it is 58 to 60 ps).

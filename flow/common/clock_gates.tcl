@@ -4,16 +4,39 @@
 # two for four, and then delays the free registers to match. In the lane that added about
 # 85 ps to the mean insertion and left 100 ps of skew. Here every gate drives its flops
 # itself and stands in the tree where a leaf buffer would. A gate with more flops than one
-# drive serves is cloned, and each clone takes up to sixteen flops that lie together.
+# drive serves, or whose flops lie more than 30 um apart, is cloned. Each clone takes up to
+# sixteen flops within 30 um, found by halving the gate's flops along the longer side.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set group_size 16
+set group_span [ord::microns_to_dbu 30.0]
 
 proc gate_master {loads} {
   foreach {limit drive} {6 ICGx1 10 ICGx2 14 ICGx3 18 ICGx4} {
     if {$loads <= $limit} { return ${drive}_ASAP7_75t_L }
   }
   return ICGx5_ASAP7_75t_L
+}
+
+# Halves a list of {x y term} along its longer side, until each group holds at most size
+# flops within a half-perimeter of span (dbu).
+proc split_groups {items size span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 || ([llength $items] <= $size && $width + $height <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  if {[llength $items] <= $size} {
+    set half [expr {[llength $items] / 2}]
+  } else {
+    set half [expr {(([llength $items] + $size - 1) / $size / 2) * $size}]
+    if {$half == 0} { set half $size }
+  }
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_groups [lrange $sorted $half end] $size $span]]
 }
 
 set gates {}
@@ -29,21 +52,18 @@ foreach gate $gates {
   foreach term [$net getITerms] {
     if {[$term isInputSignal]} { lappend sinks $term }
   }
+  if {![llength $sinks]} continue
 
-  if {[llength $sinks] > $group_size} {
-    # groups in serpentine order over rows of 5.4 um
-    set keyed {}
-    set bin [ord::microns_to_dbu 5.4]
-    foreach term $sinks {
-      set box [[$term getInst] getBBox]
-      set row [expr {[$box yMin] / $bin}]
-      set x [expr {[$box xMin] * ($row % 2 ? -1 : 1)}]
-      lappend keyed [list $row $x $term]
-    }
-    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-    set groups [expr {([llength $ordered] + $group_size - 1) / $group_size}]
+  set keyed {}
+  foreach term $sinks {
+    set box [[$term getInst] getBBox]
+    lappend keyed [list [$box xMin] [$box yMin] $term]
+  }
+  set group_list [split_groups $keyed $group_size $group_span]
+  set groups [llength $group_list]
+  if {$groups > 1} {
     for {set g 1} {$g < $groups} {incr g} {
-      set members [lrange $ordered [expr {$g * [llength $ordered] / $groups}] [expr {($g + 1) * [llength $ordered] / $groups - 1}]]
+      set members [lindex $group_list $g]
       set name "[$gate getName]_clone$g"
       set clone [odb::dbInst_create $block [$db findMaster [gate_master [llength $members]]] $name]
       foreach pin {CLK ENA SE} {
@@ -69,7 +89,7 @@ foreach gate $gates {
       incr clones
     }
     # the gate itself keeps the first group and moves to its middle
-    set members [lrange $ordered 0 [expr {[llength $ordered] / $groups - 1}]]
+    set members [lindex $group_list 0]
     set sum_x 0
     set sum_y 0
     foreach member $members {
@@ -84,5 +104,5 @@ foreach gate $gates {
   }
   $gate swapMaster [$db findMaster [gate_master $loads]]
 }
-puts "clock_gates: [llength $gates] gates sized to their loads, $clones clones of the larger ones"
+puts "clock_gates: [llength $gates] gates sized to their loads, $clones clones added"
 detailed_placement

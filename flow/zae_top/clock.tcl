@@ -317,7 +317,13 @@ if {![info exists ::zae_clock]} {
     foreach sink $members {
       set term [lindex $sink 0]
       move_pin $term $tap_net
-      if {[string match ICG* [[[$term getInst] getMaster] getName]]} continue
+      # A gate's flops count in the region's arrival, in place of the gate itself.
+      if {[string match ICG* [[[$term getInst] getMaster] getName]]} {
+        foreach gated [[[[$term getInst] findITerm GCLK] getNet] getITerms] {
+          if {[$gated isInputSignal]} { lappend pins "[[$gated getInst] getName]/[[$gated getMTerm] getName]" }
+        }
+        continue
+      }
       lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
     }
     lappend region_nets [$tap_net getName]

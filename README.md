@@ -27,7 +27,7 @@ named beside them; runs/ holds a record of each.
 Closed:
 
 - RTL of both levels, complete at full size, with the lane hardened once and placed eight
-  times. The top-level testbench passes all eleven runs on 9ca6073, including the CRC-error
+  times. The top-level testbench passes all twelve runs on a663376, including the CRC-error
   burst and completion back-pressure phases that failed before the scoreboard fix there.
 - Both Murphi models run clean under `make model`; the reference model's 23 tests pass.
 - The lane's mutants: 30 of 30 general and 85% of the control draw caught (mutant-only
@@ -42,13 +42,12 @@ Open (each stands in `signoff/pending` with its figure):
 
 - Mutants at the top: 22 of 30 general mutants caught (bar 26, run top-func-2 on b81f257,
   and the same in a CI dry run on 80627b8).
-- The top's clock tree misses its targets. In top-cts-8, clk_core reaches the top's
-  registers at 319 to 991 ps at SS (mean 711, target 600), clk_cfg at 834 to 991 ps (710),
-  and clk_lane comes 126 to 240 ps after clk_core at the lane pins, where the lane's
-  constraints assume 55 ps. The gate clones group their flops along rows that span the
-  die, so many drive scattered flops without a tree; the divider path is slower than
-  planned. Hold repair found 10,277 endpoints under its margin and stalled at -132 ps on a
-  chain link out of a divider flop, which the next placement leaves out of the chains.
+- The top's clock tree misses its targets. In top-cts-9, clk_core reaches the top's
+  registers at 319 to 791 ps at SS (mean 677, target 600), clk_cfg at 726 to 791 ps (710),
+  and clk_lane comes 118 to 120 ps after clk_core at the lane pins at SS (58 to 60 ps at
+  FF), where the lane's constraints assume 55 ps. Hold is not repaired: in top-cts-8 the
+  repair found 10,277 endpoints under its margin and stalled at -132 ps on a chain link out
+  of a divider flop, which top-place-9 leaves out of the chains.
 - Because the top is not routed, flat timing over the hierarchy, the crossing-skew table,
   the top's scan flush, IR drop and SLVT share have not been measured.
 - The top synthesizes to 57,375 cells with clock gating (estimate 18,000); the lane to
@@ -60,12 +59,12 @@ Open (each stands in `signoff/pending` with its figure):
 |---|---|---|---|
 | setup at SS, lane, func | slack >= 0 | +243.0 ps | sign-off lane-3, fa9f1ac |
 | hold at FF, lane, func and shift | slack >= 0 | +7.8 ps | sign-off lane-3, fa9f1ac |
-| setup at SS, top (tree stage, estimate) | slack >= 0 | +0.9 ps | top-cts-7, 1780efe |
+| setup at SS, top (tree stage, estimate) | slack >= 0 | +0.3 ps | top-cts-9 |
 | hold at FF, top (tree stage, estimate) | slack >= 0 | -187 ps before repair, -132 ps when stopped | top-cts-8, 941d8a4 |
 | clk_core insertion, lane registers | (share of 600 ps) | mean 170 ps at SS | sign-off lane-3 |
-| clk_core insertion, top registers | 600 ps | 319 to 991 ps, mean 711 ps (estimate) | top-cts-8, 941d8a4 |
-| clk_cfg insertion | 710 ps | 834 to 991 ps (estimate) | top-cts-8, 941d8a4 |
-| clk_lane after clk_core at the lane pins | lane assumes 55 ps | 126 to 240 ps at SS, 62 to 116 ps at FF | top-cts-8, 941d8a4 |
+| clk_core insertion, top registers | 600 ps | 319 to 791 ps, mean 677 ps (estimate) | top-cts-9 |
+| clk_cfg insertion | 710 ps | 726 to 791 ps (estimate) | top-cts-9 |
+| clk_lane after clk_core at the lane pins | lane assumes 55 ps | 118 to 120 ps at SS, 58 to 60 ps at FF | top-cts-9 |
 | skew within clk_core, lane alone | 100 ps | 52.1 ps | sign-off lane-3 |
 | lane utilization | 58% | 57.9% at synthesis, 62.8% final | lane-synth-1, lane-3 |
 | channels between partitions | 12 um | 11.88 um widest | own channel-widths on top-floorplan-6, 2d72768 |
