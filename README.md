@@ -30,8 +30,9 @@ Closed:
   times. The top-level testbench passes all twelve runs on a663376, including the CRC-error
   burst and completion back-pressure phases that failed before the scoreboard fix there.
 - Both Murphi models run clean under `make model`; the reference model's 23 tests pass.
-- The lane's mutants: 30 of 30 general and 85% of the control draw caught (mutant-only
-  run lane-mut-4 on 1aea4e2), now part of CI.
+- Mutants: the top catches 26 of 30 general mutants (86.7%) and 85% of the control draw
+  (mutant-only run top-mut-3 on a663376), the lane 30 of 30 and 85% (lane-mut-4 on
+  1aea4e2). Both are part of CI.
 - The lane (lane-route-7) passes 27 checks of the sign-off command in run lane-3, among
   them bench, coverage, gate-level simulation, equivalence, crossings, slack in both modes
   at SS, TT and FF, clocks, electrical, routing, IR drop, DRC and LVS.
@@ -40,8 +41,6 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Mutants at the top: 22 of 30 general mutants caught (bar 26, run top-func-2 on b81f257,
-  and the same in a CI dry run on 80627b8).
 - The top's clock tree misses its targets. In top-cts-9, clk_core reaches the top's
   registers at 319 to 791 ps at SS (mean 677, target 600), clk_cfg at 726 to 791 ps (710),
   and clk_lane comes 118 to 120 ps after clk_core at the lane pins at SS (58 to 60 ps at
@@ -74,7 +73,7 @@ Open (each stands in `signoff/pending` with its figure):
 | ingest rate | 99% | 100.00% | bench workload, sign-off lane-3 |
 | lane drain rate | 99% | 100.00% | bench workload, sign-off lane-3 |
 | coverage, lines and branches | 90% | 100%, 100% | sign-off lane-3 |
-| mutants, general, top / lane | 85% | 73% / 100% | top-func-2 (b81f257), lane-mut-4 (1aea4e2) |
+| mutants, general, top / lane | 85% | 86.7% / 100% | top-mut-3 (a663376), lane-mut-4 (1aea4e2) |
 | DRC and LVS, lane | clean | pass | sign-off lane-3 |
 
 Timing figures that include the SRAMs rest on their typical-only views and are estimates.
