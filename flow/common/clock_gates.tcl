@@ -4,15 +4,21 @@
 # two for four, and then delays the free registers to match. In the lane that added about
 # 85 ps to the mean insertion and left 100 ps of skew. Here every gate drives its flops
 # itself and stands in the tree where a leaf buffer would. A gate with more flops than one
-# drive serves, or whose flops lie more than 30 um apart, is cloned. Each clone takes up to
-# sixteen flops within 30 um, found by halving the gate's flops along the longer side.
+# drive serves, or whose flops lie more than 24 um apart, is cloned. Each clone takes up to
+# twelve flops within 24 um, found by halving the gate's flops along the longer side.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set group_size 16
-set group_span [ord::microns_to_dbu 30.0]
+# Groups were up to 16 flops within 30 um. At the top (top-route-12) 671 of 14,865 clock pins
+# then read over the 60 ps slew limit at TT, up to 98.4 ps on an ICGx4 with 18 loads, and
+# groups are now up to 12 flops within 24 um.
+set group_size 12
+set group_span [ord::microns_to_dbu 24.0]
 
+# Lane-4 sign-off read 66.3 ps of clock-pin slew at TT (limit 60) on six flops of a gate
+# sized by the older steps of 6, 10, 14 and 18 loads, and the top 73 ps on ICGx1 with six,
+# so each drive now takes fewer.
 proc gate_master {loads} {
-  foreach {limit drive} {6 ICGx1 10 ICGx2 14 ICGx3 18 ICGx4} {
+  foreach {limit drive} {2 ICGx1 5 ICGx2 8 ICGx3 11 ICGx4} {
     if {$loads <= $limit} { return ${drive}_ASAP7_75t_L }
   }
   return ICGx5_ASAP7_75t_L

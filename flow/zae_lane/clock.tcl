@@ -10,6 +10,13 @@ estimate_parasitics -placement
 # them, because each covers the 50 to 70 ps that the SRAM inputs and the crossings into
 # clk_lane need with one cell in place of three or four buffers.
 unset_dont_use [get_lib_cells */HB*]
+
+# Scan enable and enable nets
+# The clock gate clones join these nets after the placement's repair. In lane-4 a BUFx6f
+# drove 101 scan enable pins: 278 ps of slew at SS on the placement estimate, 475 ps on the
+# routed wire, against the 320 ps limit. A fanout cap and a slew margin split such nets here.
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 40 -cap_margin 20
 repair_timing_helper
 
 detailed_placement

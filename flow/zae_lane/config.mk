@@ -64,12 +64,13 @@ export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_R
 
 # clock tree and repair
 # BUFx8 and BUFx12f give a shallower tree than the builder's own choice of BUFx24. The clock
-# gates drive their own flops (PRE_CTS_TCL), so the builder makes trees over the two clock
-# ports alone.
-export PRE_CTS_TCL = $(ZAE_COMMON)/clock_gates.tcl
+# gates drive their own flops, and a root buffer stands at each clock pin (PRE_CTS_TCL), so
+# the builder makes trees below the two root buffers alone.
+export PRE_CTS_TCL         = $(ZAE_LANE_DIR)/pre_cts.tcl
+export ZAE_CLOCK_GATES_TCL = $(ZAE_COMMON)/clock_gates.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
-  -clk_nets {clk_core clk_lane}
+  -clk_nets {clk_core_root clk_lane_root}
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ZAE_LANE_DIR)/clock.tcl

@@ -203,6 +203,7 @@ if {![info exists ::zae_clock]} {
     set delay [$block findInst u_clocking.u_lane_core_delay$k.u_delay]
     put_near $delay [expr {$x + 1.5}] [expr {$y + 0.54}]
     put_near [$block findInst u_clocking.u_lane_core_delay$k.u_delay_buf1] $x [expr {$y + 0.54}]
+    put_near [$block findInst u_clocking.u_lane_core_delay$k.u_delay_buf2] [expr {$x + 0.75}] [expr {$y + 1.08}]
     set delay_first [$block findInst u_clocking.u_lane_core_delay$k.u_delay_buf0]
     put_near $delay_first [expr {$x - 1.5}] [expr {$y + 0.54}]
     move_pin [$delay_first findITerm A] $tap_net
@@ -216,21 +217,64 @@ if {![info exists ::zae_clock]} {
   }
 
   # Configuration clock
-  # The clk_cfg divider goes to the middle of its registers, with its own tap.
+  # The clk_cfg divider goes to the middle of its registers, with its own tap. The AXI4-Lite
+  # registers sit apart at the east edge beside their ports, and in top-route-12 the builder
+  # served them from one leaf about 210 um away: 260.9 ps of clock-pin slew at TT against
+  # 60 ps. The registers are split in two by 2-means on their positions. A group more than
+  # 120 um from the main one gets a tap of its own at its centre, reached through BUFx12f
+  # links at most 110 um apart.
   set cfg_buffer [$block findInst u_clocking.u_cfg_clk_buf.u_buf]
   set cfg_net [[$cfg_buffer findITerm Y] getNet]
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
+  set cfg_sinks {}
   foreach term [$cfg_net getITerms] {
     if {[$term isOutputSignal]} continue
     lassign [centre [$term getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
+    lappend cfg_sinks [list $term $x $y]
   }
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
+  proc group_centre {members} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set size [expr {max(1, [llength $members])}]
+    return [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+  }
+  set seeds [list [group_centre $cfg_sinks]]
+  set farthest 0.0
+  foreach sink $cfg_sinks {
+    set distance [expr {abs([lindex $sink 1] - [lindex $seeds 0 0]) + abs([lindex $sink 2] - [lindex $seeds 0 1])}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set far_seed [lrange $sink 1 2]
+    }
+  }
+  lappend seeds $far_seed
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set cfg_groups [list {} {}]
+    foreach sink $cfg_sinks {
+      lassign $sink term x y
+      set d0 [expr {abs($x - [lindex $seeds 0 0]) + abs($y - [lindex $seeds 0 1])}]
+      set d1 [expr {abs($x - [lindex $seeds 1 0]) + abs($y - [lindex $seeds 1 1])}]
+      lset cfg_groups [expr {$d1 < $d0}] end+1 $sink
+    }
+    set seeds [list [group_centre [lindex $cfg_groups 0]] [group_centre [lindex $cfg_groups 1]]]
+  }
+  if {[llength [lindex $cfg_groups 1]] > [llength [lindex $cfg_groups 0]]} {
+    set cfg_groups [lreverse $cfg_groups]
+    set seeds [lreverse $seeds]
+  }
+  lassign [lindex $seeds 0] x y
+  lassign [lindex $seeds 1] far_x far_y
+  set cfg_far_members {}
+  if {[llength [lindex $cfg_groups 1]] && abs($far_x - $x) + abs($far_y - $y) > 120.0} {
+    set cfg_near_members [lindex $cfg_groups 0]
+    set cfg_far_members [lindex $cfg_groups 1]
+  } else {
+    set cfg_near_members $cfg_sinks
+    lassign [group_centre $cfg_sinks] x y
+  }
   set divider [$block findInst {u_clocking.u_cfg_div.clk_out$_SDFF_PP0_}]
   put_near $divider [expr {$x - 3.0}] $y
   move_divider [list $divider] $x $y
@@ -246,12 +290,44 @@ if {![info exists ::zae_clock]} {
   # BUFx4 drove both wires (101 ps at FF in top-cts-6).
   set cfg_tap [clock_buffer clk_tap_cfg BUFx12f_ASAP7_75t_L [expr {$x + 3.0}] $y]
   set cfg_tap_net [[$cfg_tap findITerm Y] getNet]
-  foreach term [$cfg_net getITerms] {
-    if {[$term isOutputSignal]} continue
-    move_pin $term $cfg_tap_net
-  }
+  foreach member $cfg_near_members { move_pin [lindex $member 0] $cfg_tap_net }
   [$cfg_tap findITerm A] connect $cfg_net
-  set ::zae_clock_cfg_net [$cfg_tap_net getName]
+  set ::zae_clock_cfg_net [list [$cfg_tap_net getName]]
+  set cfg_taps [list $cfg_tap cfg $cfg_near_members]
+  set cfg_links {}
+  if {[llength $cfg_far_members]} {
+    set core_box [$block getCoreArea]
+    set far_x [expr {min($far_x, [um [$core_box xMax]] - 4.0)}]
+    set start_x [expr {$x + 3.0}]
+    set length [expr {abs($far_x - $start_x) + abs($far_y - $y)}]
+    set links [expr {int(ceil($length / 110.0)) - 1}]
+    set net $cfg_net
+    for {set i 1} {$i <= $links} {incr i} {
+      # along an L, east or west first and then north or south
+      set along [expr {$length * $i / ($links + 1)}]
+      set run_x [expr {abs($far_x - $start_x)}]
+      if {$along <= $run_x} {
+        set link_x [expr {$start_x + ($far_x > $start_x ? $along : -$along)}]
+        set link_y $y
+      } else {
+        set link_x $far_x
+        set link_y [expr {$y + ($far_y > $y ? 1 : -1) * ($along - $run_x)}]
+      }
+      set link [clock_buffer clk_cfg_link$i BUFx12f_ASAP7_75t_L $link_x [expr {$link_y + 1.08}]]
+      [$link findITerm A] connect $net
+      set net [[$link findITerm Y] getNet]
+      lappend cfg_links $link
+    }
+    set cfg_far_tap [clock_buffer clk_tap_cfg_far BUFx12f_ASAP7_75t_L $far_x $far_y]
+    [$cfg_far_tap findITerm A] connect $net
+    set cfg_far_net [[$cfg_far_tap findITerm Y] getNet]
+    foreach member $cfg_far_members { move_pin [lindex $member 0] $cfg_far_net }
+    lappend ::zae_clock_cfg_net [$cfg_far_net getName]
+    lappend cfg_taps $cfg_far_tap cfg_far $cfg_far_members
+    lappend cfg_links $cfg_far_tap
+    puts [format "zae_top: clk_cfg split, %d registers at %.1f %.1f and %d at %.1f %.1f, %d links" \
+      [llength $cfg_near_members] $x $y [llength $cfg_far_members] $far_x $far_y $links]
+  }
   set cfg_pins [list [$divider findITerm CLK] [$mux findITerm B1]]
 
   # Register regions
@@ -366,7 +442,9 @@ if {![info exists ::zae_clock]} {
     puts [format "zae_top: %s on %s, %.1f um" [$tap getName] [$net getName] $best_distance]
   }
 
-  # The clk_cfg divider needs no pads, so it hangs on its node without a tap buffer.
+  # The clk_cfg divider needs no pads. It hung on its trunk node directly, and in
+  # top-route-12 its clock pin read 139 ps of slew at TT at the end of that wire (limit 60).
+  # A BUFx12f feed at the node now drives the wire to the divider and its bypass mux.
   lassign [centre [[lindex $cfg_pins 0] getInst]] x y
   set best_distance 1e18
   foreach buffer $trunk {
@@ -377,7 +455,90 @@ if {![info exists ::zae_clock]} {
       set best $buffer
     }
   }
-  foreach pin $cfg_pins { move_pin $pin [[$best findITerm Y] getNet] }
+  lassign [centre $best] trunk_x trunk_y
+  set cfg_feed [clock_buffer clk_cfg_feed BUFx12f_ASAP7_75t_L $trunk_x [expr {$trunk_y + 3.24}]]
+  [$cfg_feed findITerm A] connect [[$best findITerm Y] getNet]
+  foreach pin $cfg_pins { move_pin $pin [[$cfg_feed findITerm Y] getNet] }
+  lappend cfg_links $cfg_feed
+  puts [format "zae_top: clk_cfg divider fed from %s, %.1f um" [$best getName] $best_distance]
+
+  # The clk_cfg taps join the tap equalization below, with their own clock, once the other
+  # taps hang on the trunk.
+  foreach {tap name members} $cfg_taps {
+    set pins {}
+    foreach member $members {
+      set term [lindex $member 0]
+      if {[string match ICG* [[[$term getInst] getMaster] getName]]} {
+        foreach gated [[[[$term getInst] findITerm GCLK] getNet] getITerms] {
+          if {[$gated isInputSignal]} { lappend pins "[[$gated getInst] getName]/[[$gated getMTerm] getName]" }
+        }
+        continue
+      }
+      if {![[[$term getInst] getMaster] isSequential]} continue
+      lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    dict set ::zae_clock taps $tap $name
+    dict set ::zae_clock regions $name $pins
+  }
+
+  # Mode-select repeaters
+  # scan_mode and its inverse select the clock at the root mux, the clk_cfg mux and every
+  # lane's mux and matching delay. Those wrapper cells are dont_touch, and the flow's repair
+  # leaves nets into them alone: in top-route-12 one INVx1 drove the inverse across the die
+  # (2.593 ns of slew at SS against the 320 ps limit, 44 pins). Each select net now follows
+  # the trunk, through a BUFx4 beside the root and each trunk buffer, and every wrapper input
+  # takes the repeater at its nearest node. Only slew matters on these nets: both are
+  # constant in each mode.
+  set trunk_parent [dict create clk_trunk_root_south root clk_trunk_root_west root]
+  foreach side {south west} {
+    set parent clk_trunk_root_$side
+    for {set i 0} {[$block findInst clk_trunk_$side$i] ne "NULL"} {incr i} {
+      dict set trunk_parent clk_trunk_$side$i $parent
+      set parent clk_trunk_$side$i
+    }
+  }
+  set select_pins [list [$root findITerm A2] [$root findITerm B2]]
+  set repeaters 0
+  foreach select $select_pins {
+    set select_net [$select getNet]
+    set tag [expr {[[$select getMTerm] getName] eq "A2" ? "func_mode" : "scan_mode"}]
+    set loads {}
+    foreach term [$select_net getITerms] {
+      if {[$term isInputSignal] && [$term getInst] in $wrapper_cells} { lappend loads $term }
+    }
+    lassign [centre $root] root_x root_y
+    set repeater [clock_buffer mode_${tag}_root BUFx4_ASAP7_75t_L [expr {$root_x + 1.0}] [expr {$root_y + 2.16}]]
+    [$repeater findITerm A] connect $select_net
+    set node_net(root) [[$repeater findITerm Y] getNet]
+    $node_net(root) setSigType SIGNAL
+    incr repeaters
+    # repeaters in trunk order, parents first, each driven by its parent's
+    dict for {name parent} $trunk_parent {
+      lassign [centre [$block findInst $name]] x y
+      set repeater [clock_buffer mode_${tag}_$name BUFx4_ASAP7_75t_L $x [expr {$y + 2.16}]]
+      [$repeater findITerm A] connect $node_net($parent)
+      set node_net($name) [[$repeater findITerm Y] getNet]
+      $node_net($name) setSigType SIGNAL
+      incr repeaters
+    }
+    foreach term $loads {
+      lassign [centre [$term getInst]] x y
+      set best root
+      set best_distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+      foreach name [dict keys $trunk_parent] {
+        lassign [centre [$block findInst $name]] trunk_x trunk_y
+        set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $name
+        }
+      }
+      move_pin $term $node_net($best)
+    }
+    puts [format "zae_top: %s reaches %d wrapper inputs through trunk repeaters" $tag [llength $loads]]
+    array unset node_net
+  }
+  puts "zae_top: $repeaters mode-select repeaters"
 
   global_connect
   detailed_placement
@@ -385,7 +546,7 @@ if {![info exists ::zae_clock]} {
 
   # The builder must not move the root, the trunk or the taps.
   $root setPlacementStatus FIRM
-  foreach buffer [concat $trunk $side_buffers $cfg_tap] { $buffer setPlacementStatus FIRM }
+  foreach buffer [concat $trunk $side_buffers $cfg_tap $cfg_links] { $buffer setPlacementStatus FIRM }
   dict for {tap name} [dict get $::zae_clock taps] { $tap setPlacementStatus FIRM }
   foreach inst [$block getInsts] {
     if {[regexp {^u_clocking\.u_(lane|cfg)_(div|mux|clk_buf|core_delay)[0-7]?\.} [$inst getName]]} {
@@ -399,7 +560,7 @@ if {![info exists ::zae_clock]} {
   # here. The clock gates drive their own flops, as leaf buffers would. Non-default rules are left off, because repair after the tree stops on
   # them (ODB-0445).
   set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none \
-    -clk_nets [concat $region_nets $::zae_clock_cfg_net] \
+    -clk_nets [concat $region_nets {*}$::zae_clock_cfg_net] \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx12f_ASAP7_75t_L -distance_between_buffers 60 \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40]
@@ -414,6 +575,7 @@ foreach pin $::zae_sram_pins {
   set best ""
   set best_distance 1e18
   dict for {region pins} [dict get $::zae_clock regions] {
+    if {[string match cfg* $region]} continue
     foreach name $pins {
       set clock [$block findITerm $name]
       set driver [[$clock getNet] getFirstOutput]
@@ -441,23 +603,40 @@ set ::zae_clock_pad_cell BUFx4_ASAP7_75t_L
 source $::env(ZAE_SUBTREE_TCL)
 
 # Tap equalization
-# The lanes' clk_core registers see the pin arrival plus the lane's own insertion (182 ps at
-# SS, measured on the routed lane), and the top's registers the tap plus the region tree.
+# The lanes' clk_core registers see the pin arrival plus the lane's own insertion, and the
+# top's registers the tap plus the region tree.
 # Every tap gets pad buffers until its registers arrive with the latest ones. A lane's pads
 # sit ahead of its divider and its matching delay alike, so they leave the offset between the
 # lane's two clock pins as the clock wrappers set it.
 set_propagated_clock [all_clocks]
 
+# The lane's insertion is the slow view's max_clock_tree_path of clk_core, the figure that
+# sign-off at the top reads too. It was a fixed 182 ps, measured on an earlier routed lane.
+proc lane_insertion {} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {![string match *zae_lane_slow.lib $lib]} continue
+    set text [read [set file [open $lib]]]
+    close $file
+    set start [string first {pin("clk_core")} $text]
+    set at [string first max_clock_tree_path $text $start]
+    if {$start < 0 || $at < 0 || ![regexp -start $at {values\("([0-9.]+)"\)} $text -> value]} break
+    puts [format "zae_top: lane clk_core insertion %.1f ps from %s" $value $lib]
+    return $value
+  }
+  error "zae_top: no clk_core max_clock_tree_path in the lane's slow view"
+}
+set ::zae_lane_insertion [lane_insertion]
+
 proc tap_arrival {tap} {
   set name [dict get $::zae_clock taps $tap]
   if {[string match lane* $name]} {
-    return [expr {[mean_arrival [list "u_$name/clk_core"]] + 182.0}]
+    return [expr {[mean_arrival [list "u_$name/clk_core"]] + $::zae_lane_insertion}]
   }
   set pins [dict get $::zae_clock regions $name]
   set step [expr {max(1, [llength $pins] / 60)}]
   set sample {}
   for {set i 0} {$i < [llength $pins]} {incr i $step} { lappend sample [lindex $pins $i] }
-  return [mean_arrival $sample]
+  return [mean_arrival $sample [expr {[string match cfg* $name] ? "clk_cfg" : "clk_core"}]]
 }
 
 set pad_delay 25.0
@@ -465,7 +644,15 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set arrivals {}
   dict for {tap name} [dict get $::zae_clock taps] { dict set arrivals $tap [tap_arrival $tap] }
-  if {$round == 0} { set latest [tcl::mathfunc::max {*}[dict values $arrivals]] }
+  # The clk_cfg taps follow the clk_core taps and do not set the target, since the far one
+  # comes late through its links.
+  if {$round == 0} {
+    set core_arrivals {}
+    dict for {tap arrival} $arrivals {
+      if {![string match cfg* [dict get $::zae_clock taps $tap]]} { lappend core_arrivals $arrival }
+    }
+    set latest [tcl::mathfunc::max {*}$core_arrivals]
+  }
   set added {}
   dict for {tap arrival} $arrivals {
     set count [expr {int(floor(($latest - $arrival) / $pad_delay + 0.5 * $round))}]

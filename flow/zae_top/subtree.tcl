@@ -33,8 +33,8 @@ proc sample {pins size} {
 set subtree_pad_delay 24.6
 estimate_parasitics -placement
 foreach tap [[ord::get_db_block] getInsts] {
-  if {![regexp {^clk_tap_(region[0-9]+|cfg)$} [$tap getName] -> name]} continue
-  set clock_name [expr {$name eq "cfg" ? "clk_cfg" : "clk_core"}]
+  if {![regexp {^clk_tap_(region[0-9]+|cfg|cfg_far)$} [$tap getName] -> name]} continue
+  set clock_name [expr {[string match cfg* $name] ? "clk_cfg" : "clk_core"}]
   set children {}
   foreach term [[[$tap findITerm Y] getNet] getITerms] {
     if {![$term isInputSignal]} continue

@@ -1,17 +1,35 @@
 # zae_top targets, beside the stage targets that every block gets
 
-# hold repair after the clock tree, with the fast corner alone
-own_files_zae_top_cts := $(CURDIR)/flow/zae_top/hold.tcl
-after_zae_top_cts = $(call orfs,zae_top) run RUN_SCRIPT=$(CURDIR)/flow/zae_top/hold.tcl \
-  CORNERS=fast RUN_LOG_NAME_STEM=4_2_hold
+# Hold repair sessions share their cells, setup guard and chains.
+hold_common = ZAE_HOLD_COMMON_TCL=$(CURDIR)/flow/zae_top/hold_common.tcl
+# At the fast corner the data cells' late delays are scaled toward the slow corner's, so that
+# hold repair leaves the slow corner's setup alone (hold_common.tcl).
+ZAE_FAST_GUARD := 1.8
+zae_top_shift_sdc = cp $(CURDIR)/constraints/zae_top_shift.sdc $(call results,zae_top)/zae_top_shift.sdc
 
-# setup and then hold repair at global route, each with its own corner alone
-own_files_zae_top_grt := $(CURDIR)/flow/zae_top/grt_repair.tcl
+# hold repair after the clock tree, in the functional mode at the fast and then the slow corner
+own_files_zae_top_cts := $(CURDIR)/flow/zae_top/hold.tcl $(CURDIR)/flow/zae_top/hold_common.tcl
+after_zae_top_cts = \
+  $(call orfs,zae_top) run RUN_SCRIPT=$(CURDIR)/flow/zae_top/hold.tcl $(hold_common) CORNERS=fast \
+    ZAE_SETUP_GUARD=$(ZAE_FAST_GUARD) ZAE_HOLD_BUFFER_PERCENT=3.5 RUN_LOG_NAME_STEM=4_2_hold && \
+  $(call orfs,zae_top) run RUN_SCRIPT=$(CURDIR)/flow/zae_top/hold.tcl $(hold_common) CORNERS=slow \
+    ZAE_HOLD_BUFFER_PERCENT=1 RUN_LOG_NAME_STEM=4_3_hold_slow
+
+# setup and then hold repair at global route, each session with its own corner alone
+own_files_zae_top_grt := $(CURDIR)/flow/zae_top/grt_repair.tcl $(CURDIR)/flow/zae_top/hold_common.tcl \
+  $(CURDIR)/constraints/zae_top_shift.sdc
+grt_session = $(call orfs,zae_top) run RUN_SCRIPT=$(CURDIR)/flow/zae_top/grt_repair.tcl $(hold_common) ZAE_HOLD_BUFFER_PERCENT=1
 after_zae_top_grt = \
-  $(call orfs,zae_top) run RUN_SCRIPT=$(CURDIR)/flow/zae_top/grt_repair.tcl \
-    CORNERS=slow ZAE_REPAIR=setup RUN_LOG_NAME_STEM=5_1_grt_setup && \
-  $(call orfs,zae_top) run RUN_SCRIPT=$(CURDIR)/flow/zae_top/grt_repair.tcl \
-    CORNERS=fast ZAE_REPAIR=hold RUN_LOG_NAME_STEM=5_1_grt_hold
+  $(zae_top_shift_sdc) && \
+  $(grt_session) CORNERS=slow ZAE_REPAIR=setup ZAE_SDC_NAME=5_1_grt.sdc RUN_LOG_NAME_STEM=5_1_grt_setup && \
+  $(grt_session) CORNERS=fast ZAE_REPAIR=hold ZAE_SDC_NAME=5_1_grt.sdc ZAE_SETUP_GUARD=$(ZAE_FAST_GUARD) \
+    RUN_LOG_NAME_STEM=5_1_grt_hold && \
+  $(grt_session) CORNERS=slow ZAE_REPAIR=hold ZAE_SDC_NAME=5_1_grt.sdc RUN_LOG_NAME_STEM=5_1_grt_hold_slow && \
+  $(grt_session) CORNERS=fast ZAE_REPAIR=hold ZAE_SDC_NAME=zae_top_shift.sdc \
+    ZAE_TOP_SDC=$(CURDIR)/constraints/zae_top_shift.sdc RUN_LOG_NAME_STEM=5_1_grt_hold_shift && \
+  $(grt_session) CORNERS=slow ZAE_REPAIR=hold ZAE_SDC_NAME=zae_top_shift.sdc \
+    ZAE_TOP_SDC=$(CURDIR)/constraints/zae_top_shift.sdc RUN_LOG_NAME_STEM=5_1_grt_hold_shift_slow && \
+  $(grt_session) CORNERS=slow ZAE_REPAIR=report ZAE_SDC_NAME=5_1_grt.sdc RUN_LOG_NAME_STEM=5_1_grt_check
 
 # early lane views
 # Until the lane is routed and its views are written, the top floorplans and places with an
