@@ -2,7 +2,7 @@
 
 TOP_SYNTH := $(call results,zae_top)/1_2_yosys.v
 
-# ci: the function checks of both levels with their mutants, the lane through placement
+# ci: the function checks of both levels with their coverage and mutants, the lane through placement
 # with its floorplan checks, and the early sign-off run on each level. The top is judged early on its
 # synthesized netlist, which needs no lane views, so CI stops its synthesis before the
 # netlist is read into a database.
@@ -10,7 +10,7 @@ TOP_SYNTH := $(call results,zae_top)/1_2_yosys.v
 ci:
 	python3 -m pytest -q tests
 	signoff run signoff/zae_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-top
-	signoff run signoff/zae_lane.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-lane
+	signoff run signoff/zae_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-lane
 	$(MAKE) --no-print-directory ci-place check-floorplan-test
 	signoff run signoff/zae_lane.toml --early build/zae_lane/placed.odb
 	$(call orfs,zae_top) do-yosys-canonicalize do-yosys
