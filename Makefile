@@ -97,7 +97,7 @@ $(BUILD)/$(1)/stamps/$(2).sig: $(BUILD)/$(1)/stamps/vars.sh $(if $(previous_$(2)
 	  | sed 's/.*/export &=/' > $$@.skip
 	@{ $(if $(previous_$(2)),cat $(BUILD)/$(1)/stamps/$(previous_$(2)).sig;) \
 	   grep -v -F -f $$@.skip $$<; \
-	   for word in $$$$(grep -v -F -f $$@.skip $$< | tr -s ' ="' '\n\n\n' | sort -u) $(own_files_$(2)) $(own_files_$(1)_$(2)); do \
+	   for word in $$$$(grep -v -F -f $$@.skip $$< | tr -s ' ="' '\n\n\n' | sort -u) $$(own_files_$(2)) $$(own_files_$(1)_$(2)); do \
 	     case $$$$word in $(BUILD)/$(1)/*|$(CURDIR)/flow/$(1)/config.mk) ;; \
 	       /*) if [ -f $$$$word ]; then sha256sum $$$$word; fi ;; esac; \
 	   done; } > $$@.next

@@ -20,7 +20,7 @@ if {$::env(ZAE_REPAIR) eq "report"} {
   report_tns -digits 1
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
-  return
+  exit
 }
 if {$::env(ZAE_REPAIR) eq "setup"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose

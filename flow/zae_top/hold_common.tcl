@@ -34,20 +34,21 @@ proc zae_hold_chains {prefix guard} {
   set margin $::env(HOLD_SLACK_MARGIN)
   set paths [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
     -slack_max $margin]
+  # Path objects die with the next path search, so only pins and slacks are kept.
+  set ends {}
+  foreach path $paths {
+    lappend ends [list [$path pin] [expr {[$path slack] * 1e12}]]
+  }
   set added 0
   set short 0
-  foreach path $paths {
-    set pin [$path pin]
+  foreach end $ends {
+    lassign $end pin slack
     if {[get_property $pin is_port]} continue
-    set shortfall [expr {$margin - [$path slack] * 1e12}]
-    set count [expr {int(ceil($shortfall / $chain_delay))}]
-    set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-    if {[llength $setup_paths]} {
-      set room [expr {int(floor(([[lindex $setup_paths 0] slack] * 1e12 - 10.0) / ($chain_delay * $guard)))}]
-      if {$room < $count} {
-        incr short
-        set count [expr {max(0, $room)}]
-      }
+    set count [expr {int(ceil(($margin - $slack) / $chain_delay))}]
+    set room [expr {int(floor(([get_property $pin slack_max] - 10.0) / ($chain_delay * $guard)))}]
+    if {$room < $count} {
+      incr short
+      set count [expr {max(0, $room)}]
     }
     set name [string map {/ _ . _ \[ _ \] _ $ _} [get_full_name $pin]]
     for {set i 0} {$i < $count} {incr i} {
@@ -56,5 +57,5 @@ proc zae_hold_chains {prefix guard} {
       incr added
     }
   }
-  puts "zae_top: $added chain buffers on [llength $paths] endpoints that repair left, $short held short by setup"
+  puts "zae_top: $added chain buffers on [llength $ends] endpoints that repair left, $short held short by setup"
 }
