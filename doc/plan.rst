@@ -234,19 +234,21 @@ clk_cfg and ``u_clocking/u_lane_clk_buf{k}/u_buf/Y`` for lane k, and each lane
 clock enters its lane at the ``clk_lane`` pin. The lane's ``clk_core`` pin is
 fed from the same tap through the matching delay
 (``u_clocking/u_lane_core_delay{k}``), a copy of the bypass mux whose func input
-comes through two BUFx2 and whose scan input takes the tap directly. The clock
+comes through three BUFx2 and whose scan input takes the tap directly. The clock
 buffers are BUFx4, and the root mux, the bypass muxes and the matching delay's
 select are AO22x2. The RTL names the RVT cells, which the simulation models
 cover, and the layout uses their LVT flavour.
 
 The divider flop, its output inverter and the clock buffer come to about
 120 ps at SS on the clk_lane branch (top-cts-9), which is more than the 100 ps
-allowed between the two clocks at a crossing register. The two buffers of the
-matching delay take about 45 ps of that back in func mode only. In shift mode
+allowed between the two clocks at a crossing register. The three buffers of the
+matching delay take about 70 ps of that back in func mode only. With two, clk_lane
+reached the lane pins 77 to 80 ps after clk_core at SS and the routed top's crossing
+skew reached 100.4 ps, and with three it is about 48 ps (top-cts-13, estimate). In shift mode
 the dividers are bypassed, so a func-mode delay there would put clk_core after
 clk_lane and fail lane-to-core hold. At the lane pins clk_lane therefore
-arrives after clk_core by the flop and inverter in func mode (about 55 to
-75 ps) and by the clock buffer alone in shift mode (about 10 ps). The lane's
+arrives after clk_core by about 50 ps in func mode and by the clock buffer alone
+in shift mode (about 10 ps). The lane's
 constraints give each clock pin that offset as source latency, per mode.
 
 All clocks are synchronous. Every crossing between clk_core, clk_cfg and

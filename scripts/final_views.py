@@ -18,8 +18,21 @@ def results(level):
 
 
 def signoff_file(level, *parts):
-    """Newest file that a whole sign-off run wrote for the level, or None."""
-    found = glob.glob(os.path.join(BUILD, "signoff", level, "**", *parts), recursive=True)
+    """Newest file that a sign-off run wrote for the level's current database, or None.
+
+    A run's folder belongs to the level whose database its layout export read. A file older
+    than that database comes from an earlier layout and is passed over.
+    """
+    database_path = os.path.join(results(level), "6_final.odb")
+    built = os.path.getmtime(database_path) if os.path.isfile(database_path) else None
+    found = []
+    for export in glob.glob(os.path.join(BUILD, "signoff", "*", "layout", "export.tcl")):
+        with open(export) as handle:
+            if f'"{database_path}"' not in handle.read():
+                continue
+        path = os.path.join(os.path.dirname(os.path.dirname(export)), *parts)
+        if os.path.isfile(path) and (built is None or os.path.getmtime(path) >= built):
+            found.append(path)
     return max(found, key=os.path.getmtime) if found else None
 
 
