@@ -36,3 +36,8 @@ signoff-lane-4,zae_lane,sign-off (26 pass; clocks and electrical fail),229.1,0.0
 top-grt-12,zae_top,grt repaired (setup -1.9 ps at SS before the hold session; hold +11.0 ps at FF),-1.9,,11.0,0,,,
 top-route-12,zae_top,finish (0 DRT violations; VSS open at the notch; GDS by do-gds),-367.3,-6463.2,-65.2,0,0,,
 signoff-top-1,zae_top,sign-off in groups (pass: lock size design corners parasitics placement structure crossings; fail: equiv electrical slack lvs),-367.3,-6463.2,-65.2,,,,
+lane-route-9,zae_lane,finish (root buffers at the clock pins; 0 DRT violations),,,,0,0,1649.9,63.5
+signoff-lane-6,zae_lane,sign-off (SIGNOFF PASS; 28 pass),232.8,0.0,7.2,,0,1649.9,
+top-cts-13,zae_top,cts (taps 603.6 to 636.5 ps at SS; hold +15.7 ps at SS after the sessions; estimate),,,15.7,,,,
+top-grt-13,zae_top,grt repaired (setup -20.2 ps at SS in the report session; hold +14.3 ps),-20.2,-145.6,14.3,0,,,
+top-route-13,zae_top,finish (0 DRT violations; both supplies connected),-60.1,-1763.3,-16.3,0,0,,

@@ -6,15 +6,15 @@ zae_lane,bench_drain_rate_pct,100
 zae_lane,bench_ingest_rate_pct,100
 zae_lane,bench_offset_order_ingest_pct,27.92
 zae_lane,bench_single_unit_lane_pct,98.47
-zae_lane,cell_area_um2,1608.73
+zae_lane,cell_area_um2,1649.87
 zae_lane,core_area_um2,7037.24
 zae_lane,die_area_um2,7128
 zae_lane,excepted_endpoints,0
 zae_lane,exceptions,2
-zae_lane,hold_slack_ns,0.009603
+zae_lane,hold_slack_ns,0.007202
 zae_lane,period_ns,1.176
-zae_lane,power_mw,7.89387
-zae_lane,setup_slack_ns,0.229083
+zae_lane,power_mw,8.0169
+zae_lane,setup_slack_ns,0.232754
 zae_lane,synth_cells,7910
-zae_lane,timed_endpoints,8916
-zae_lane,wire_length_um,68691.5
+zae_lane,timed_endpoints,9004
+zae_lane,wire_length_um,69631.8
