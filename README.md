@@ -10,120 +10,91 @@ on an L-shaped outline around the DRAM PHY.
 
 ![Lane layout](runs/zae_lane_finish.png)
 
-![Top level, routed (top-route-12)](runs/zae_top_route.png)
+![Top level, routed (top-route-13)](runs/zae_top_route.png)
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and clocking,
 the interface of both levels, the review table and the integration notes.
 
 ## Status
 
-Nothing is signed off: neither level gives SIGNOFF PASS. Both levels are now routed with
-GDS. The lane (lane-route-8) fails two checks of the sign-off command in its recorded run
-lane-4, both slew limits. The top (top-route-12) is routed without violations, and a
-sign-off run on it in check groups found a ground open at the PHY notch, a clock fault of
-the zone-table SRAM, and setup and hold misses. The flow changes for all three are
-committed but have not yet been run. The figures below come from the runs named beside
-them; runs/ holds a record of each. The lane's figures come from lane-route-8 (flow of
-e3e8c69) and the top's from top-route-12 (flow of d842160). The top's flow changed after
-that run in 8d9dca0 (SRAM clock leaf) and bd6ce55 (notch row), so `make` now builds a top
-that has not been measured.
-
-The own checks were each shown to fail on a bad input on these databases: `make
-checks-selftest` passes at 6b66515 (every check failed on its bad input).
+The lane is signed off: sign-off run lane-6 on lane-route-9 gives SIGNOFF PASS zae_lane
+(28 checks passed), and its own checks pass. The top is not signed off. It is routed
+clean with GDS (top-route-13), and its sign-off run top-2 leaves setup, hold, electrical
+and clock-pin slew open, each with the figure below. The figures come from the flow of
+31c7b7c (the lane's from da93119) and are recorded in runs/lane_route_9.rst and
+runs/top_route_13.rst. RTL freeze is not declared, because the top's open items may
+still call for a change in the clock wrappers.
 
 Closed:
 
-- RTL of both levels, complete at full size, with the lane hardened once and placed eight
-  times. The top-level testbench passes all twelve runs (23.6 s of processor time),
-  including the directed phases for the six cases of the second plan review (doc, review
-  table, rows S1 to S6).
-- Both Murphi models run clean under `make model`; the reference model's 25 tests pass.
-- Mutants: the top catches 26 of 30 general mutants (86.7%) and 85% of the control draw
-  (top-mut-3), the lane 30 of 30 and 85% (lane-mut-4). Both are part of CI.
-- The lane passes 26 checks in lane-4, among them bench, coverage, gate-level simulation,
-  equivalence, RTL match, crossings, slack in both modes at SS, TT and FF, routing, power,
-  IR drop, DRC and LVS.
-- The lane's own checks: scan flush (4 chains, 1,942 flops), the four-state reset check and
-  lane utilization pass on lane-route-8.
-- The top's floorplan: channels between partitions at most 11.88 um, and SLVT share 0% at
-  both levels (own checks on top-route-12).
-- The clk_lane offset at the lane pins is down from 118 to 120 ps to 77 to 80 ps at SS
-  (top-cts-11, estimate), through a func-only matching delay (e6758e8).
+- The lane: SIGNOFF PASS in lane-6, with setup +232.8 ps at SS and hold +7.2 ps at every
+  corner and mode, clock-pin slew and scan enable slew within their limits, coverage
+  100% of lines and branches, mutants 30 of 30 and 85% of the control draw. Scan flush
+  (4 chains, 1,942 flops), the four-state reset check and lane utilization pass.
+- The top passes in top-2: structure, design, crossings, equivalence, coverage, placement,
+  bench, gate-level simulation, the RTL match, macros, parasitics, corners, exceptions,
+  constraints, grid, IR drop, LVS, routing, power and mutants.
+- Crossing skew (clk_lane less clk_core at every crossing register) is within 100 ps on
+  every lane at both corners (flat timing on top-route-13), after a third buffer in the
+  matching delay.
+- Channels between partitions at most 11.88 um and SLVT share 0% (own checks).
+- Coverage of both levels is part of CI from this landing.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Lane (lane-4): 94 scan enable pins over the 320 ps slew limit (worst 474.6 ps), and
-  clock-pin slew 66.3 ps against 60 ps on six pins. Both come from the clock gate clones,
-  which join their originals' enable nets after the placement's repair.
-- Top (top-route-12): see the table below and runs/top_route_12.rst. The row under the
-  PHY notch lost its ground rail (fixed in the floorplan, bd6ce55); the zone-table SRAM was
-  hung on a gated leaf (fixed in the tree script, 8d9dca0); the clock wrappers' mode
-  select nets are unbuffered (2.6 ns of slew); setup misses by 367 ps at SS, because the
-  fast-corner hold repair put delay cells on paths that are critical at SS; hold misses by
-  50 to 134 ps.
-- The top's clock targets: every tap was equalized to 653 to 680 ps at SS (estimate),
-  over the 600 ps insertion target.
-- The top synthesizes to 57,375 cells with clock gating (estimate 18,000) and places
-  71,264; the lane places 10,285 (estimate 20,000), so the whole design has 153,544
-  placed cells against the estimate of 178,000.
+- Top setup at SS: -60.1 ps on 95 endpoints, from the scoreboard's flags into clock gate
+  enables, whose clock comes about 120 ps ahead of the flops'. It read -20.2 ps at global
+  route. A threshold-voltage swap on the routed database was tried and taken back
+  (runs/top_route_13.rst).
+- Top hold: -16.3 ps at FF on 14 endpoints and -4.0 ps at SS on one, in both modes.
+  Flat timing reads -28.2 ps (func, FF) and -53.1 ps (shift, SS).
+- Top electrical: the `scan_mode` input net (843.7 ps at SS), which the flow leaves alone
+  under case analysis, and 36 scan enable pins of clock gate clones at 320 to 336 ps.
+- Top clock-pin slew: 61.9 ps at TT on 6 pins, against 60 ps.
+- Clock targets: clk_core insertion 682.5 ps against 600, clk_lane7 715.9 ps against 710,
+  and skew within clk_core 439.8 ps, the dividers' own flops at the taps included.
+- The own scan flush traces all 40 chains of the top but fails on the 17 divider flops,
+  which stay outside the chains by design.
+- Top-2 was started with the pending rows of top-route-12, so it also fails on the rows
+  that no longer fail (equiv, grid, IR, LVS). Its DRC and levels checks had not ended
+  when these figures were taken.
+- Cell counts: the lane synthesizes to 7,910 cells; the whole design traces to 157,997
+  cells in the scan flush (estimate 178,000).
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, lane, func | slack >= 0 | +229.1 ps | sign-off lane-4, 1da3558 |
-| hold at FF, lane, func and shift | slack >= 0 | +9.6 ps | sign-off lane-4 |
-| setup at SS, top, func | slack >= 0 | -367.3 ps, 198 endpoints | top sign-off on top-route-12 |
-| hold, top, func | slack >= 0 | -49.6 ps at FF, -65.2 ps at SS | top sign-off on top-route-12 |
-| hold, top, shift | slack >= 0 | -60.0 ps at FF, -133.7 ps at SS (flat timing: -73.7 and -99.4 ps) | top sign-off and flat timing on top-route-12 |
-| clk_core insertion, lane registers | (share of 600 ps) | mean 165.4 ps at SS | sign-off lane-4 |
-| clk_core insertion, any flop | 600 ps | 727.5 ps at SS, 481.4 ps at FF | flat timing on top-route-12 |
-| divided clocks' insertion | 710 ps | clk_cfg 699.2 ps; clk_lane 662.2 to 765.8 ps (lane 7 over) at SS | flat timing on top-route-12 |
-| skew within clk_core, all levels | 100 ps | 465.3 ps at SS, 288.1 ps at FF (dividers' own flops included) | flat timing on top-route-12 |
-| skew within clk_lane and clk_cfg | 100 ps | 35.8 to 35.9 ps and 87.1 ps at SS | flat timing on top-route-12 |
-| clk_core to clk_lane at the crossing registers | 100 ps | SS 94.9 to 100.4 ps on lanes 0 to 6, 150.0 ps on lane 7; FF -49.1 to 67.8 ps | flat timing on top-route-12 |
-| skew within clk_core, lane alone | 100 ps | 52.6 ps | sign-off lane-4 |
-| clock-pin slew, lane | 60 ps | 66.3 ps at TT | sign-off lane-4 |
-| lane utilization | 58% | 63.0% final (the own check allows 8 points either way) | lane-route-8 |
-| channels between partitions | 12 um | 11.88 um widest | own channel-widths on top-route-12 |
-| global route overflow, top | 0 | 0 (6.45% usage) | top-grt-11 |
-| detailed route violations, top | 0 | 0 | top-route-12 |
-| SLVT share | 25% | 0% (the flow uses LVT and RVT only) | own slvt-share on both levels |
-| static IR drop, lane | 1% | 0.11% | sign-off lane-4 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-6 on lane-route-9, da93119 |
+| setup at SS, lane | slack >= 0 | +232.8 ps | lane-6 |
+| hold, lane, every mode and corner | slack >= 0 | +7.2 ps | lane-6 |
+| setup at SS, top, func | slack >= 0 | -60.1 ps, 95 endpoints | top-2 on top-route-13, 31c7b7c |
+| hold, top, func and shift | slack >= 0 | -16.3 ps at FF, -4.0 ps at SS | top-2 |
+| flat timing, func SS | slack >= 0 | WNS -60.1 ps, TNS -1,763.3 ps, hold -4.0 ps | flat timing on top-route-13 |
+| flat timing, hold | slack >= 0 | func FF -28.2 ps; shift -53.1 ps at SS, -39.2 ps at FF | flat timing on top-route-13 |
+| clk_core insertion, any flop | 600 ps | 682.5 ps at SS, 461.9 ps at FF | flat timing on top-route-13 |
+| divided clocks' insertion | 710 ps | clk_cfg 688.6 ps; clk_lane 640.2 to 715.9 ps (lane 7 over) at SS | flat timing on top-route-13 |
+| skew within clk_core, all levels | 100 ps | 439.8 ps at SS, 295.3 ps at FF (dividers' own flops included) | flat timing on top-route-13 |
+| skew within clk_lane and clk_cfg | 100 ps | 46.6 ps and 45.8 ps at SS | flat timing on top-route-13 |
+| clk_core to clk_lane at the crossing registers | 100 ps | 78.6 to 82.8 ps at SS, 45.1 to 89.5 ps at FF | flat timing on top-route-13 |
+| clock-pin slew | 60 ps | lane within; top 61.9 ps at TT on 6 pins | lane-6, top-2 |
+| slew, top | 320 ps | 843.7 ps on scan_mode, 41 pins over | top-2 |
+| lane utilization | 58% | 63.5% final (the own check allows 8 points either way) | lane-route-9 |
+| channels between partitions | 12 um | 11.88 um widest | own channel-widths on top-route-13 |
+| global route overflow, top | 0 | 0 (6.43% usage) | top-grt-13 |
+| detailed route violations | 0 | 0 at both levels | lane-route-9, top-route-13 |
+| SLVT share | 25% | 0% (the flow uses LVT and RVT only) | own slvt-share |
+| static IR drop | 3% per rail | lane pass; top pass | lane-6, top-2 |
 | ingest rate | 99% | 100.00% | bench workload |
 | lane drain rate | 99% | 100.00% | bench workload |
-| coverage, lines and branches | 90% | 100%, 100% | sign-off lane-4 |
-| mutants, general, top / lane | 85% | 90.0% (control 85.0%) / 100% | CI dry run on 1f09af5, lane-mut-4 |
-| DRC and LVS, lane | clean | pass | sign-off lane-4 |
-| LVS, top | clean | VSS open at the PHY notch | top sign-off on top-route-12 |
+| coverage, lines and branches | 90% | lane 100%, 100%; top pass | lane-6, top-2 |
+| mutants, general | 85% | lane 100% (control 85%); top pass | lane-6, top-2 |
+| DRC and LVS | clean | lane pass; top LVS pass, DRC not finished | lane-6, top-2 |
 
 Timing figures that include the SRAMs rest on their typical-only views and are estimates.
 Figures marked as estimates come from the tree stage with placement parasitics. Flat timing
-reads the top's and the lanes' flow extractions, one for both corners.
-
-The top's sign-off ran in check groups on top-route-12 (runs/top_route_12.rst). Lock,
-size, design, corners, parasitics, exceptions, constrained, sdc, placement, macros, power
-(84.6 mW with the lanes) and structure and crossings (after the configuration fix) pass.
-Equiv, electrical, slack, clocks (clock-pin slew up to 260.9 ps at the far clk_cfg
-flops), grid, IR drop (VSS in two pieces) and LVS fail. Routing, antenna, DRC, bench,
-coverage, mutants, gate-level simulation and the RTL match were not run on the routed top
-in this session. The own scan flush shifts all 40 chains exactly, but fails because the
-17 divider flops stay outside the chains.
-
-clk_lane less clk_core at the crossing registers of each lane, from flat timing on
-top-route-12 (range over all crossing pairs, ps). The 150.0 ps of lane 7 is a path from
-lane 7's gearbox to lane 5's sequencer.
-
-| lane | SS | FF | clk_lane insertion, SS |
-|---|---|---|---|
-| 0 | 23.6 to 99.2 | -49.1 to 47.1 | 669.5 |
-| 1 | 23.3 to 98.9 | -26.3 to 46.9 | 688.9 |
-| 2 | 24.8 to 100.4 | -24.4 to 47.6 | 684.2 |
-| 3 | 21.2 to 96.8 | -6.9 to 46.0 | 662.2 |
-| 4 | 20.5 to 96.1 | -44.6 to 45.4 | 681.2 |
-| 5 | 19.3 to 94.9 | -32.5 to 45.1 | 670.9 |
-| 6 | 20.1 to 95.7 | 6.3 to 45.7 | 705.5 |
-| 7 | 22.2 to 150.0 | 7.4 to 67.8 | 765.8 |
+reads the sign-off netlists of both levels and the flow's extractions, one for
+both corners.
 
 Outlines: the lane is 59.4 by 120 um (7,128 um2, core 7,037 um2). The top's die is
 470.016 by 560.52 um less the PHY notch of 211.518 by 308.34 um in its northeast corner,
