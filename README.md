@@ -96,6 +96,20 @@ Figures marked as estimates come from the tree stage with placement parasitics. 
 reads the sign-off netlists of both levels and the flow's extractions, one for
 both corners.
 
+clk_lane less clk_core at the crossing registers of each lane, from flat timing on
+top-route-13 (range over all crossing pairs, ps):
+
+| lane | SS | FF | clk_lane insertion, SS |
+|---|---|---|---|
+| 0 | 5.8 to 80.9 | -1.6 to 46.2 | 660.7 |
+| 1 | 7.2 to 82.3 | 2.1 to 46.6 | 671.1 |
+| 2 | 7.0 to 82.2 | 2.1 to 46.6 | 670.7 |
+| 3 | -10.9 to 82.8 | 2.4 to 47.0 | 640.2 |
+| 4 | -8.4 to 78.6 | -13.2 to 45.1 | 642.8 |
+| 5 | -6.5 to 80.9 | 0.6 to 46.0 | 644.7 |
+| 6 | 4.4 to 79.5 | 0.8 to 45.4 | 680.7 |
+| 7 | 3.7 to 78.9 | 0.6 to 89.5 | 715.9 |
+
 Outlines: the lane is 59.4 by 120 um (7,128 um2, core 7,037 um2). The top's die is
 470.016 by 560.52 um less the PHY notch of 211.518 by 308.34 um in its northeast corner,
 so 198,234 um2 (core 197,403 um2).
