@@ -58,8 +58,8 @@ Open (each stands in `signoff/pending` with its figure):
 - Top-2 was started with the pending rows of top-route-12, so it also fails on the rows
   that no longer fail (equiv, grid, IR, LVS). Its DRC and levels checks had not ended
   when these figures were taken.
-- Cell counts: the lane synthesizes to 7,910 cells; the whole design traces to 157,997
-  cells in the scan flush (estimate 178,000).
+- Cell counts: the lane synthesizes to 7,910 cells and places 10,521 (lane-6); the whole
+  design's netlist holds 157,997 cells in the scan flush (estimate 178,000).
 
 ## Targets and measured results
 
