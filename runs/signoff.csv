@@ -18,3 +18,23 @@ zae_lane,setup_slack_ns,0.232754
 zae_lane,synth_cells,7910
 zae_lane,timed_endpoints,9004
 zae_lane,wire_length_um,69631.8
+zae_top,bench_cycles,48546
+zae_top,bench_depth32_next_unit_wait_cycles,8217
+zae_top,bench_depth64_next_unit_wait_cycles,8
+zae_top,bench_drain_rate_pct,100
+zae_top,bench_ingest_rate_pct,100
+zae_top,bench_offset_order_ingest_pct,27.92
+zae_top,bench_single_unit_lane_pct,98.47
+zae_top,cell_area_um2,11607
+zae_top,core_area_um2,262342
+zae_top,die_area_um2,263453
+zae_top,excepted_endpoints,48
+zae_top,exceptions,8
+zae_top,hold_slack_ns,-0.016316
+zae_top,max_delays_ns,11.176
+zae_top,period_ns,1.176
+zae_top,power_mw,22.996
+zae_top,setup_slack_ns,-0.060143
+zae_top,synth_cells,57530
+zae_top,timed_endpoints,70032
+zae_top,wire_length_um,767592
