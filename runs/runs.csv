@@ -41,3 +41,4 @@ signoff-lane-6,zae_lane,sign-off (SIGNOFF PASS; 28 pass),232.8,0.0,7.2,,0,1649.9
 top-cts-13,zae_top,cts (taps 603.6 to 636.5 ps at SS; hold +15.7 ps at SS after the sessions; estimate),,,15.7,,,,
 top-grt-13,zae_top,grt repaired (setup -20.2 ps at SS in the report session; hold +14.3 ps),-20.2,-145.6,14.3,0,,,
 top-route-13,zae_top,finish (0 DRT violations; both supplies connected),-60.1,-1763.3,-16.3,0,0,,
+signoff-top-2,zae_top,sign-off (21 pass; open slack clocks electrical levels; equiv grid ir lvs fail on stale rows),-60.1,-1763.3,-16.3,,0,,

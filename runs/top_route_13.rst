@@ -102,3 +102,23 @@ round's swaps left OpenSTA with a worst slack of -1.7 ns that no path report sho
 swapping the cells back did not restore it, so the timing that the hook read after a swap
 could not be trusted. The hook took every swap back, the database is cell for cell the one
 that top-2 signed off, and the hook was removed again.
+
+Top-2 ended after 2 hours at eight cores:
+
+::
+
+   SIGNOFF FAIL zae_top (not signed off): 21 passed; failed: equiv, grid, ir, lvs; open: slack, clocks, electrical, levels
+
+Equiv, grid, IR drop and LVS pass their own items and fail only on the pending rows of
+top-route-12, which the run read at its start; those rows are gone now. Levels is open
+because the run began before lane-6 had judged the lane's GDS. DRC passed on the 548
+windows that the command drew (of 2,736), and IR drop reads 0.77%.
+
+Next
+----
+
+- Scan enable nets at the top: the lane's fanout cap of 32 and 40% slew margin in the
+  top's repair ahead of global route, and a buffer tree on the ``scan_mode`` port.
+- Setup into clock gate enables: a setup margin for those endpoints in the repair at global
+  route, or a later clock at the gates' leaves.
+- Hold: the last 14 endpoints at FF by an ECO on the routed database.
