@@ -497,16 +497,27 @@ if {![info exists ::zae_clock]} {
       set parent clk_trunk_$side$i
     }
   }
+  # The lanes' scan_mode pins and the inverter that makes func_mode hung on the port's net
+  # itself in top-route-13, around the die: 843.7 ps of slew at SS. They take the
+  # repeaters too, and the inverter moves beside the root.
   set select_pins [list [$root findITerm A2] [$root findITerm B2]]
   set repeaters 0
+  lassign [centre $root] root_x root_y
+  set inverse_driver [[[$root findITerm A2] getNet] getFirstOutput]
+  if {$inverse_driver ne "NULL" && ![[$inverse_driver getInst] isDoNotTouch]} {
+    set inverse_driver [$inverse_driver getInst]
+    put_near $inverse_driver [expr {$root_x + 1.0}] [expr {$root_y + 3.24}]
+  } else {
+    set inverse_driver ""
+  }
   foreach select $select_pins {
     set select_net [$select getNet]
     set tag [expr {[[$select getMTerm] getName] eq "A2" ? "func_mode" : "scan_mode"}]
     set loads {}
     foreach term [$select_net getITerms] {
-      if {[$term isInputSignal] && [$term getInst] in $wrapper_cells} { lappend loads $term }
+      if {![$term isInputSignal] || [$term getInst] eq $inverse_driver} continue
+      lappend loads $term
     }
-    lassign [centre $root] root_x root_y
     set repeater [clock_buffer mode_${tag}_root BUFx4_ASAP7_75t_L [expr {$root_x + 1.0}] [expr {$root_y + 2.16}]]
     [$repeater findITerm A] connect $select_net
     set node_net(root) [[$repeater findITerm Y] getNet]
@@ -523,6 +534,11 @@ if {![info exists ::zae_clock]} {
     }
     foreach term $loads {
       lassign [centre [$term getInst]] x y
+      if {[[[$term getInst] getMaster] isBlock]} {
+        set box [$term getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
       set best root
       set best_distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
       foreach name [dict keys $trunk_parent] {
@@ -535,7 +551,7 @@ if {![info exists ::zae_clock]} {
       }
       move_pin $term $node_net($best)
     }
-    puts [format "zae_top: %s reaches %d wrapper inputs through trunk repeaters" $tag [llength $loads]]
+    puts [format "zae_top: %s reaches %d inputs through trunk repeaters" $tag [llength $loads]]
     array unset node_net
   }
   puts "zae_top: $repeaters mode-select repeaters"
@@ -588,9 +604,18 @@ foreach pin $::zae_sram_pins {
       }
     }
   }
-  $pin connect $best
-  puts [format "zae_top: %s/clk joins %s, %.1f um from its centre" [[$pin getInst] getName] \
-    [$best getName] $best_distance]
+  # The SRAM gets a copy of the leaf's buffer, beside its pin, on the leaf's input net. On
+  # the leaf itself its pin load took the leaf's flops to 61.9 ps of clock slew at TT
+  # (top-2, limit 60).
+  set leaf [[$best getFirstOutput] getInst]
+  set feed [[$leaf findITerm A] getNet]
+  set box [$pin getBBox]
+  set sram_buffer [clock_buffer clk_sram_[[$pin getInst] getName] [[$leaf getMaster] getName] \
+    [expr {[um [$box xMin]] - 2.0}] [um [$box yMin]]]
+  [$sram_buffer findITerm A] connect $feed
+  $pin connect [[$sram_buffer findITerm Y] getNet]
+  puts [format "zae_top: %s/clk on a copy of %s, %.1f um from its centre" [[$pin getInst] getName] \
+    [$leaf getName] $best_distance]
 }
 
 set ::zae_clock_pad_cell BUFx4_ASAP7_75t_L

@@ -22,8 +22,14 @@ if {$::env(ZAE_REPAIR) eq "report"} {
   report_checks -path_delay min -group_path_count 5 -format end
   exit
 }
+# The setup session also repairs slew on the global routes. In top-2 the input buffer of
+# scan_in[25] drove its lane's pin at 394 ps of slew (limit 320) after the repair on
+# placement estimates. The margin covers part of the 40 ps by which sign-off's setup fell
+# short of this session's in top-route-13.
 if {$::env(ZAE_REPAIR) eq "setup"} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  set_max_fanout 32 [current_design]
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 } else {
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(ZAE_HOLD_BUFFER_PERCENT) -verbose} message]} {
     puts "zae_top: hold repair stopped: $message"
@@ -31,6 +37,7 @@ if {$::env(ZAE_REPAIR) eq "setup"} {
   zae_hold_chains grt_$::env(RUN_LOG_NAME_STEM) $guard
 }
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(RUN_LOG_NAME_STEM).rpt

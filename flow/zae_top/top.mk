@@ -16,6 +16,9 @@ after_zae_top_cts = \
     ZAE_HOLD_BUFFER_PERCENT=1 RUN_LOG_NAME_STEM=4_3_hold_slow
 
 # setup and then hold repair at global route, each session with its own corner alone
+# The fast sessions repair hold to 25 ps. In top-route-13 the 15 ps that this session saw
+# at FF became -16.3 ps at sign-off on 14 endpoints.
+ZAE_GRT_FAST_HOLD_MARGIN := 25
 own_files_zae_top_grt := $(CURDIR)/flow/zae_top/grt_repair.tcl $(CURDIR)/flow/zae_top/hold_common.tcl \
   $(CURDIR)/constraints/zae_top_shift.sdc
 grt_session = $(call orfs,zae_top) run RUN_SCRIPT=$(CURDIR)/flow/zae_top/grt_repair.tcl $(hold_common) ZAE_HOLD_BUFFER_PERCENT=1
@@ -23,9 +26,9 @@ after_zae_top_grt = \
   $(zae_top_shift_sdc) && \
   $(grt_session) CORNERS=slow ZAE_REPAIR=setup ZAE_SDC_NAME=5_1_grt.sdc RUN_LOG_NAME_STEM=5_1_grt_setup && \
   $(grt_session) CORNERS=fast ZAE_REPAIR=hold ZAE_SDC_NAME=5_1_grt.sdc ZAE_SETUP_GUARD=$(ZAE_FAST_GUARD) \
-    RUN_LOG_NAME_STEM=5_1_grt_hold && \
+    HOLD_SLACK_MARGIN=$(ZAE_GRT_FAST_HOLD_MARGIN) RUN_LOG_NAME_STEM=5_1_grt_hold && \
   $(grt_session) CORNERS=slow ZAE_REPAIR=hold ZAE_SDC_NAME=5_1_grt.sdc RUN_LOG_NAME_STEM=5_1_grt_hold_slow && \
-  $(grt_session) CORNERS=fast ZAE_REPAIR=hold ZAE_SDC_NAME=zae_top_shift.sdc \
+  $(grt_session) CORNERS=fast ZAE_REPAIR=hold ZAE_SDC_NAME=zae_top_shift.sdc HOLD_SLACK_MARGIN=$(ZAE_GRT_FAST_HOLD_MARGIN) \
     ZAE_TOP_SDC=$(CURDIR)/constraints/zae_top_shift.sdc RUN_LOG_NAME_STEM=5_1_grt_hold_shift && \
   $(grt_session) CORNERS=slow ZAE_REPAIR=hold ZAE_SDC_NAME=zae_top_shift.sdc \
     ZAE_TOP_SDC=$(CURDIR)/constraints/zae_top_shift.sdc RUN_LOG_NAME_STEM=5_1_grt_hold_shift_slow && \
