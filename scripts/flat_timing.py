@@ -123,21 +123,24 @@ def main():
 
     # insertion and skew
     print(f"\nflat-timing: clock arrival at the flops in func, mean of early and late (ps)")
-    print(f"{'clock':10} {'corner':6} {'flops':>6} {'insertion':>9} {'limit':>6} {'skew':>6} "
+    print(f"{'clock':19} {'corner':6} {'flops':>6} {'insertion':>9} {'limit':>6} {'skew':>6} "
           f"{'limit':>6}  latest flop")
     for corner in CORNERS:
         for line in sorted(results[("func", corner)], key=lambda item: item[2]):
             if line[1] != "arrival":
                 continue
             clock, count, late, late_pin, early = line[2], int(line[3]), float(line[4]), line[5], float(line[6])
-            limit = insertion_limit(clock)
+            # A divider's registers count for insertion and stand apart from the skew
+            # (flat_timing.tcl).
+            generators = clock.endswith("/generators")
+            limit = insertion_limit(clock.split("/")[0])
             skew = late - early
-            print(f"{clock:10} {corner:6} {count:6d} {late:9.1f} {limit:6.0f} {skew:6.1f} "
-                  f"{SKEW_LIMIT_PS:6.0f}  {late_pin}")
+            print(f"{clock:19} {corner:6} {count:6d} {late:9.1f} {limit:6.0f} "
+                  f"{skew:6.1f} {'-' if generators else f'{SKEW_LIMIT_PS:.0f}':>6}  {late_pin}")
             if late > limit:
                 problems.append(f"{clock} {corner}: insertion {late:.1f} ps at {late_pin}, "
                                 f"limit {limit:.0f} ps")
-            if skew > SKEW_LIMIT_PS:
+            if skew > SKEW_LIMIT_PS and not generators:
                 problems.append(f"{clock} {corner}: skew {skew:.1f} ps, limit {SKEW_LIMIT_PS:.0f} ps")
 
     # crossings

@@ -13,6 +13,43 @@ if {$mode eq "func"} {
   # clock arrival at every flop
   # Each figure is the mean of the early and late arrival, so the SDC's symmetric derates
   # cancel and the figure is the nominal insertion from the clock's source.
+  # Clock generators
+  # The registers whose outputs reach a generated clock's source pin, through the bypass mux
+  # and buffers, and the registers on their clock nets are the dividers. They are clocked at the lane taps, ahead of the matching
+  # delay, so they come a lane tree and more ahead of every other register. They are part
+  # of the tree that makes the divided clocks, and their arrival is reported apart from the
+  # skew of the clock that drives them.
+  set generators {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    set pins [get_property $clock sources]
+    set seen {}
+    while {[llength $pins]} {
+      set pins [lassign $pins pin]
+      set cell [get_cells -of_objects $pin]
+      set cell_name [get_full_name $cell]
+      if {$cell_name in $seen} continue
+      lappend seen $cell_name
+      if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+        lappend generators $cell_name
+        continue
+      }
+      foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+        set net [get_nets -quiet -of_objects $input]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+          lappend pins $driver
+        }
+      }
+    }
+  }
+
+  # A divider's other registers share its clock net.
+  set generator_nets {}
+  foreach cell_name $generators {
+    lappend generator_nets [get_full_name [get_nets -of_objects [get_pins $cell_name/CLK]]]
+  }
+
   array set arrival {}
   array set clock_of {}
   set summary {}
@@ -21,8 +58,10 @@ if {$mode eq "func"} {
     if {![regexp {^(DFF|SDF)} $cell]} continue
     set mean [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
     set name [get_full_name $pin]
+    set generator [expr {[get_full_name [get_nets -of_objects $pin]] in $generator_nets}]
     foreach clock [get_property $pin clocks] {
       set clock_name [get_property $clock name]
+      if {$generator} { set clock_name "$clock_name/generators" }
       set arrival($name) $mean
       set clock_of($name) $clock_name
       if {![dict exists $summary $clock_name]} {

@@ -2,6 +2,7 @@
 """Scan shift simulation through every chain of a level's final netlist."""
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -272,7 +273,17 @@ def follow(net, loads, drives, out_nets):
     return flops, ports
 
 
-def trace_chains(nets, cells, outputs, width):
+def declared_plain(level):
+    """The flow's SCAN_KEEP_PLAIN name patterns for a level."""
+    with open(os.path.join(ROOT, "flow", level, "config.mk")) as file:
+        for line in file:
+            match = re.match(r"\s*export\s+SCAN_KEEP_PLAIN\s*[:?]?=\s*(.*)", line)
+            if match:
+                return match.group(1).split()
+    return []
+
+
+def trace_chains(nets, cells, outputs, width, keep_plain):
     loads, drives = build_loads(nets, cells, outputs)
     scan_flops = {name for name, cell, _ in cells if SCAN_FLOP.match(sim_cells.base_cell(cell))}
     out_nets = {}
@@ -318,9 +329,20 @@ def trace_chains(nets, cells, outputs, width):
                 chains[k] = (len(members), parity ^ ends[0][1], members)
             break
 
+    # Flops that the flow keeps out of scan by name (SCAN_KEEP_PLAIN) are listed, and any
+    # other plain flop is a problem, as is a name pattern that keeps nothing.
     plain = sorted(name for name, cell, _ in cells if PLAIN_FLOP.match(sim_cells.base_cell(cell)))
-    if plain:
-        problems.append(f"{len(plain)} flops have no scan, for example {plain[0]}")
+    kept = [name for name in plain
+            if any(fnmatch.fnmatchcase(name.lstrip("\\"), pattern) for pattern in keep_plain)]
+    unexpected = [name for name in plain if name not in kept]
+    if unexpected:
+        problems.append(f"{len(unexpected)} flops have no scan, for example {unexpected[0]}")
+    for pattern in keep_plain:
+        if not any(fnmatch.fnmatchcase(name.lstrip("\\"), pattern) for name in kept):
+            problems.append(f"SCAN_KEEP_PLAIN pattern {pattern} keeps no flop")
+    if kept:
+        print(f"scan-flush: {len(kept)} flops kept out of scan by SCAN_KEEP_PLAIN "
+              f"({' '.join(keep_plain)}), for example {kept[0]}")
     missing = sorted(scan_flops - set(on_chain))
     if missing:
         problems.append(f"{len(missing)} scan flops are on no chain, for example {missing[0]}")
@@ -354,7 +376,7 @@ def main():
     if top not in modules:
         fail(f"{top}: the netlists hold no module {top}")
     nets, cells = flatten(modules, top)
-    chains, problems = trace_chains(nets, cells, sim_cells.output_pins(), width)
+    chains, problems = trace_chains(nets, cells, sim_cells.output_pins(), width, declared_plain(top))
     for problem in problems:
         print(f"scan-flush: {top}: {problem}")
     print(f"scan-flush: {top}: {len(cells)} cells, {len(chains)} of {width} chains traced")
