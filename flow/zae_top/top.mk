@@ -16,6 +16,9 @@ after_zae_top_cts = \
     ZAE_HOLD_BUFFER_PERCENT=1 RUN_LOG_NAME_STEM=4_3_hold_slow
 
 # setup and then hold repair at global route, each session with its own corner alone
+# Setup is repaired again after the hold sessions. In top-route-14 the fast session's 887
+# repair buffers and 3,986 chain buffers took SS setup from +18.5 ps to -39.9 ps, despite the
+# setup guard.
 # The fast sessions repair hold to 25 ps. In top-route-13 the 15 ps that this session saw
 # at FF became -16.3 ps at sign-off on 14 endpoints.
 ZAE_GRT_FAST_HOLD_MARGIN := 25
@@ -32,6 +35,7 @@ after_zae_top_grt = \
     ZAE_TOP_SDC=$(CURDIR)/constraints/zae_top_shift.sdc RUN_LOG_NAME_STEM=5_1_grt_hold_shift && \
   $(grt_session) CORNERS=slow ZAE_REPAIR=hold ZAE_SDC_NAME=zae_top_shift.sdc \
     ZAE_TOP_SDC=$(CURDIR)/constraints/zae_top_shift.sdc RUN_LOG_NAME_STEM=5_1_grt_hold_shift_slow && \
+  $(grt_session) CORNERS=slow ZAE_REPAIR=setup ZAE_SDC_NAME=5_1_grt.sdc RUN_LOG_NAME_STEM=5_1_grt_setup_last && \
   $(grt_session) CORNERS=slow ZAE_REPAIR=report ZAE_SDC_NAME=5_1_grt.sdc RUN_LOG_NAME_STEM=5_1_grt_check
 
 # early lane views
@@ -59,3 +63,22 @@ top-early-lane:
 	  cp $(EARLY_LANE_RESULTS)/zae_lane_$$corner.lib $(EARLY_LANE)/views/; \
 	done
 	cp $(EARLY_LANE_RESULTS)/zae_lane.lef $(EARLY_LANE)/views/
+
+# hold ECO on the routed top
+# The final database, its SDC and its extraction go to the eco flow variant, where eco.tcl
+# repairs hold at the fast corner and routes the new buffers' nets. The variant's own final
+# report and GDS follow.
+# The ECO reads the same extraction as sign-off's own (hold -16.3 ps at FF on top-route-13
+# in both), so a small margin does. At 25 ps, 9,544 endpoints fell below it.
+ECO_RESULTS := $(BUILD)/zae_top/results/asap7/zae_top/eco
+ZAE_ECO_HOLD_MARGIN := 5
+
+.PHONY: zae_top-eco
+zae_top-eco: $(BUILD)/zae_top/stamps/finish.done
+	mkdir -p $(ECO_RESULTS)
+	cp $(call results,zae_top)/6_final.odb $(call results,zae_top)/6_final.sdc \
+	  $(call results,zae_top)/6_final.spef $(ECO_RESULTS)/
+	$(call orfs,zae_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/zae_top/eco.tcl $(hold_common) \
+	  CORNERS=fast ZAE_SETUP_GUARD=$(ZAE_FAST_GUARD) HOLD_SLACK_MARGIN=$(ZAE_ECO_HOLD_MARGIN) \
+	  ZAE_HOLD_BUFFER_PERCENT=1 RUN_LOG_NAME_STEM=6_eco
+	$(call orfs,zae_top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
