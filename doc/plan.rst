@@ -649,8 +649,13 @@ registers are split into regions, each with a tap of its own on the trunk. The f
 within about 520 um of the root, and the trunk pads the nearer taps so that all
 taps arrive together.
 
-The insertion budget below uses 0.4 ps per um for the trunk on wide M6 and M7
-wires with large buffers, at SS.
+The trunk's buffers are BUFx24 about every 130 um. Every clock net that drives
+no register pin (trunk, taps, pads and the inner levels of the region trees) is
+routed on M6 and M7, and the flow estimates clock wires with M6's resistance.
+Left to the router, the trunk went to M3 and M5 in top-route-13, where each
+segment took about 60 ps of wire and lane 7's pin came 170 ps later than the
+estimate. The insertion budget below uses 0.4 ps per um for the trunk on M6 and
+M7 with large buffers, at SS.
 
 =============================================  ==============  ==============
 Stage                                          clk_core        clk_laneK
@@ -689,13 +694,17 @@ each lane copy's parasitics, and reports insertion, skew and the clk_core to
 clk_lane skew at the crossing registers of every lane, in both modes and at
 both corners.
 
-Only the lane's own tree has been built so far. After its clock tree the mean
-arrivals at the slow corner were 215.5 ps for clk_core and 274.5 ps for
-clk_lane, 55 ps of which is the source latency, so the two clocks reach the
-crossing registers about 59 ps apart (lane-cts-1). The top's clock tree has not
-been run, so the insertion budget above is still an estimate, and the flat
-timing script fails until the top is routed. The crossing skew in shift mode
-is not measured yet.
+The dividers' registers are clocked by clk_core at the lane taps, ahead of the
+matching delay, so they arrive a lane tree and the matching delay (about 250 ps
+at SS) before every other clk_core register. This follows from the clock plan,
+since their outputs are the divided clocks. They belong to the tree that makes
+clk_lane and clk_cfg, not to the registers whose skew the specification limits,
+so the flat timing script reports them on a line of their own. It finds them by
+structure: the registers whose outputs reach a generated clock's source pin,
+and the registers on their clock nets (17 at the top). Their insertion still
+counts against the clk_core limit.
+
+The crossing skew in shift mode is not measured.
 
 Port timing budgets
 -------------------
@@ -753,54 +762,32 @@ The flow's own estimate of the lane's drop at the slow corner is 0.47% on VDD
 and 0.49% on VSS with the M5 straps at 2.7 um (lane-route-2, down from 0.81%
 and 0.96% in lane-route-1). It rests on the estimated macro power, so it is an
 estimate. Sign-off's IR check at the typical corner with the workload's
-activity will measure both levels, and it has not been run.
+activity reads 0.17% in the lane (lane-6) and 0.77% at the top (top-2).
 
 Targets
 -------
 
 All timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold is also met
-at FF. The last column gives the best figure so far and the run that made it.
-Every timing figure of the lane includes paths to and from the bank SRAM,
-whose only view is typical (derated by 10%), so those figures are estimates,
-and none of them is a sign-off figure yet.
+at FF. The measured figures, each with the run that made it, are in the
+README's table of targets and in runs/.
 
-=============================  ========================  ============================================
-Target                         Value                     Measured so far
-=============================  ========================  ============================================
-clk_core period                1.176 ns (850 MHz)        lane routed: setup WNS +196.0 ps on
-                                                         clk_core and +114.8 ps on clk_lane, hold
-                                                         +7.3 ps at FF, estimates (lane-route-2);
-                                                         top placed with ideal clocks: clk_core
-                                                         -15.1 ps (top-place-3)
-setup uncertainty              3% of each period         in the SDC of both levels
-hold uncertainty               10 ps                     in the SDC of both levels
-ingest and completion port     470 ps, in and out        not measured, needs the routed top
-delay
-AXI4-Lite port delay           1,180 ps, in and out      not measured, needs the routed top
-channel port delay             2,590 ps, from the        1.5 ns or more of slack at the top's
-                               lane's ``clk_lane`` pin   placement, estimate (top-place-3)
-skew within each clock, all    100 ps                    not measured, needs the top's clock tree
-lanes included                                           and the flat timing script
-clk_core to clk_lane skew at   100 ps                    about 59 ps inside one lane at SS
-crossing registers                                       (lane-cts-1), estimate, func only
-insertion delay, clk_core      600 ps                    215.5 ps mean inside the lane (lane-cts-1);
-                                                         the top's tree is not built
-insertion delay, divided       710 ps                    274.5 ps mean inside the lane (lane-cts-1)
-clocks
-lane utilization               58%                       57.9% at synthesis (lane-synth-1), 64.9%
-                                                         routed (lane-route-2)
-channel between partitions     12 um at most             12.000 to 12.024 um, two gaps over
-                                                         (``make channel-widths``)
-SLVT cells                     25% of cells at most      0% in the lane (lane-route-2); the top is
-                                                         not routed
-static IR drop                 3% per rail (1% lane,     lane 0.49% flow estimate (lane-route-2);
-                               2% top)                   sign-off not run
-sustained ingest               one beat per core cycle   100.00% (``+test=workload``)
-                               (``FIGURE
-                               ingest_rate_pct``)
-lane drain                     at least 99% of lane      100.00% (``+test=workload``)
-                               cycles with a sector
-                               and a ready channel
-                               (``FIGURE
-                               drain_rate_pct``)
-=============================  ========================  ============================================
+======================================  ================================================================================
+Target                                  Value
+======================================  ================================================================================
+clk_core period                         1.176 ns (850 MHz)
+setup uncertainty                       3% of each period
+hold uncertainty                        10 ps
+ingest and completion port delay        470 ps, in and out
+AXI4-Lite port delay                    1,180 ps, in and out
+channel port delay                      2,590 ps, from the lane's ``clk_lane`` pin
+skew within each clock, all lanes       100 ps
+clk_core to clk_lane skew at crossings  100 ps
+insertion delay, clk_core               600 ps
+insertion delay, divided clocks         710 ps
+lane utilization                        58%
+channel between partitions              12 um at most
+SLVT cells                              25% of cells at most
+static IR drop                          3% per rail (1% lane, 2% top)
+sustained ingest                        one beat per core cycle (``FIGURE ingest_rate_pct``)
+lane drain                              99% of lane cycles with a sector and a ready channel (``FIGURE drain_rate_pct``)
+======================================  ================================================================================

@@ -63,22 +63,3 @@ top-early-lane:
 	  cp $(EARLY_LANE_RESULTS)/zae_lane_$$corner.lib $(EARLY_LANE)/views/; \
 	done
 	cp $(EARLY_LANE_RESULTS)/zae_lane.lef $(EARLY_LANE)/views/
-
-# hold ECO on the routed top
-# The final database, its SDC and its extraction go to the eco flow variant, where eco.tcl
-# repairs hold at the fast corner and routes the new buffers' nets. The variant's own final
-# report and GDS follow.
-# The ECO reads the same extraction as sign-off's own (hold -16.3 ps at FF on top-route-13
-# in both), so a small margin does. At 25 ps, 9,544 endpoints fell below it.
-ECO_RESULTS := $(BUILD)/zae_top/results/asap7/zae_top/eco
-ZAE_ECO_HOLD_MARGIN := 5
-
-.PHONY: zae_top-eco
-zae_top-eco: $(BUILD)/zae_top/stamps/finish.done
-	mkdir -p $(ECO_RESULTS)
-	cp $(call results,zae_top)/6_final.odb $(call results,zae_top)/6_final.sdc \
-	  $(call results,zae_top)/6_final.spef $(ECO_RESULTS)/
-	$(call orfs,zae_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/zae_top/eco.tcl $(hold_common) \
-	  CORNERS=fast ZAE_SETUP_GUARD=$(ZAE_FAST_GUARD) HOLD_SLACK_MARGIN=$(ZAE_ECO_HOLD_MARGIN) \
-	  ZAE_HOLD_BUFFER_PERCENT=1 RUN_LOG_NAME_STEM=6_eco
-	$(call orfs,zae_top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
