@@ -791,3 +791,11 @@ static IR drop                          3% per rail (1% lane, 2% top)
 sustained ingest                        one beat per core cycle (``FIGURE ingest_rate_pct``)
 lane drain                              99% of lane cycles with a sector and a ready channel (``FIGURE drain_rate_pct``)
 ======================================  ================================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands in rtl/ since commit da93119, where it last changed (a third
+buffer in the matching delay). The testbench passes all 12 runs on it, and coverage of both
+levels runs in CI. From here on an RTL change needs a reason from a report, the review
+table or a failing test, given in its commit and in a run record under runs/.
