@@ -45,3 +45,4 @@ signoff-top-2,zae_top,sign-off (21 pass; open slack clocks electrical levels; eq
 top-cts-14,zae_top,cts (taps 557.0 to 581.7 ps at SS after equalization; setup -15.9 ps and hold +16.1 ps at SS after the sessions; estimate),-15.9,,16.1,,,,
 top-grt-14,zae_top,grt repaired (setup +20.0 ps at SS after the last setup session; TNS 0; hold +17.5 ps at SS),20.0,0.0,17.5,0,,,
 top-route-14,zae_top,finish (0 DRT violations; both supplies connected; flat timing func SS -32.7 ps),-32.7,-331.1,-19.6,0,0,,
+signoff-top-3,zae_top,sign-off (SIGNOFF OPEN; 27 pass; open slack electrical),-32.7,-331.1,-13.9,,0,12071,

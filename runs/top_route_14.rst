@@ -123,3 +123,49 @@ route then set out to route the whole top again:
 
 Both attempts were stopped, and the stage was taken out again (c35caad). An ECO route that
 leaves the routed nets alone is still open.
+
+Sign-off
+--------
+
+Sign-off run top-3 (``signoff run signoff/zae_top.toml -j 8 --record --out build/signoff/top-3``)
+on this database:
+
+::
+
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst input827/Y 0.3408 ns (at most 0.32)
+   OPEN  slack        31 of 36 items passed
+           fail setup/func/SS: -0.032699 ns (at least 0), u_engine.u_scoreboard.e_retired[41]$_SDFFE_PP0P_/QN to _95634__clone1/ENA; 35 of 33596 endpoints miss, by 0.3311 ns in all
+           fail hold/func/FF: -0.013859 ns (at least 0), u_west_arm.bk_data[150]$_DFFE_PP_/QN to u_engine.u_scoreboard.e_rank[163]$_DFFE_PP_/SI; 9 of 33584 endpoints miss, by 0.0409 ns in all
+           fail hold/shift/FF: -0.013859 ns ...; 14 of 33584 endpoints miss, by 0.05177 ns in all
+           fail hold/func/TT: -0.003507 ns ...; 1 of 33584 endpoints miss
+   PASS  clocks       13 of 13 items passed
+
+=======================================  ==================  ==================
+Figure                                   top-2               top-3
+=======================================  ==================  ==================
+setup, func, SS                          -60.1 ps, 95 ep     -32.7 ps, 35 ep
+setup TNS, func, SS                      -1,763.3 ps         -331.1 ps
+hold, func, FF                           -16.3 ps, 14 ep     -13.9 ps, 9 ep
+hold, func, SS                           -4.0 ps, 1 ep       met
+hold, func, TT                           met                 -3.5 ps, 1 ep
+slew over 320 ps at SS                   41 pins, 843.7 ps   1 pin, 340.8 ps
+clock-pin slew at TT                     61.9 ps, 6 pins     met
+=======================================  ==================  ==================
+
+The scan_mode net, the clone scan enable pins and the SRAM's leaf are closed. The last slew
+pin is the input buffer of scan_in[29] (a BUFx2), which drives the scan input of lane 7 at
+the north end of the west arm. The setup misses are the
+clock gate enables of the scoreboard again: the gates' clock arrives about 120 ps before
+the launching flops', and the flow's estimate at global route (+20.0 ps) did not hold.
+
+Next
+----
+
+- Clock gate enables: pads ahead of the gates, so that their flops arrive with the free
+  ones and the gates' own clock comes later by as much.
+- Hold at FF: an ECO route that leaves the routed nets alone, or more margin at global
+  route on the scan links into the scoreboard.
+- The scan_in[29] input: a buffer tree of its own, or a port beside lane 7.
+- clk_core insertion (614.1 ps) and skew (125.7 ps): the lane's own tree on upper layers
+  would lower the target that every tap is padded to.
