@@ -38,6 +38,73 @@ after_zae_top_grt = \
   $(grt_session) CORNERS=slow ZAE_REPAIR=setup ZAE_SDC_NAME=5_1_grt.sdc RUN_LOG_NAME_STEM=5_1_grt_setup_last && \
   $(grt_session) CORNERS=slow ZAE_REPAIR=report ZAE_SDC_NAME=5_1_grt.sdc RUN_LOG_NAME_STEM=5_1_grt_check
 
+# ECO on the routed top (eco.tcl)
+# The flow's routed database is copied into the eco flow variant, extracted as the final
+# report extracts it, repaired on that extraction one corner a session, and routed again by
+# the flow's own detailed route from the guides. The result goes back as the route stage's
+# 5_route.odb. In top-route-14 setup at global route read +20.0 ps and sign-off -32.7 ps,
+# and the 13.9 ps hold misses at FF were not seen at global route at all.
+#
+# Clock balance edits (eco.tcl, step clock): 'remove:PAD' or 'add:CELL/PIN', none at present.
+# From the clk_core arrivals at every flop of top-route-14 at SS (488.4 to 614.1 ps, limits
+# 600 ps and a spread of 100 ps), region 4's tap (608.8 to 614.1 ps, with its gated
+# registers up to 610 ps) and lane 2's tap (flops to 603.4 ps) would each lose a pad, and
+# lane 6's (from 488.4 ps) gain one. That edit was tried and left out: on the extraction of
+# the unedited wires, the clock gates' clock in region 4 moved 52 ps for the one pad of
+# 26 ps, and taking a second pad out of its register subtree moved nothing, so no repair
+# could be judged on those figures. The balance belongs to the tree stage.
+ZAE_ECO_CLOCK_EDITS :=
+ZAE_ECO_RESULTS = $(BUILD)/zae_top/results/asap7/zae_top/eco
+own_files_zae_top_route := $(CURDIR)/flow/zae_top/eco.tcl $(CURDIR)/flow/zae_top/hold_common.tcl $(CURDIR)/flow/zae_top/names.tcl \
+  $(CURDIR)/constraints/zae_top_shift.sdc $(CURDIR)/scripts/eco_flat_hold.tcl $(CURDIR)/scripts/sta_session.tcl
+# Flat timing of the whole hierarchy after the hold steps lists the top's register pins that
+# it finds short of hold (scripts/eco_flat_hold.tcl), one sta session a mode and corner, and
+# the last step puts delay on them. A session that does not finish stops the stage.
+ZAE_ECO_FLAT_MARGIN := 10
+# The hold steps read the routed extraction, which gave the same hold misses as sign-off in
+# top-route-14, so their margin covers only the new route. At 25 ps, as at global route, the
+# fast step put 965 repair buffers and 2,054 chain buffers on endpoints within 25 ps.
+ZAE_ECO_HOLD_MARGIN := 12
+ZAE_ECO_FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+ZAE_ECO_LOGS = $(BUILD)/zae_top/logs/asap7/zae_top/eco
+eco_flat_hold = \
+  pids= && for s in $(ZAE_ECO_FLAT_SESSIONS); do \
+    ZAE_LEVEL=zae_top ZAE_MODE=$${s%_*} ZAE_CORNER=$${s\#*_} ZAE_SDC= \
+    ZAE_LANE_NETLIST=$(LANE_RESULTS)/6_final.v ZAE_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+    ZAE_TOP_NETLIST=$(ZAE_ECO_RESULTS)/eco_3.v ZAE_TOP_SPEF=$(ZAE_ECO_RESULTS)/eco.spef \
+    ZAE_ECO_HOLD_MARGIN=$(ZAE_ECO_FLAT_MARGIN) ZAE_ECO_HOLD_LIST=$(ZAE_ECO_RESULTS)/flat_hold_$$s.txt \
+    sta -no_splash -exit $(CURDIR)/scripts/eco_flat_hold.tcl > $(ZAE_ECO_LOGS)/eco_flat_hold_$$s.log 2>&1 & \
+    pids="$$pids $$!"; done && \
+  for p in $$pids; do wait $$p; done && \
+  for s in $(ZAE_ECO_FLAT_SESSIONS); do grep -q '^eco_flat_hold:' $(ZAE_ECO_LOGS)/eco_flat_hold_$$s.log; done
+eco_session = $(call orfs,zae_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/zae_top/eco.tcl $(hold_common) \
+  ZAE_ECO_SETUP_MARGIN=10 ZAE_HOLD_BUFFER_PERCENT=1
+after_zae_top_route = \
+  rm -rf $(ZAE_ECO_RESULTS) && mkdir -p $(ZAE_ECO_RESULTS) $(ZAE_ECO_LOGS) && \
+  cp $(call results,zae_top)/5_route.odb $(ZAE_ECO_RESULTS)/5_route_flow.odb && \
+  cp $(call results,zae_top)/5_route.sdc $(ZAE_ECO_RESULTS)/5_route_flow.sdc && \
+  cp $(CURDIR)/constraints/zae_top_shift.sdc $(ZAE_ECO_RESULTS)/zae_top_shift.sdc && \
+  $(eco_session) CORNERS=slow ZAE_ECO_STEP=extract ZAE_ECO_IN=5_route_flow.odb \
+    ZAE_NAMES_TCL=$(CURDIR)/flow/zae_top/names.tcl RUN_LOG_NAME_STEM=eco_0_extract && \
+  $(if $(ZAE_ECO_CLOCK_EDITS),$(eco_session) CORNERS=slow ZAE_ECO_STEP=clock ZAE_ECO_IN=5_route_flow.odb ZAE_ECO_OUT=eco_0.odb \
+    ZAE_SDC_NAME=5_route_flow.sdc ZAE_ECO_CLOCK_EDITS='$(ZAE_ECO_CLOCK_EDITS)' RUN_LOG_NAME_STEM=eco_0_clock &&) \
+  $(eco_session) CORNERS=slow ZAE_ECO_STEP=setup ZAE_ECO_IN=$(if $(ZAE_ECO_CLOCK_EDITS),eco_0.odb,5_route_flow.odb) \
+    ZAE_ECO_OUT=eco_1.odb ZAE_SDC_NAME=5_route_flow.sdc RUN_LOG_NAME_STEM=eco_1_setup && \
+  $(eco_session) CORNERS=fast ZAE_ECO_STEP=hold ZAE_ECO_IN=eco_1.odb ZAE_ECO_OUT=eco_2.odb \
+    ZAE_SDC_NAME=5_route_flow.sdc ZAE_SETUP_GUARD=$(ZAE_FAST_GUARD) HOLD_SLACK_MARGIN=$(ZAE_ECO_HOLD_MARGIN) \
+    RUN_LOG_NAME_STEM=eco_2_hold && \
+  $(eco_session) CORNERS=fast ZAE_ECO_STEP=hold ZAE_ECO_IN=eco_2.odb ZAE_ECO_OUT=eco_3.odb \
+    ZAE_SDC_NAME=zae_top_shift.sdc ZAE_TOP_SDC=$(CURDIR)/constraints/zae_top_shift.sdc ZAE_SETUP_GUARD=$(ZAE_FAST_GUARD) \
+    HOLD_SLACK_MARGIN=$(ZAE_ECO_HOLD_MARGIN) RUN_LOG_NAME_STEM=eco_3_hold_shift && \
+  $(eco_flat_hold) && \
+  $(eco_session) CORNERS=slow ZAE_ECO_STEP=route ZAE_ECO_IN=eco_3.odb ZAE_ECO_OUT=5_1_grt.odb \
+    ZAE_SDC_NAME=5_route_flow.sdc HOLD_SLACK_MARGIN=$(ZAE_ECO_FLAT_MARGIN) \
+    ZAE_ECO_FLAT_HOLD='$(foreach s,$(ZAE_ECO_FLAT_SESSIONS),$(ZAE_ECO_RESULTS)/flat_hold_$(s).txt)' \
+    RUN_LOG_NAME_STEM=eco_4_setup && \
+  $(call orfs,zae_top) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+  cp $(ZAE_ECO_RESULTS)/5_route.odb $(call results,zae_top)/5_route.odb && \
+  cp $(ZAE_ECO_RESULTS)/5_route.sdc $(call results,zae_top)/5_route.sdc
+
 # early lane views
 # Until the lane is routed and its views are written, the top floorplans and places with an
 # abstract of the lane's placed database (make zae_top-place LANE_VIEWS=build/flow_top/early_lane/views).

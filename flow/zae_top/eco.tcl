@@ -1,0 +1,219 @@
+# zae_top ECO on the routed database, one session a step and a corner
+# The route stage's database is timed on its own extraction, repaired, and routed again
+# (top.mk, after_zae_top_route). Steps, each in a session of its own (ZAE_ECO_STEP):
+#   extract  OpenRCX extraction of the routed database, as the final report makes it
+#   clock    clock balance edits at the slow corner
+#   setup    slew and setup repair at the slow corner
+#   hold     hold repair at the fast corner, in the mode that ZAE_TOP_SDC gives
+#   route    a last setup repair, then every signal wire is taken off for the flow's own
+#            detailed route, which starts from the guides in the database
+# Each repair step reads ZAE_ECO_IN and writes ZAE_ECO_OUT in the eco flow variant. Only the
+# cells that a step adds or resizes move; every other cell is locked while they are legalized.
+source $::env(SCRIPTS_DIR)/load.tcl
+set step $::env(ZAE_ECO_STEP)
+
+if {$step eq "extract"} {
+  load_design $::env(ZAE_ECO_IN) 5_route_flow.sdc
+  # Net names apart from instance names, as the final report makes them. With a clock net
+  # named as its buffer, sta read the extraction's nodes of that net as the buffer's pins
+  # and dropped them (868 STA-1652 warnings in the first ECO session).
+  source $::env(ZAE_NAMES_TCL)
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ZAE_ECO_IN)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco.spef
+  file delete $::env(DESIGN_NAME).totCap
+  exit
+}
+
+load_design $::env(ZAE_ECO_IN) $::env(ZAE_SDC_NAME)
+set ::clock_tree_built 1
+source $::env(ZAE_TOP_SDC)
+set_propagated_clock [all_clocks]
+# One extraction serves both corners, as in the final report. Nets that an earlier step
+# made or changed have no parasitics here; they are the short nets of new cells.
+read_spef $::env(RESULTS_DIR)/eco.spef
+source $::env(ZAE_HOLD_COMMON_TCL)
+set guard [zae_setup_guard]
+set block [ord::get_db_block]
+
+proc eco_report {when} {
+  puts "zae_top eco: $when"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# Clock balance
+# ZAE_ECO_CLOCK_EDITS lists edits of the tap pads as 'remove:PAD' (the pad's loads go to its
+# input net) and 'add:CELL/PIN' (a pad ahead of that clock pin). A pad is a BUFx4 of about
+# 26 ps at SS. The reasons stand in top.mk beside the list.
+proc eco_remove_pad {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "zae_top eco: no pad $name" }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach term [$output getITerms] {
+    if {[$term getInst] ne $inst} { lappend loads $term }
+  }
+  foreach term $loads {
+    $term disconnect
+    $term connect $input
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  puts "zae_top eco: pad $name taken out, [llength $loads] loads on [$input getName]"
+}
+
+proc eco_add_pad {pin_name} {
+  set pin [get_pins $pin_name]
+  set name "eco_pad_[string map {/ _ . _ \[ _ \] _} $pin_name]"
+  insert_buffer -buffer_cell $::zae_eco_pad_cell -load_pins $pin -buffer_name $name \
+    -net_name ${name}_net
+  puts "zae_top eco: pad $name ahead of $pin_name"
+}
+
+# Hold from flat timing
+# The files (scripts/eco_flat_hold.tcl) list top register pins that flat timing of the whole
+# hierarchy finds short of hold, per corner and mode. Each pin gets a chain of BUFx2 for the
+# worst shortfall and the margin at either corner (about 20 ps a buffer at SS and 12 ps at
+# FF), but no more than its setup slack at the slow corner, loaded here, leaves room for.
+proc eco_flat_chains {files margin} {
+  array set short {}
+  foreach file $files {
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+      if {[string trim $line] eq ""} continue
+      if {[llength $line] != 4} { error "zae_top eco: unparsed line in $file: $line" }
+      lassign $line corner mode slack name
+      set key [list $name $corner]
+      set need [expr {$margin - $slack}]
+      if {![info exists short($key)] || $short($key) < $need} { set short($key) $need }
+    }
+    close $handle
+  }
+  set pins {}
+  foreach key [array names short] { dict set pins [lindex $key 0] 1 }
+  set added 0
+  set held 0
+  foreach name [dict keys $pins] {
+    set count 0
+    foreach {corner delay} {slow 20.0 fast 12.0} {
+      if {[info exists short([list $name $corner])]} {
+        set count [expr {max($count, int(ceil($short([list $name $corner]) / $delay)))}]
+      }
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} { error "zae_top eco: flat hold pin $name not found" }
+    set room [expr {int(floor(([get_property $pin slack_max] - 10.0) / 20.0))}]
+    if {$room < $count} {
+      incr held
+      puts [format "zae_top eco: %s wants %d buffers, setup leaves room for %d" $name $count $room]
+      set count [expr {max(0, $room)}]
+    }
+    set base [string map {/ _ . _ \[ _ \] _ $ _} $name]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+        -buffer_name eco_flat_${base}_$i -net_name eco_flat_${base}_net$i
+      incr added
+    }
+  }
+  puts "zae_top eco: $added buffers on [dict size $pins] pins that flat timing finds short, $held held short by setup"
+}
+
+set ::zae_eco_pad_cell BUFx4_ASAP7_75t_L
+array set before {}
+# The first step to edit the database takes the filler cells out; the flow's route puts
+# them back.
+if {$step in {clock setup}} {
+  remove_fillers
+}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [[$inst getMaster] getName]
+}
+
+eco_report "before the step"
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+global_route -start_incremental
+
+if {$step eq "clock"} {
+  # The edits have a session of their own: repair_timing in the session that made them
+  # stopped on an assertion in sta's required times (first ECO run).
+  foreach edit [expr {[info exists ::env(ZAE_ECO_CLOCK_EDITS)] ? $::env(ZAE_ECO_CLOCK_EDITS) : ""}] {
+    lassign [split $edit :] kind what
+    switch $kind {
+      remove { eco_remove_pad $what }
+      add { eco_add_pad $what }
+      default { error "zae_top eco: unknown clock edit $edit" }
+    }
+  }
+} elseif {$step eq "setup"} {
+  set_max_fanout 32 [current_design]
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  repair_timing -setup -setup_margin $::env(ZAE_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+} elseif {$step eq "hold"} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(ZAE_HOLD_BUFFER_PERCENT) -verbose} message]} {
+    puts "zae_top eco: hold repair stopped: $message"
+  }
+  zae_hold_chains eco_$::env(RUN_LOG_NAME_STEM) $guard
+} elseif {$step eq "route"} {
+  if {[info exists ::env(ZAE_ECO_FLAT_HOLD)] && $::env(ZAE_ECO_FLAT_HOLD) ne ""} {
+    eco_flat_chains $::env(ZAE_ECO_FLAT_HOLD) $::env(HOLD_SLACK_MARGIN)
+  }
+  repair_timing -setup -setup_margin $::env(ZAE_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+} else {
+  error "zae_top eco: unknown step $step"
+}
+
+# Only new and resized cells move.
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    incr added
+    continue
+  }
+  if {$before($name) ne [[$inst getMaster] getName]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+puts "zae_top eco: $step added $added cells and resized $resized"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(RUN_LOG_NAME_STEM).rpt
+eco_report "after the step"
+report_checks -path_delay max -group_path_count 30 -format end
+report_checks -path_delay min -group_path_count 30 -format end
+
+if {$step eq "route"} {
+  # The detailed router routes every net from its guides. Left in place, the old wires
+  # stood in the way of the new ones: 1.28 million violations a third into the first pass
+  # (ECO test on top-route-13). The guides stay, and the supplies keep their special wires.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "zae_top eco: wires taken off $cleared nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/$::env(ZAE_ECO_OUT)
+# The netlist serves flat timing between the steps.
+write_verilog -remove_cells [find_physical_only_masters] \
+  $::env(RESULTS_DIR)/[file rootname $::env(ZAE_ECO_OUT)].v
+orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ZAE_ECO_OUT)].sdc
