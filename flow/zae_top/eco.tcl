@@ -36,6 +36,12 @@ read_spef $::env(RESULTS_DIR)/eco.spef
 source $::env(ZAE_HOLD_COMMON_TCL)
 set guard [zae_setup_guard]
 set block [ord::get_db_block]
+# The HB delay cells serve hold alone. With them free, slew repair in the first ECO run took
+# HB1xp67 for long-wire buffers, and once routed one drove 26 fF at 626 ps of slew and 262 ps
+# of delay: setup at SS fell to -151.0 ps in flat timing after the route.
+if {$step ne "hold"} {
+  set_dont_use [get_lib_cells */HB*]
+}
 
 proc eco_report {when} {
   puts "zae_top eco: $when"

@@ -79,7 +79,17 @@ eco_flat_hold = \
   for s in $(ZAE_ECO_FLAT_SESSIONS); do grep -q '^eco_flat_hold:' $(ZAE_ECO_LOGS)/eco_flat_hold_$$s.log; done
 eco_session = $(call orfs,zae_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/zae_top/eco.tcl $(hold_common) \
   ZAE_ECO_SETUP_MARGIN=10 ZAE_HOLD_BUFFER_PERCENT=1
-after_zae_top_route = \
+# Rounds
+# A step times the nets that an earlier step of its round made with no wire parasitics: the
+# extraction knows them not, and read_spef leaves nets outside the file bare (a probe on the
+# first round's databases: 0.00 fF of wire on its new nets, with or without a placement
+# estimate first). The first round's route then read -27 ps at clock-gate enables that its
+# last step had left at +10 ps. So a second round starts again from the first round's routed
+# and extracted database, where its smaller edits are timed on real wires.
+# One or two rounds.
+ZAE_ECO_ROUNDS := 2
+after_zae_top_route = $(eco_round)$(if $(filter 2,$(ZAE_ECO_ROUNDS)), && $(eco_round))
+eco_round = \
   rm -rf $(ZAE_ECO_RESULTS) && mkdir -p $(ZAE_ECO_RESULTS) $(ZAE_ECO_LOGS) && \
   cp $(call results,zae_top)/5_route.odb $(ZAE_ECO_RESULTS)/5_route_flow.odb && \
   cp $(call results,zae_top)/5_route.sdc $(ZAE_ECO_RESULTS)/5_route_flow.sdc && \
