@@ -702,7 +702,10 @@ clk_lane and clk_cfg, not to the registers whose skew the specification limits,
 so the flat timing script reports them on a line of their own. It finds them by
 structure: the registers whose outputs reach a generated clock's source pin,
 and the registers on their clock nets (17 at the top). Their insertion still
-counts against the clk_core limit.
+counts against the clk_core limit. Since they come early, a path from another
+clk_core register into a divider has that much less than a cycle: the reset
+from the core reset synchronizer into lane 7's divider, which also crosses the
+die, is the top's worst setup path in top-eco-1 (runs/top_eco_1.rst).
 
 The crossing skew in shift mode is not measured.
 

@@ -46,3 +46,5 @@ top-cts-14,zae_top,cts (taps 557.0 to 581.7 ps at SS after equalization; setup -
 top-grt-14,zae_top,grt repaired (setup +20.0 ps at SS after the last setup session; TNS 0; hold +17.5 ps at SS),20.0,0.0,17.5,0,,,
 top-route-14,zae_top,finish (0 DRT violations; both supplies connected; flat timing func SS -32.7 ps),-32.7,-331.1,-19.6,0,0,,
 signoff-top-3,zae_top,sign-off (SIGNOFF OPEN; 27 pass; open slack electrical),-32.7,-331.1,-13.9,,0,12071,
+top-eco-1,zae_top,ECO round 1 on top-route-14 routed (0 DRT violations; flat func SS -151.0 ps from HB1xp67 wire buffers),-151.0,-810.8,-6.3,,0,,
+signoff-top-4,zae_top,sign-off on top-eco-1 round 1 (stopped; flat timing read setup -151.0 ps first),,,,,,,
