@@ -48,3 +48,6 @@ top-route-14,zae_top,finish (0 DRT violations; both supplies connected; flat tim
 signoff-top-3,zae_top,sign-off (SIGNOFF OPEN; 27 pass; open slack electrical),-32.7,-331.1,-13.9,,0,12071,
 top-eco-1,zae_top,ECO round 1 on top-route-14 routed (0 DRT violations; flat func SS -151.0 ps from HB1xp67 wire buffers),-151.0,-810.8,-6.3,,0,,
 signoff-top-4,zae_top,sign-off on top-eco-1 round 1 (stopped; flat timing read setup -151.0 ps first),,,,,,,
+top-eco-1-r2,zae_top,ECO round 2 (0 DRT violations; flat func SS -19.9 ps on 2 endpoints; flat hold shift FF -6.8 ps),-19.9,-31.2,-6.8,,0,,
+signoff-top-5,zae_top,sign-off on top-eco-1 (SIGNOFF FAIL; 27 pass; electrical failed on a stale pending row; open slack),-19.9,-31.2,9.8,,0,12089,
+signoff-top-5-electrical,zae_top,electrical alone with the stale row removed (13 of 13 pass),,,,,,,

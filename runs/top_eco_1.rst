@@ -163,3 +163,41 @@ same two misses in its setup step and then stopped in repair:
 
 The net is on the divider's reset path. Rounds 1 and 2 did not meet this error. The flow
 stays at two rounds, and sign-off top-5 reads round 2.
+
+Sign-off
+--------
+
+Sign-off run top-5 (``signoff run signoff/zae_top.toml -j 8 --record --out build/signoff/top-5``)
+on round 2's database:
+
+::
+
+   FAIL  electrical   13 of 14 items passed, 3805 s
+           fail pending/*: nothing fails under the pending row zae_top:electrical: remove the row
+   OPEN  slack        35 of 36 items passed, 3807 s
+           fail setup/func/SS: -0.019853 ns (at least 0), u_clocking.u_core_reset_sync.reset$_DFF_P_/QN
+           to u_clocking.u_lane_div7.count[0]$_SDFF_PP1_/D; 2 of 33596 endpoints miss, by 0.03123 ns in all
+   SIGNOFF FAIL zae_top (not signed off): 27 passed; failed: electrical; open: slack
+
+The row was taken out of signoff/pending, and the electrical check alone
+(``--only electrical --out build/signoff/top-5-electrical``) passed 13 of 13 items, with
+the worst slew 275.5 ps at SS (limit 320).
+
+=======================================  ==================  ==================
+Figure                                   top-3               top-5
+=======================================  ==================  ==================
+setup, func, SS                          -32.7 ps, 35 ep     -19.9 ps, 2 ep
+setup TNS, func, SS                      -331.1 ps           -31.2 ps
+hold, worst corner and mode              -13.9 ps (FF)       +9.8 ps (shift, FF)
+slew, worst pin at SS                    340.8 ps            275.5 ps
+clock-pin slew, TT                       47.7 ps             47.8 ps
+IR drop                                  1.06%               1.06% (VSS), 0.77% (VDD)
+power                                    87.2 mW             87.2 mW
+=======================================  ==================  ==================
+
+Every other check passed as in top-3: DRC on 548 windows, LVS, mutants 90% (control 85%),
+coverage 98.2% of lines and 95.9% of branches.
+
+Own checks on this database: flat timing as above; scan flush PASS (40 chains, 30,384
+flops); channels 11.88 um and SLVT share 0% PASS; checks-selftest PASS. The top places
+79,700 cells, 163,868 with the eight lanes.
