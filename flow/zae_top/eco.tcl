@@ -8,6 +8,9 @@
 #   hold     hold repair at the fast corner, in the mode that ZAE_TOP_SDC gives
 #   route    a last setup repair, then every signal wire is taken off for the flow's own
 #            detailed route, which starts from the guides in the database
+#   slew     slew and capacitance repair on the extraction of the last route; only the nets
+#            of the cells that it adds or resizes lose their wires, and the flow's detailed
+#            route routes them again around the others
 # Each repair step reads ZAE_ECO_IN and writes ZAE_ECO_OUT in the eco flow variant. Only the
 # cells that a step adds or resizes move; every other cell is locked while they are legalized.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -171,7 +174,7 @@ set ::zae_eco_pad_cell BUFx4_ASAP7_75t_L
 array set before {}
 # The first step to edit the database takes the filler cells out; the flow's route puts
 # them back.
-if {$step in {clock setup}} {
+if {$step in {clock setup slew}} {
   remove_fillers
 }
 foreach inst [$block getInsts] {
@@ -202,6 +205,13 @@ if {$step eq "clock"} {
     puts "zae_top eco: hold repair stopped: $message"
   }
   zae_hold_chains eco_$::env(RUN_LOG_NAME_STEM) $guard
+} elseif {$step eq "slew"} {
+  # Sign-off top-8 on top-route-17 found one pin at 462.5 ps of slew at SS (limit 320): the
+  # input of a flat hold buffer, 132 um from its driver, whose wire the second round's route
+  # had made 35.0 fF where the first round's extraction had 24.6 fF. No step after that
+  # route had checked slew. This step reads the extraction of the route that goes to
+  # sign-off.
+  repair_design -slew_margin $::env(ZAE_ECO_SLEW_MARGIN) -cap_margin $::env(ZAE_ECO_SLEW_MARGIN) -verbose
 } elseif {$step eq "route"} {
   if {[info exists ::env(ZAE_ECO_FLAT_HOLD)] && $::env(ZAE_ECO_FLAT_HOLD) ne ""} {
     eco_flat_chains $::env(ZAE_ECO_FLAT_HOLD) $::env(HOLD_SLACK_MARGIN)
@@ -253,6 +263,28 @@ if {$step eq "route"} {
     }
   }
   puts "zae_top eco: wires taken off $cleared nets"
+}
+if {$step eq "slew"} {
+  # Only the nets of new and resized cells are routed again; every other wire stays.
+  set cleared 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+  }
+  puts "zae_top eco: wires taken off $cleared nets"
+  # The stage routes again only when the step changed something.
+  set handle [open $::env(RESULTS_DIR)/slew_changes.txt w]
+  puts $handle [expr {$added + $resized}]
+  close $handle
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ZAE_ECO_OUT)
 # The netlist serves flat timing between the steps.

@@ -89,7 +89,7 @@ eco_session = $(call orfs,zae_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flo
 # and extracted database, where its smaller edits are timed on real wires.
 # One or two rounds.
 ZAE_ECO_ROUNDS := 2
-after_zae_top_route = $(eco_round)$(if $(filter 2,$(ZAE_ECO_ROUNDS)), && $(eco_round)) && $(eco_vt)
+after_zae_top_route = $(eco_round)$(if $(filter 2,$(ZAE_ECO_ROUNDS)), && $(eco_round)) && $(eco_vt) && $(eco_slew)
 eco_round = \
   rm -rf $(ZAE_ECO_RESULTS) && mkdir -p $(ZAE_ECO_RESULTS) $(ZAE_ECO_LOGS) && \
   cp $(call results,zae_top)/5_route.odb $(ZAE_ECO_RESULTS)/5_route_flow.odb && \
@@ -147,6 +147,23 @@ eco_vt = \
   $(eco_session) CORNERS=slow ZAE_ECO_STEP=vt ZAE_ECO_IN=5_route_flow.odb ZAE_ECO_OUT=5_route.odb \
     ZAE_ECO_VT_LIST=$(ZAE_ECO_RESULTS)/vt_swaps.txt RUN_LOG_NAME_STEM=eco_6_vt && \
   cp $(ZAE_ECO_RESULTS)/5_route.odb $(call results,zae_top)/5_route.odb
+
+# Slew repair after the last route (eco.tcl, step slew)
+# The threshold step leaves the routed wires as they are, so its extraction is that of the
+# database that goes to sign-off. Slew and capacitance repair on it, with this margin in
+# percent of each limit, adds or resizes cells; only their nets lose their wires, and the
+# flow's detailed route routes those again around the rest. With no change the stage keeps
+# the threshold step's database.
+ZAE_ECO_SLEW_MARGIN := 10
+eco_slew = \
+  $(eco_session) CORNERS=slow ZAE_ECO_STEP=slew ZAE_ECO_IN=5_route.odb ZAE_ECO_OUT=5_1_grt.odb \
+    ZAE_SDC_NAME=5_route_flow.sdc ZAE_ECO_SLEW_MARGIN=$(ZAE_ECO_SLEW_MARGIN) RUN_LOG_NAME_STEM=eco_7_slew && \
+  changes=$$(cat $(ZAE_ECO_RESULTS)/slew_changes.txt) && \
+  if [ "$$changes" -gt 0 ]; then \
+    $(call orfs,zae_top) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+    cp $(ZAE_ECO_RESULTS)/5_route.odb $(call results,zae_top)/5_route.odb && \
+    cp $(ZAE_ECO_RESULTS)/5_route.sdc $(call results,zae_top)/5_route.sdc; \
+  else echo "zae_top route: the slew step changed nothing"; fi
 
 # early lane views
 # Until the lane is routed and its views are written, the top floorplans and places with an
