@@ -11,6 +11,8 @@
 #   slew     slew and capacitance repair on the extraction of the last route; only the nets
 #            of the cells that it adds or resizes lose their wires, and the flow's detailed
 #            route routes them again around the others
+#   unwire   takes the wires off the nets of pins that the detailed route found no access
+#            point for, ahead of its next attempt
 # Each repair step reads ZAE_ECO_IN and writes ZAE_ECO_OUT in the eco flow variant. Only the
 # cells that a step adds or resizes move; every other cell is locked while they are legalized.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -30,6 +32,35 @@ if {$step eq "extract"} {
   # The netlist serves flat timing of the extracted database (threshold swaps).
   write_verilog -remove_cells [find_physical_only_masters] \
     $::env(RESULTS_DIR)/[file rootname $::env(ZAE_ECO_IN)].v
+  exit
+}
+
+if {$step eq "unwire"} {
+  # The flow's detailed route on a database that keeps most of its wires can stop on a pin
+  # that it finds no access point for (DRT-1231), on a net that the step did not touch: in
+  # the first slew step on top-route-17 at u_engine.u_tag_table.zone[473]$_DFFE_PP_/D, 14
+  # minutes in. The nets of the pins that ZAE_ECO_UNWIRE_FILE lists, one a line as the router
+  # names them, lose their wires too, and the route runs again.
+  load_design $::env(ZAE_ECO_IN) $::env(ZAE_SDC_NAME)
+  set block [ord::get_db_block]
+  set handle [open $::env(ZAE_ECO_UNWIRE_FILE)]
+  set cleared 0
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq ""} continue
+    set slash [string last / $line]
+    set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+    if {$slash < 0 || $inst eq "NULL"} { error "zae_top eco: no instance for pin $line" }
+    set term [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "zae_top eco: no net on pin $line" }
+    set wire [[$term getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  close $handle
+  puts "zae_top eco: wires taken off $cleared nets at pins without access"
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ZAE_ECO_OUT)
   exit
 }
 

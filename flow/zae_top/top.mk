@@ -155,12 +155,28 @@ eco_vt = \
 # flow's detailed route routes those again around the rest. With no change the stage keeps
 # the threshold step's database.
 ZAE_ECO_SLEW_MARGIN := 10
+# The route can stop on a pin without an access point (DRT-1231) on a net that kept its
+# wires; that net then loses them too (eco.tcl, step unwire), up to ZAE_ECO_ROUTE_ATTEMPTS
+# routes in all. Any other failure stops the stage.
+ZAE_ECO_ROUTE_ATTEMPTS := 4
+eco_slew_route = \
+  for attempt in $$(seq 1 $(ZAE_ECO_ROUTE_ATTEMPTS)); do \
+    if $(call orfs,zae_top) FLOW_VARIANT=eco do-5_2_route; then break; fi; \
+    sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ZAE_ECO_LOGS)/5_2_route.log \
+      > $(ZAE_ECO_RESULTS)/unwire.txt; \
+    if [ ! -s $(ZAE_ECO_RESULTS)/unwire.txt ] || [ $$attempt = $(ZAE_ECO_ROUTE_ATTEMPTS) ]; then \
+      echo "zae_top route: detailed route after the slew step failed (attempt $$attempt)"; exit 1; fi; \
+    cat $(ZAE_ECO_RESULTS)/unwire.txt >> $(ZAE_ECO_RESULTS)/unwire_all.txt; \
+    $(eco_session) CORNERS=slow ZAE_ECO_STEP=unwire ZAE_ECO_IN=5_1_grt.odb ZAE_ECO_OUT=5_1_grt.odb \
+      ZAE_SDC_NAME=5_1_grt.sdc ZAE_ECO_UNWIRE_FILE=$(ZAE_ECO_RESULTS)/unwire.txt RUN_LOG_NAME_STEM=eco_8_unwire_$$attempt; \
+  done
 eco_slew = \
   $(eco_session) CORNERS=slow ZAE_ECO_STEP=slew ZAE_ECO_IN=5_route.odb ZAE_ECO_OUT=5_1_grt.odb \
     ZAE_SDC_NAME=5_route_flow.sdc ZAE_ECO_SLEW_MARGIN=$(ZAE_ECO_SLEW_MARGIN) RUN_LOG_NAME_STEM=eco_7_slew && \
   changes=$$(cat $(ZAE_ECO_RESULTS)/slew_changes.txt) && \
   if [ "$$changes" -gt 0 ]; then \
-    $(call orfs,zae_top) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+    $(eco_slew_route) && \
+    $(call orfs,zae_top) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc && \
     cp $(ZAE_ECO_RESULTS)/5_route.odb $(call results,zae_top)/5_route.odb && \
     cp $(ZAE_ECO_RESULTS)/5_route.sdc $(call results,zae_top)/5_route.sdc; \
   else echo "zae_top route: the slew step changed nothing"; fi
