@@ -89,7 +89,7 @@ eco_session = $(call orfs,zae_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flo
 # and extracted database, where its smaller edits are timed on real wires.
 # One or two rounds.
 ZAE_ECO_ROUNDS := 2
-after_zae_top_route = $(eco_round)$(if $(filter 2,$(ZAE_ECO_ROUNDS)), && $(eco_round)) && $(eco_vt) && $(eco_slew)
+after_zae_top_route = $(eco_round)$(if $(filter 2,$(ZAE_ECO_ROUNDS)), && $(eco_round)) && $(eco_vt) && $(eco_slew) && $(eco_clock_swaps)
 eco_round = \
   rm -rf $(ZAE_ECO_RESULTS) && mkdir -p $(ZAE_ECO_RESULTS) $(ZAE_ECO_LOGS) && \
   cp $(call results,zae_top)/5_route.odb $(ZAE_ECO_RESULTS)/5_route_flow.odb && \
@@ -180,6 +180,29 @@ eco_slew = \
     cp $(ZAE_ECO_RESULTS)/5_route.odb $(call results,zae_top)/5_route.odb && \
     cp $(ZAE_ECO_RESULTS)/5_route.sdc $(call results,zae_top)/5_route.sdc; \
   else echo "zae_top route: the slew step changed nothing"; fi
+
+# Clock balance by threshold (eco.tcl, step vt)
+# Cells of the clock tree take the RVT master of the same footprint, so that the earliest
+# registers come later with no change to placement or wires. In flat timing of
+# top-route-18 at SS, clk_core spread over 103.4 ps (limit 100): from the two flops behind
+# the clock gate _95787__clone10, which hangs on a branch buffer of region 10's tree
+# (495.8 ps), and lane 1 (from 497.1 ps), to lane 7 (599.2 ps); the next earliest registers
+# are lane 3's, from 505.2 ps. In sta on top-route-18's final database and extraction, the
+# gate as ICGx1_ASAP7_75t_R took its flops to 504.1 ps, and lane 1's tap buffer and its
+# last pad as RVT took lane 1 to 512.5 ps at SS (+4.8 ps at FF), with setup and hold at FF
+# and SS in func unchanged. Lane 1's first pad as RVT as well cost 6.1 ps of hold at FF.
+# Both of lane 1's clock pins sit behind the tap, so its crossing skew stays. Each line is
+# instance, master now, master to take; the step stops if a master differs.
+ZAE_ECO_CLOCK_SWAPS := \
+  _95787__clone10:ICGx1_ASAP7_75t_L:ICGx1_ASAP7_75t_R \
+  clk_tap_lane1:BUFx8_ASAP7_75t_L:BUFx8_ASAP7_75t_R \
+  clk_tap_lane1_pad3:BUFx4_ASAP7_75t_L:BUFx4_ASAP7_75t_R
+eco_clock_swaps = \
+  { $(foreach swap,$(ZAE_ECO_CLOCK_SWAPS),echo '$(subst :, ,$(swap))';) } > $(ZAE_ECO_RESULTS)/clock_swaps.txt && \
+  cp $(call results,zae_top)/5_route.odb $(ZAE_ECO_RESULTS)/5_route_slew.odb && \
+  $(eco_session) CORNERS=slow ZAE_ECO_STEP=vt ZAE_ECO_IN=5_route_slew.odb ZAE_ECO_OUT=5_route_clock.odb \
+    ZAE_ECO_VT_LIST=$(ZAE_ECO_RESULTS)/clock_swaps.txt RUN_LOG_NAME_STEM=eco_9_clock_swaps && \
+  cp $(ZAE_ECO_RESULTS)/5_route_clock.odb $(call results,zae_top)/5_route.odb
 
 # early lane views
 # Until the lane is routed and its views are written, the top floorplans and places with an
