@@ -187,16 +187,19 @@ eco_slew = \
 # top-route-18 at SS, clk_core spread over 103.4 ps (limit 100): from the two flops behind
 # the clock gate _95787__clone10, which hangs on a branch buffer of region 10's tree
 # (495.8 ps), and lane 1 (from 497.1 ps), to lane 7 (599.2 ps); the next earliest registers
-# are lane 3's, from 505.2 ps. In sta on top-route-18's final database and extraction, the
-# gate as ICGx1_ASAP7_75t_R took its flops to 504.1 ps, and lane 1's tap buffer and its
-# last pad as RVT took lane 1 to 512.5 ps at SS (+4.8 ps at FF), with setup and hold at FF
-# and SS in func unchanged. Lane 1's first pad as RVT as well cost 6.1 ps of hold at FF.
-# Both of lane 1's clock pins sit behind the tap, so its crossing skew stays. Each line is
-# instance, master now, master to take; the step stops if a master differs.
+# are lane 3's, from 505.2 ps. In sta on top-route-18's final extraction, the gate as
+# ICGx1_ASAP7_75t_R took its flops to 504.1 ps, and lane 1's tap buffer as BUFx8_ASAP7_75t_R
+# took lane 1 to 504.8 ps at SS. Both of lane 1's clock pins sit behind the tap, so its
+# crossing skew stays.
+# Lane 1's last pad as RVT as well (top-route-20, 512.5 ps) moved the register that the
+# port budgets of clk_test reference in flat timing (sign-off's at_mean_arrival, at the
+# mean arrival) into lane 1, whose clock path shares less with the top's registers, and
+# flat hold in shift at FF fell from +9.6 ps to -19.1 ps at the completion port's inputs;
+# with the tap buffer alone it stays at +9.6 ps (flat timing on an edited netlist).
+# Each entry is instance, master now, master to take; the step stops if a master differs.
 ZAE_ECO_CLOCK_SWAPS := \
   _95787__clone10:ICGx1_ASAP7_75t_L:ICGx1_ASAP7_75t_R \
-  clk_tap_lane1:BUFx8_ASAP7_75t_L:BUFx8_ASAP7_75t_R \
-  clk_tap_lane1_pad3:BUFx4_ASAP7_75t_L:BUFx4_ASAP7_75t_R
+  clk_tap_lane1:BUFx8_ASAP7_75t_L:BUFx8_ASAP7_75t_R
 eco_clock_swaps = \
   { $(foreach swap,$(ZAE_ECO_CLOCK_SWAPS),echo '$(subst :, ,$(swap))';) } > $(ZAE_ECO_RESULTS)/clock_swaps.txt && \
   cp $(call results,zae_top)/5_route.odb $(ZAE_ECO_RESULTS)/5_route_slew.odb && \
