@@ -662,6 +662,15 @@ segment took about 60 ps of wire and lane 7's pin came 170 ps later than the
 estimate. The insertion budget below uses 0.4 ps per um for the trunk on M6 and
 M7 with large buffers, at SS.
 
+The global route does not always keep the west branch in that range. In
+top-route-17 the segment to lane 7's tap ran on M3 and M5 and came 32 ps later
+than its estimate, and with the west trunk's buffers moved into a gap between
+the grid's M7 straps (top-route-19, not merged) both upper west segments ran on
+M5, lanes 6 and 7 came about 35 ps later still, and clk_core spread over
+139.8 ps at SS after the detailed route. The cause is open; holding the trunk on
+M7 needs a route of its own ahead of the global route, or guides of its own
+(the record of top-route-19).
+
 =============================================  ==============  ==============
 Stage                                          clk_core        clk_laneK
 =============================================  ==============  ==============
@@ -698,6 +707,15 @@ leaf buffer at their centre. In top-route-15 one gate hung on a leaf about
 100 um away, and its 12 flops came 100 ps after the rest of their region. After
 the tree is built, a gate more than 40 um from its leaf is therefore moved onto
 the nearest leaf of the same tree that drives fewer than 20 sinks.
+
+The route stage ends with a clock balance that changes no wire: cells of the
+clock tree take the RVT master of the same footprint where flat timing of the
+routed database shows the earliest registers of the spread. In top-route-21 the
+region 10 gate that hangs on a branch buffer (two flops at 495.8 ps) and lane
+1's tap buffer (lane 1 from 497.1 ps) took RVT, and clk_core's spread at SS fell
+from 103.4 ps to 95.1 ps. A third swap, lane 1's last pad, was left out: it
+moved the register that the port budgets of clk_test take as their reference in
+flat timing into lane 1, and flat hold in shift at FF fell to -19.1 ps.
 
 Neither level's own sign-off sees a register inside a lane from the top. A flat
 timing script (``make flat-timing``) therefore reads both levels' netlists and

@@ -63,3 +63,11 @@ top-cts-17,zae_top,cts from a clean checkout at a5464b1 (8 clock gates moved to 
 top-grt-17,zae_top,grt repaired (0 overflow; setup +20.1 ps and hold +25.1 ps at SS after the sessions),20.1,0.0,25.1,0,,,
 top-route-17,zae_top,finish through make (route 0 violations; two ECO rounds 0 violations; 25 threshold swaps; flat func SS +6.2 ps; flat hold met (+7.1 ps at FF); clk_core 599.2 ps and skew 103.4 ps at SS),6.2,0.0,7.1,0,0,12071.9,
 signoff-top-8,zae_top,sign-off on top-route-17 (SIGNOFF FAIL; 28 pass; electrical fails on one pin at 462.5 ps of slew),6.2,0.0,10.3,,0,12071.9,
+top-route-18,zae_top,finish (top-route-17's route stage plus the slew step at 96ae5c6: 1 buffer; 2 routes after DRT-1231; 0 violations; flat func SS +6.2 ps; flat hold met (+7.1 ps at FF); clk_core 599.2 ps and skew 103.4 ps at SS),6.2,0.0,7.1,0,0,,
+signoff-top-9,zae_top,sign-off on top-route-18 (stopped after 14 checks; 13 pass; electrical failed only on its stale pending row),6.2,0.0,,,,,
+top-cts-18,zae_top,cts on branch tree at fc9e468 (west trunk at x 64.180 um between M7 straps; 10 clock gates moved),,,,,,,
+top-grt-18,zae_top,grt repaired on branch tree (0 overflow; setup +20.2 ps and hold +25.9 ps at SS; west trunk globally routed on M5),20.2,0.0,25.9,0,,,
+top-route-19,zae_top,detailed route on branch tree (0 violations; flat before the ECO rounds: func SS -41.7 ps; clk_core 634.3 ps and skew 139.8 ps at SS); stopped in the first ECO round,-41.7,-456.7,-14.3,0,0,,
+top-route-20,zae_top,finish (top-route-18 plus three clock cells as RVT at 9e09f15; flat skew 95.1 ps but shift FF hold -19.1 ps at the completion port's inputs),6.2,0.0,-19.1,0,0,,
+signoff-top-10,zae_top,sign-off on top-route-20 (stopped after 146 s),,,,,,,
+top-route-21,zae_top,finish (top-route-18 plus two clock cells as RVT at e56f738; flat timing PASS: func SS +6.2 ps; hold +3.6 ps at FF; clk_core 599.2 ps and skew 95.1 ps at SS),6.2,0.0,3.6,0,0,,

@@ -1,0 +1,104 @@
+top-route-20 and top-route-21: clock balance by threshold after the route
+==========================================================================
+
+Flat timing of top-route-18 met every target but one: clk_core spread over 103.4 ps at SS
+(limit 100). Its arrivals at every clk_core register (sta on the final database and the
+flow's extraction, mean of early and late, SS; the dividers' registers apart), by tap:
+
+=========  ===============  =================================================
+group      range            note
+=========  ===============  =================================================
+region10   495.8 to 557.2   the two earliest: u_engine.u_packer.ctx_tag[0..1],
+                            behind the clock gate _95787__clone10 (ICGx1), which
+                            hangs on the branch buffer clkbuf_2_0__f_clk_tap_region10
+lane1      497.1 to 558.3   the earliest lane
+lane3      505.2 to 566.5   the next earliest
+lane7      537.9 to 599.2   the latest
+=========  ===============  =================================================
+
+The tree branch that was to mend both ends at the tree stage made the spread worse
+(runs/top_route_19.rst), and a rebuild from the tree takes longer than this session had left.
+The ends were therefore moved on the routed database with no change to placement or wires:
+clock cells take the RVT master of the same footprint, as the route stage's threshold step
+does for setup.
+
+Probes
+------
+
+sta on top-route-18's final database and extraction, swapping the cells one after another
+(``replace_cell``, after the SDC was read), arrivals in ps:
+
+======================================  ===========  ==========  ===========
+after                                   ctx_tag, SS  lane 1, SS  lane 1, FF
+======================================  ===========  ==========  ===========
+as built                                495.8        497.1       305.0
+_95787__clone10 as ICGx1 RVT            504.1        497.1       305.0
+clk_tap_lane1 as BUFx8 RVT              504.1        504.8       307.5
+clk_tap_lane1_pad3 as BUFx4 RVT         504.1        512.5       309.8
+clk_tap_lane1_pad0 as BUFx4 RVT         504.1        541.4       321.3
+======================================  ===========  ==========  ===========
+
+Setup and hold in func and shift at SS and FF did not move until the last line, where hold
+at FF fell from +7.1 to +1.0 ps. An extra BUFx4 pad on lane 1 (the same probe with that
+pad's delay doubled) took func hold at FF to -6.7 ps. The probe could not show one effect:
+the SDC had been read before the swaps.
+
+top-route-20
+------------
+
+Commit 9e09f15 added the step (top.mk, ``eco_clock_swaps``; eco.tcl, step ``vt``) with the
+first three swaps above, and ran it on top-route-18's route stage, then ``make
+zae_top-finish`` (16:43 to 17:02). Flat timing::
+
+  func  slow    6.2 ps setup   22.1 ps hold
+  func  fast                    3.6 ps hold
+  shift slow                   13.1 ps hold
+  shift fast                  -19.1 ps hold
+  clk_core slow: insertion 599.2 ps, skew 95.1 ps
+
+The hold misses were at the completion port's inputs in shift at FF, for instance::
+
+  Startpoint: cpl_ready (input port clocked by clk_test)
+  Endpoint: u_cpl_port.u_cpl_east.skid_valid$_SDFF_PP0_
+  ...
+   1.3  279.0 ^ u_lane1/u_sequencer.slot_done[11]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+   0.0  279.0 ^ input external delay
+  ...
+         -19.1   slack (VIOLATED)
+
+The port budgets are set at the register that sits at the clock's mean arrival (sign-off's
+``at_mean_arrival``), chosen when the SDC is read. With lane 1 later (15.4 ps at SS, 4.8 ps
+at FF), that register was now one in lane 1, whose clock path parts from the capture
+register's after the first trunk buffer (the report's reconvergence credit is 0.0 ps). The
+register that top-route-18 chose, and its credit, were not read. Sign-off top-10, started on
+this database, was stopped after 146 s.
+
+top-route-21
+------------
+
+Flat timing on top-route-20's netlist with lane 1's last pad back to LVT (the extraction
+unchanged) passed, so commit e56f738 keeps two swaps::
+
+  _95787__clone10     ICGx1_ASAP7_75t_L -> ICGx1_ASAP7_75t_R
+  clk_tap_lane1       BUFx8_ASAP7_75t_L -> BUFx8_ASAP7_75t_R
+
+The step ran again from top-route-18's routed database (``zae_top eco: 2 cells took another
+threshold``), then ``make zae_top-finish``, 17:15 to 17:35. ``make flat-timing``::
+
+  flat-timing: PASS
+
+==========================================  =====================  =====================
+figure                                      top-route-18           top-route-21
+==========================================  =====================  =====================
+func SS setup, TNS                          +6.2 ps, 0             +6.2 ps, 0
+func SS / FF hold                           +22.1 / +7.1 ps        +22.1 / +3.6 ps
+shift SS / FF hold                          +13.1 / +9.6 ps        +13.1 / +9.6 ps
+clk_core insertion, SS / FF                 599.2 / 389.2 ps       599.2 / 389.2 ps
+clk_core skew, SS / FF                      103.4 / 85.1 ps        95.1 / 85.1 ps
+clk_cfg insertion and skew, SS              603.0, 23.1 ps         603.0, 23.1 ps
+clk_lane insertion, SS                      594.1 to 632.9 ps      601.5 to 632.9 ps
+crossing skew, SS / FF, at most             85.8 / 47.4 ps         83.7 / 66.0 ps
+==========================================  =====================  =====================
+
+Every own target that flat timing measures is met. Func hold at FF fell from +7.1 to
++3.6 ps, as in top-route-20; the endpoint was not read in this session.
