@@ -71,3 +71,4 @@ top-route-19,zae_top,detailed route on branch tree (0 violations; flat before th
 top-route-20,zae_top,finish (top-route-18 plus three clock cells as RVT at 9e09f15; flat skew 95.1 ps but shift FF hold -19.1 ps at the completion port's inputs),6.2,0.0,-19.1,0,0,,
 signoff-top-10,zae_top,sign-off on top-route-20 (stopped after 146 s),,,,,,,
 top-route-21,zae_top,finish (top-route-18 plus two clock cells as RVT at e56f738; flat timing PASS: func SS +6.2 ps; hold +3.6 ps at FF; clk_core 599.2 ps and skew 95.1 ps at SS),6.2,0.0,3.6,0,0,,
+signoff-top-11,zae_top,sign-off on top-route-21 (SIGNOFF PASS; 29 pass),6.2,0.0,10.3,,0,12072,

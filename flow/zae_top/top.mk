@@ -1,5 +1,10 @@
 # zae_top targets, beside the stage targets that every block gets
 
+# The steps after the tree, global route and route stages are recipes in this file, so the
+# file counts in those stages' signatures. The slew and clock balance steps (7f50952 to
+# e56f738) went into the route stage with no file that its signature read changing.
+zae_top_recipes := $(CURDIR)/flow/zae_top/top.mk
+
 # Hold repair sessions share their cells, setup guard and chains.
 hold_common = ZAE_HOLD_COMMON_TCL=$(CURDIR)/flow/zae_top/hold_common.tcl
 # At the fast corner the data cells' late delays are scaled toward the slow corner's, so that
@@ -8,7 +13,7 @@ ZAE_FAST_GUARD := 1.8
 zae_top_shift_sdc = cp $(CURDIR)/constraints/zae_top_shift.sdc $(call results,zae_top)/zae_top_shift.sdc
 
 # hold repair after the clock tree, in the functional mode at the fast and then the slow corner
-own_files_zae_top_cts := $(CURDIR)/flow/zae_top/hold.tcl $(CURDIR)/flow/zae_top/hold_common.tcl
+own_files_zae_top_cts := $(CURDIR)/flow/zae_top/hold.tcl $(CURDIR)/flow/zae_top/hold_common.tcl $(zae_top_recipes)
 after_zae_top_cts = \
   $(call orfs,zae_top) run RUN_SCRIPT=$(CURDIR)/flow/zae_top/hold.tcl $(hold_common) CORNERS=fast \
     ZAE_SETUP_GUARD=$(ZAE_FAST_GUARD) ZAE_HOLD_BUFFER_PERCENT=3.5 RUN_LOG_NAME_STEM=4_2_hold && \
@@ -22,7 +27,7 @@ after_zae_top_cts = \
 # The fast sessions repair hold to 25 ps. In top-route-13 the 15 ps that this session saw
 # at FF became -16.3 ps at sign-off on 14 endpoints.
 ZAE_GRT_FAST_HOLD_MARGIN := 25
-own_files_zae_top_grt := $(CURDIR)/flow/zae_top/grt_repair.tcl $(CURDIR)/flow/zae_top/hold_common.tcl \
+own_files_zae_top_grt := $(CURDIR)/flow/zae_top/grt_repair.tcl $(CURDIR)/flow/zae_top/hold_common.tcl $(zae_top_recipes) \
   $(CURDIR)/constraints/zae_top_shift.sdc
 grt_session = $(call orfs,zae_top) run RUN_SCRIPT=$(CURDIR)/flow/zae_top/grt_repair.tcl $(hold_common) ZAE_HOLD_BUFFER_PERCENT=1
 after_zae_top_grt = \
@@ -55,7 +60,7 @@ after_zae_top_grt = \
 # could be judged on those figures. The balance belongs to the tree stage.
 ZAE_ECO_CLOCK_EDITS :=
 ZAE_ECO_RESULTS = $(BUILD)/zae_top/results/asap7/zae_top/eco
-own_files_zae_top_route := $(CURDIR)/flow/zae_top/eco.tcl $(CURDIR)/flow/zae_top/hold_common.tcl $(CURDIR)/flow/zae_top/names.tcl \
+own_files_zae_top_route := $(CURDIR)/flow/zae_top/eco.tcl $(CURDIR)/flow/zae_top/hold_common.tcl $(CURDIR)/flow/zae_top/names.tcl $(zae_top_recipes) \
   $(CURDIR)/constraints/zae_top_shift.sdc $(CURDIR)/scripts/eco_flat_hold.tcl $(CURDIR)/scripts/sta_session.tcl \
   $(CURDIR)/scripts/eco_vt_swap.tcl
 # Flat timing of the whole hierarchy after the hold steps lists the top's register pins that
