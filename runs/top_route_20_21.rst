@@ -102,3 +102,35 @@ crossing skew, SS / FF, at most             85.8 / 47.4 ps         83.7 / 66.0 p
 
 Every own target that flat timing measures is met. Func hold at FF fell from +7.1 to
 +3.6 ps, as in top-route-20; the endpoint was not read in this session.
+
+Sign-off top-11
+---------------
+
+``signoff run signoff/zae_top.toml -j 12 --record --out build/signoff/top-11`` on
+top-route-21, 17:35 to 19:34, beside the own checks for its first 50 minutes::
+
+  PASS  electrical   13 of 13 items passed, 3562 s
+  PASS  slack        36 of 36 items passed, 3565 s
+  PASS  drc          3 of 3 items passed, 6591 s
+  PASS  routing      5 of 5 items passed, 7013 s
+  SIGNOFF PASS zae_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its items and figures (report.json):
+
+* setup +6.2 ps at func SS (u_engine.u_scoreboard.e_rank[0] to slot_wp[139]); hold
+  +22.1 ps at SS, +18.0 ps at TT and +10.3 ps at FF, the same in shift;
+* slew 269.8 ps at worst at SS (eco_flat_u_lane7_scan_in_3__032692/A, limit 320),
+  capacitance 15.06 fF at worst (limit 23.04), 0 pins over in any mode or corner;
+* clock-pin slew 47.43 ps at worst (limit 60); port register skew within its bars;
+* IR drop 1.057% (7.4 mV at clk_trunk_root_south) and 0.769% (at the SRAM), at most 2%;
+  power 87.2 mW;
+* coverage 98.2% of lines and 95.9% of branches; mutants 90% (27 of 30) and control 85%
+  (17 of 20);
+* DRC 0 violations over 258 rules (385,682 markers in the 17 rules that stock blocks break
+  too, not judged); LVS 0 shorts and 0 of 80,801 nets open;
+* 53,294 cells by the size check's count (at most 54,000, buffers and ties aside); the
+  database holds 79,486 logic cells (odb count, fillers and taps apart).
+
+Own checks on top-route-21, run beside it: flat timing PASS, scan flush PASS (40 chains,
+30,384 flops), SLVT share PASS (0%), channel widths PASS (11.88 um at most), clock slew has
+nothing to measure, checks-selftest PASS (every check failed on its bad input).
