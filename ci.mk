@@ -17,12 +17,22 @@ ci:
 	signoff run signoff/zae_top.toml --early $(TOP_SYNTH)
 
 # signoff: every level from this checkout to GDS, then the sign-off command and the own
-# checks. The lane comes first, since the top is built and judged on its views.
+# checks. The lane comes first, since the top is built and judged on its views. The lane's
+# sign-off (6 cores, its log in build/signoff/zae_lane.log) runs beside the top's flow
+# (8 threads); the top's sign-off then takes 12 cores, and the own checks follow.
+SIGNOFF_LANE_CORES := 6
+SIGNOFF_TOP_CORES := 12
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory zae_lane-finish lane-views
-	signoff run signoff/zae_lane.toml
-	$(MAKE) --no-print-directory zae_top-finish
-	signoff run signoff/zae_top.toml
+	mkdir -p build/signoff
+	signoff run signoff/zae_lane.toml -j $(SIGNOFF_LANE_CORES) > build/signoff/zae_lane.log 2>&1 & lane=$$!; \
+	  top=0; $(MAKE) --no-print-directory -j1 zae_top-finish || top=$$?; \
+	  lane_rc=0; wait $$lane || lane_rc=$$?; \
+	  tail -n 5 build/signoff/zae_lane.log; \
+	  echo "signoff: lane sign-off exit $$lane_rc, top flow exit $$top"; \
+	  [ $$lane_rc -eq 0 ] && [ $$top -eq 0 ]
+	signoff run signoff/zae_top.toml -j $(SIGNOFF_TOP_CORES)
 	$(MAKE) --no-print-directory scan-flush-lane scan-flush-top xcheck flat-timing slvt-share \
 	  channel-widths lane-utilization clock-slew
