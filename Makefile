@@ -177,6 +177,30 @@ lane-views: $(BUILD)/zae_lane/stamps/finish.done
 	cp $(BUILD)/zae_lane/results/asap7/zae_lane/view_slow/zae_lane.lef $(LANE_VIEWS)/
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/zae_lane.gds
 
+# top views and hand-off
+# The top's timing views are written the same way, a corner a session, with the lane's view
+# of that corner. The top's flow sets no typical corner, so the typical session names its
+# Liberty here. handoff then gathers both levels' views in build/handoff, with the lane's
+# views as lane-views left them and the parasitics of the sign-off run on each final
+# database. It does not rerun lane-views, whose new files would count as new inputs of
+# every top stage.
+TOP_RESULTS := $(call results,zae_top)
+TOP_TYP_LIBS := $$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LANE_VIEWS)/zae_lane_typ.lib
+
+.PHONY: top-views handoff
+top-views: $(BUILD)/zae_top/stamps/finish.done
+	for corner in $(VIEW_CORNERS); do \
+	  variant=$(BUILD)/zae_top/results/asap7/zae_top/view_$$corner; \
+	  mkdir -p $$variant; \
+	  cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $$variant/; \
+	  sed '/set_driving_cell/d' constraints/zae_top_func.sdc > $$variant/6_final.sdc; \
+	  $(call orfs,zae_top) FLOW_VARIANT=view_$$corner CORNERS=$$corner TYP_LIB_FILES='$(TOP_TYP_LIBS)' \
+	    do-generate_abstract; \
+	done
+
+handoff: top-views
+	python3 scripts/handoff.py --out $(BUILD)/handoff
+
 # checks
 # ci-place takes the lane through placement, with the scan chains stitched after global
 # placement, and fails on an unconstrained endpoint, an SDC name that matches nothing, an

@@ -19,7 +19,8 @@ ci:
 # signoff: every level from this checkout to GDS, then the sign-off command and the own
 # checks. The lane comes first, since the top is built and judged on its views. The lane's
 # sign-off (6 cores, its log in build/signoff/zae_lane.log) runs beside the top's flow
-# (8 threads); the top's sign-off then takes 12 cores, and the own checks follow.
+# (8 threads); the top's sign-off then takes 12 cores, and the own checks and the hand-off
+# views follow.
 SIGNOFF_LANE_CORES := 6
 SIGNOFF_TOP_CORES := 12
 
@@ -36,3 +37,4 @@ signoff:
 	signoff run signoff/zae_top.toml -j $(SIGNOFF_TOP_CORES)
 	$(MAKE) --no-print-directory scan-flush-lane scan-flush-top xcheck flat-timing slvt-share \
 	  channel-widths lane-utilization clock-slew
+	$(MAKE) --no-print-directory handoff

@@ -10,21 +10,29 @@ specification, and sizes and budgets in the specification.
 Hand-off views
 --------------
 
-``make`` builds these views for both levels. The lane's views are needed only
-to time or check the top flat, because the top's views already contain the
-lanes.
+``make handoff`` gathers these views of both levels in ``build/handoff``, one
+folder a level. The lane's views are needed only to time or check the top
+flat, because the top's views already contain the lanes.
 
 =========================  ===============================  ===============================
 View                       zae_top                          zae_lane
 =========================  ===============================  ===============================
 GDS                        full layout, lanes included      full layout
-LEF                        abstract of the L outline        abstract, used by the top
-Liberty                    one per corner, written from     one per corner, written from
-                           an SDC without a driving cell    an SDC without a driving cell
+LEF                        abstract, obstructed over the L  abstract, used by the top
+                           with the PHY notch left free
+Liberty                    slow, fast and typical, each     slow, fast and typical, each
+                           written with that corner alone   written with that corner alone
+                           from an SDC without a driving    from an SDC without a driving
+                           cell                             cell
 Verilog netlist            final, with scan stitched        final, with scan stitched
-SPEF                       per corner                       per corner, per copy
+SPEF                       per corner                       per corner, one for every copy
 SDC                        ``func`` and ``shift``           ``func`` and ``shift``
 =========================  ===============================  ===============================
+
+The netlists and parasitics are the ones that the sign-off run read on each
+final database. The SDC files set their port budgets against the mean clock
+arrival of the layout, with the procedures that the sign-off command installs
+(``/opt/signoff/sdc.tcl``), so a tool that reads them needs that file too.
 
 The SRAM views (``fakeram7_256x256`` in each lane, ``fakeram_256x64`` at the
 top) have a typical view only. Their timing is derated by 10%, and figures

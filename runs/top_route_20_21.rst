@@ -101,7 +101,27 @@ crossing skew, SS / FF, at most             85.8 / 47.4 ps         83.7 / 66.0 p
 ==========================================  =====================  =====================
 
 Every own target that flat timing measures is met. Func hold at FF fell from +7.1 to
-+3.6 ps, as in top-route-20; the endpoint was not read in this session.
++3.6 ps, as in top-route-20.
+
+The endpoint was read in the next session, with ``report_checks -path_delay min`` in sta on
+the same netlists and parasitics (func, FF). It is an ingest data input at the east end::
+
+  Startpoint: ing_dat_data[120] (input port clocked by clk_core)
+  Endpoint: u_ingest.u_dat_east.out_data[120]$_DFFE_PP_
+    310.2 ^ _95796__clone1/GCLK (ICGx5_ASAP7_75t_L)
+    311.0 ^ u_west_arm.bk_addr[17]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+    369.4 v hold16373/Y (HB4xp67_ASAP7_75t_R)
+    408.7   data arrival time
+    389.2 ^ u_ingest.u_dat_east.out_data[120]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+    405.0   data required time
+      3.6   slack (MET)
+
+The port budget counts from the register at the mean clock arrival, here a west arm
+register at 311.0 ps, while the east skid buffer's flops sit at the end of region 10's tree
+(389.2 ps, the latest clk_core flop at FF), so the path holds only through the 54 ps of the
+hold buffer on the input. The same path was not read on top-route-18, so what the swaps
+changed on it is not known. Sign-off, which times the top with the lanes as views, reads
++10.3 ps at FF for its worst hold path.
 
 Sign-off top-11
 ---------------

@@ -47,9 +47,13 @@ def netlist(level):
     return None, f"{level} not routed (no sign-off final.v and no 6_final.v)"
 
 
+# sign-off names its extractions after the kit's corners
+SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF", "typ": "TT"}
+
+
 def spef(level, corner):
     """(path, source) of the level's parasitics at a corner, or (None, reason)."""
-    path = signoff_file(level, "parasitics", f"{corner}.spef")
+    path = signoff_file(level, "parasitics", f"{SIGNOFF_CORNERS.get(corner, corner)}.spef")
     if path:
         return path, "sign-off"
     path = os.path.join(results(level), "6_final.spef")
