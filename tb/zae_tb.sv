@@ -2807,6 +2807,8 @@ module zae_tb;
     end
   endtask
 
+  bit bench_ready = 0;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2817,22 +2819,109 @@ module zae_tb;
     if (make_pad() != {PAD_CRC, 4064'd0} || sector_crc(make_pad()) != PAD_CRC)
       fail("bench pad sector does not carry PAD_CRC");
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "rollback": test_rollback();
-      "abort": test_abort();
-      "pads": test_pads();
-      "resets": test_resets();
-      "protocol": test_protocol();
-      "order": test_order();
-      "depth": test_depth();
-      "align": test_align();
-      "zones": test_zones();
-      "single": test_single();
-      "ports": test_ports();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "rollback", "abort", "pads", "resets", "protocol", "order",
+                            "depth", "align", "zones", "single", "ports"}))
+      fail($sformatf("unknown test %s", test_name));
+    bench_ready = 1;
+  end
+
+  // Each test runs in a process of its own. Verilator inlines every task into the process
+  // that calls it, and with all twelve tests in one process the bench compiled to one C++
+  // function of 282,000 lines, which took about half an hour to compile.
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "rollback") begin
+      test_rollback();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "abort") begin
+      test_abort();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "pads") begin
+      test_pads();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "protocol") begin
+      test_protocol();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "order") begin
+      test_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "depth") begin
+      test_depth();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "align") begin
+      test_align();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "zones") begin
+      test_zones();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "single") begin
+      test_single();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "ports") begin
+      test_ports();
+      finish_run();
+    end
   end
 
 endmodule
