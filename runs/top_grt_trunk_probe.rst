@@ -1,5 +1,5 @@
-Global route probe: why the west trunk leaves M6 and M7
-=======================================================
+Global route probe: why the west trunk leaves M6 and M7, and its guides
+=======================================================================
 
 The global route stage gives every clock net that drives no register the layers M6 and M7
 (``set_routing_layers -clock M6-M7``), and the west trunk's vertical segments still ran on
@@ -52,13 +52,44 @@ hangs none on it. It still loads ``clk_trunk_south2``'s net with its input and t
 it. The tree stage should leave out a trunk buffer that gets no tap, together with the
 guides above.
 
-Conclusion and next step
-------------------------
+Conclusion
+----------
 
 The clock layer range does not bind the global route: the router chooses a column without
 it, and lower layers take the segment where the range has no room. A region derate moves
-the segment elsewhere instead of up. The next tree stage should therefore write the
-trunk's guides itself after the global route (M7 for the vertical runs in a column clear of
-the straps, M6 for the horizontal ones and the jogs to the pins), so that the detailed
-route follows them, and read the trunk's delay from those layers. This changes cell names
-in the tree, so the route stage's clock balance swaps must be found again after that run.
+the segment elsewhere instead of up.
+
+Trunk guides (top-route-22 trial)
+---------------------------------
+
+``flow/zae_top/trunk_guides.tcl``, run ahead of the detailed route (PRE_DETAIL_ROUTE_TCL),
+replaces each trunk segment longer than ten gcells that the global route left below M6 with
+a guide on M7 (upright) or M6 (across) in the nearest gcell column or row clear of that
+layer's straps, with a jog on the other clock layer and via stacks at both ends. On
+top-grt-17's database it moved four segments::
+
+  zae_top: clk_trunk_west0 segment of 6.3 um from M4 to M6 at 267.900 um
+  zae_top: clk_trunk_west1 segment of 9.1 um from M2 to M6 at 399.000 um
+  zae_top: clk_trunk_west1 segment of 45.6 um from M5 to M7 at 62.700 um
+  zae_top: clk_trunk_west1 segment of 86.1 um from M3 to M7 at 62.700 um
+
+The route stage's first detailed route alone (``do-5_2_route``, four threads, in a separate
+work folder) then ended with 0 violations, and every trunk net ran on M6 and M7
+(clk_trunk_west1: M7 132 um, where top-route-21's final database has M3 88 and M5 45 um).
+Flat timing on its extraction, against top-route-17 at the same point (the route stage's
+first extraction, before the ECO rounds, runs/top_route_19.rst):
+
+==================================  =============  ======================
+figure (SS unless named)            top-route-17   trial with the guides
+==================================  =============  ======================
+func setup WNS                      -50.3 ps       -44.3 ps
+clk_core insertion                  599.1 ps       578.4 ps
+clk_core skew, SS / FF              104.2 / 85.2   83.4 / 60.9 ps
+clk_lane7 insertion                 not recorded   594.2 ps
+==================================  =============  ======================
+
+The hold misses at this point (-4.8 ps in func and -39.5 ps in shift) are those that the
+route stage's ECO rounds repair. The guides went into the route stage after this trial.
+The ECO rounds, the threshold and slew steps and the clock balance swaps have not run on
+such a route, so the swaps, chosen on top-route-18's arrivals, are not known to still
+help there.

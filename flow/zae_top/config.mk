@@ -98,5 +98,9 @@ export SKIP_REPORT_METRICS    = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL   = $(ZAE_TOP_DIR)/grt.tcl
 
+# Detailed route
+# The trunk's segments that the global route put below M6 get guides on the clock layers.
+export PRE_DETAIL_ROUTE_TCL = $(ZAE_TOP_DIR)/trunk_guides.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(ZAE_TOP_DIR)/names.tcl
