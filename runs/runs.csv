@@ -72,5 +72,6 @@ top-route-20,zae_top,finish (top-route-18 plus three clock cells as RVT at 9e09f
 signoff-top-10,zae_top,sign-off on top-route-20 (stopped after 146 s),,,,,,,
 top-route-21,zae_top,finish (top-route-18 plus two clock cells as RVT at e56f738; flat timing PASS: func SS +6.2 ps; hold +3.6 ps at FF; clk_core 599.2 ps and skew 95.1 ps at SS),6.2,0.0,3.6,0,0,,
 signoff-top-11,zae_top,sign-off on top-route-21 (SIGNOFF PASS; 29 pass),6.2,0.0,10.3,,0,12072,
-release-lane-1,zae_lane,finish (make signoff from a clean checkout at b0bea70; lane sign-off SIGNOFF PASS 29 checks; another routing than lane-route-10 from the same files),235.4,0.0,7.1,0,0,1649.9,
+release-1-lane,zae_lane,finish and sign-off (make signoff from a clean checkout at b0bea70; SIGNOFF PASS zae_lane 29 checks; a different routing than lane-route-10 from the same files),235.4,0.0,7.1,0,0,1649.9,
 top-route-22-trial,zae_top,first detailed route only (top-grt-17 with the trunk guides; flat timing on its extraction: clk_core 578.4 ps and skew 83.4 ps at SS; hold before the ECO rounds),-44.3,-530.4,-39.5,0,0,,
+release-1-top,zae_top,grt (make signoff from a clean checkout at b0bea70; stopped in the route stage when the trunk guides went in),20.1,,25.1,0,,,

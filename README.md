@@ -17,19 +17,15 @@ the interface of both levels, the review table and the integration notes.
 
 ## Status
 
-The top's figures come from top-route-21, which is top-route-17's database (rebuilt by make from a
-clean checkout, tree stage of a5464b1) taken through the route stage's
-last two steps of the flow at e56f738: the slew repair after the last route (7f50952,
-96ae5c6) and the clock balance by threshold (e56f738). The flow at HEAD holds every step
-that made it, and the route stage's rounds and threshold step are unchanged since a5464b1,
-but the database was not rebuilt from a clean checkout in one run. The lane's figures come
-from lane-route-10 (a5464b1); the lane's flow has not changed since.
+The signed-off figures below come from top-route-21 and lane-route-10. top-route-21 is
+top-route-17's database (rebuilt by make from a clean checkout, tree stage of a5464b1)
+taken through the route stage's last two steps of the flow at e56f738, the slew repair
+after the last route and the clock balance by threshold. The lane's flow has not changed
+since a5464b1.
 
 The lane is signed off: sign-off lane-7 on lane-route-10 gives SIGNOFF PASS zae_lane (28
-checks passed).
-
-The top is signed off: sign-off top-11 on top-route-21 gives SIGNOFF PASS zae_top (29
-checks passed; not applicable: frozen, antenna, rebuilt, faults, record), run 17:35 to 19:34
+checks passed). The top is signed off: sign-off top-11 on top-route-21 gives SIGNOFF PASS
+zae_top (29 checks passed; not applicable: frozen, antenna, rebuilt, faults, record), run
 with the flow of e56f738.
 
 Every own target is met on top-route-21: `make flat-timing` passes (insertion, skew within
@@ -37,6 +33,22 @@ each clock, crossing skew, setup and hold in both modes at both corners), as do 
 SLVT share, channel widths and the check selftest; the clock-slew check has nothing to
 measure. `signoff/pending` is empty. The RTL is frozen as it stands since da93119 (see the
 specification's section on RTL freeze).
+
+Since top-route-21 the route stage has changed once: ahead of the detailed route it now
+gives the clock trunk's segments guides on M6 and M7 (5e1fe39, runs/top_grt_trunk_probe.rst),
+because the global route had left the west trunk on M3 and M5. On top-route-17's global
+route database, the first detailed route with the guides gave clk_core 578.4 ps of
+insertion and 83.4 ps of skew at SS in flat timing, against 599.1 and 104.2 ps without them
+at the same point. The whole route stage with the guides (top-route-22) had not finished
+when this was written, and no sign-off has run on it, so HEAD's top is not signed off as
+rebuilt.
+
+`make signoff` was started from a clean checkout at b0bea70 (run release-1) and stopped in
+the top's route stage when the guides went in. It had built the lane to GDS, the lane's views and the
+lane's sign-off (SIGNOFF PASS zae_lane, 29 checks, setup +235.4 ps and hold +7.1 ps), then
+the top through its global route (0 overflow, setup +20.1 ps and hold +25.1 ps at SS).
+That lane is a different routing of the same placement from lane-route-10, because the flow
+does not repeat a database exactly (runs/repeatability.rst).
 
 Closed:
 
@@ -74,14 +86,22 @@ Open:
 
 - Nothing in `signoff/pending`: every target of the specification is met on the lane
   (lane-7) and the top (top-11 and the own checks on top-route-21).
-- The tree stage still relies on the global route to keep the trunk on M6 and M7, which it
-  does not always do: lane 7's trunk segment ran on M3 and M5 in top-route-17 (32 ps later
-  than the tree stage's estimate), and on the branch `tree` (top-route-19, not merged), with
-  the west trunk's buffers moved between the M7 straps, both upper west segments ran on M5
-  and clk_core spread over 139.8 ps. The clock balance swaps at the end of the route stage
-  name cells of this tree; a rebuilt tree that names other cells stops that step, as it
-  must. Next: route the trunk ahead of the global route, or give it guides of its own
-  (runs/top_route_19.rst).
+- `make signoff` has not yet run to its end from a clean checkout. With the lane's sign-off
+  beside the top's flow (b0bea70) it should take about 7.5 hours: release-1 took 2.5 hours
+  to the top's route stage, top-route-17's route stage took 3 hours 10 minutes, and the
+  top's sign-off 2 hours (top-11). release-1 was stopped in the route stage (see Status),
+  and the next run must start from HEAD, whose route stage has the trunk guides.
+- The route stage with the trunk guides (top-route-22) is not finished or signed off. Its
+  clock balance swaps (the region 10 gate and lane 1's tap buffer to RVT) were chosen on
+  top-route-18's arrivals and name cells of that tree, so whether they still help with the
+  guides is not known; the step stops if a rebuilt tree names other cells.
+- The flow does not repeat a database exactly at a fixed thread count. The tap cell step and
+  global placement leave instances and nets in a changing order, and the detailed route
+  follows that order, so a rebuild is a different routing with figures near, not equal to,
+  the signed-off ones (runs/repeatability.rst). A hook that fixed the tap cells' order was
+  tried and left out, since nets still parted after the scan stitch.
+- The last south trunk buffer, clk_trunk_south3, drives nothing: no tap is nearer to it than
+  to another trunk node (runs/top_grt_trunk_probe.rst). Taking it out changes the tree stage.
 - The ECO's steps time the nets that an earlier step of the round made with no wire
   parasitics, so each round's route reads worse than its last step did (round 2 of
   top-route-17: +10.0 ps in the step, -15.7 ps after the route). The threshold step after the
@@ -89,15 +109,12 @@ Open:
 - The slew step's detailed route on a database that keeps its other wires stopped once on
   a pin without an access point (DRT-1231) on a net that it had not touched; the step now
   takes that net's wires off and routes again, up to four times.
+- Flat hold at FF in func is +3.6 ps on top-route-21, at ing_dat_data[120] into the east
+  skid buffer, whose flops are the latest clk_core flops at FF (389.2 ps) while the port's
+  budget counts from a register at 311.0 ps (runs/top_route_20_21.rst).
 - Cell counts: the lane synthesizes to 7,910 cells and places 10,521 (lane-route-10); the
   top places 79,486 (top-route-21), so the whole design places 163,654 cells against the
   estimate of 178,000.
-- `make signoff` as one command from a clean checkout was not run. The builds ran its
-  parts by hand in the same order (the flow to GDS, `lane-views`, both sign-off runs and
-  the own checks), one make call a stage, and this session's route stage ran its last
-  steps by hand on top-route-17's route stage, in pieces of the committed recipe.
-- Flat hold at FF in func fell from +7.1 ps (top-route-18) to +3.6 ps with the clock swaps;
-  its endpoint was not read.
 
 ## Targets and measured results
 
@@ -131,8 +148,9 @@ Open:
 | DRC and LVS | clean | lane pass; top pass (DRC 258 rules, 0 violations; LVS 0 shorts, 0 opens) | lane-7, top-11 |
 
 Timing figures that include the SRAMs rest on their typical-only views and are estimates.
-Flat timing reads the sign-off netlists of both levels and the flow's extractions, one for
-both corners.
+Flat timing reads the sign-off netlists and the sign-off run's extractions at SS and FF of
+both levels. Until a03f152 it read the flow's one extraction instead, which holds the same
+parasitics (the files differ only in their date line), so its figures are unchanged.
 
 clk_lane less clk_core at the crossing registers of each lane, from flat timing on
 top-route-21 (range over all crossing pairs, ps):
@@ -158,15 +176,17 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design and bench checks
-of both levels, the lane through global placement with the floorplan check, and the
-sign-off command's early run on each level. Other targets:
+It runs the reference model's tests, the sign-off command's lock, design, bench, coverage
+and mutant checks of both levels, the lane through global placement with the floorplan
+check, and the sign-off command's early run on each level. Other targets:
 
 | target | what it does |
 |---|---|
-| `make zae_lane-finish`, `make zae_top-finish` | a level from synthesis to GDS, stage by stage (`-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`); the top's route stage ends in two ECO rounds on the routed database, threshold swaps, a slew repair and the clock balance swaps |
+| `make zae_lane-finish`, `make zae_top-finish` | a level from synthesis to GDS, stage by stage (`-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`); the top's route stage guides the clock trunk onto M6 and M7, and ends in two ECO rounds on the routed database, threshold swaps, a slew repair and the clock balance swaps |
 | `make lane-views` | the lane's LEF, GDS and one Liberty view per corner for the top |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make top-views` | the top's LEF and one Liberty view per corner, each corner in a session of its own |
+| `make handoff` | both levels' hand-off views in build/handoff (see the integration notes) |
+| `make signoff` | every level from a clean checkout to GDS (the lane's sign-off runs beside the top's flow), then the sign-off command on the top, the own checks and the hand-off views |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
 | `make checks-selftest` | each own check on its bad input, which it must reject |
 | `bash tb/run.sh` | the top-level testbench, all runs, in Verilator |
