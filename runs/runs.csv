@@ -75,3 +75,4 @@ signoff-top-11,zae_top,sign-off on top-route-21 (SIGNOFF PASS; 29 pass),6.2,0.0,
 release-1-lane,zae_lane,finish and sign-off (make signoff from a clean checkout at b0bea70; SIGNOFF PASS zae_lane 29 checks; a different routing than lane-route-10 from the same files),235.4,0.0,7.1,0,0,1649.9,
 top-route-22-trial,zae_top,first detailed route only (top-grt-17 with the trunk guides; flat timing on its extraction: clk_core 578.4 ps and skew 83.4 ps at SS; hold before the ECO rounds),-44.3,-530.4,-39.5,0,0,,
 release-1-top,zae_top,grt (make signoff from a clean checkout at b0bea70; stopped in the route stage when the trunk guides went in),20.1,,25.1,0,,,
+signoff-lane-8,zae_lane,sign-off on lane-route-10 with the testbench of e480a89 (SIGNOFF PASS; 28 pass; 34 minutes at -j 6),235.7,0.0,7.1,,0,1649.9,

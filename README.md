@@ -24,9 +24,13 @@ after the last route and the clock balance by threshold. The lane's flow has not
 since a5464b1.
 
 The lane is signed off: sign-off lane-7 on lane-route-10 gives SIGNOFF PASS zae_lane (28
-checks passed). The top is signed off: sign-off top-11 on top-route-21 gives SIGNOFF PASS
-zae_top (29 checks passed; not applicable: frozen, antenna, rebuilt, faults, record), run
-with the flow of e56f738.
+checks passed), and lane-8 gives the same with the testbench as it stands at HEAD, whose
+tests now run in processes of their own (e480a89, same figures). The top is signed off:
+sign-off top-11 on top-route-21 gives SIGNOFF PASS zae_top (29 checks passed; not
+applicable: frozen, antenna, rebuilt, faults, record), run with the flow of e56f738. With
+HEAD's testbench the top's lock, design, bench, coverage and mutant checks give the same
+figures (98.2% and 95.9% coverage, mutants 27 of 30 and 17 of 20) in 20.5 minutes at -j 4,
+where the bench alone had taken half an hour to compile.
 
 Every own target is met on top-route-21: `make flat-timing` passes (insertion, skew within
 each clock, crossing skew, setup and hold in both modes at both corners), as do scan flush,
