@@ -9,9 +9,11 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export TMPDIR := /tmp
 
-# Runs repeat exactly only at a fixed thread count, so each block has its own.
-NUM_CORES := 6
-NUM_CORES_zae_top := 8
+# Each block runs at a fixed thread count (runs/repeatability.rst: even so a run does not
+# repeat a database exactly). The lane's flow runs alone and the top's flow is the long
+# chain of make signoff, so both take 12 of the 15 cores.
+NUM_CORES := 12
+NUM_CORES_zae_top := 12
 
 # The platform sets DONT_USE_CELLS with '=', so the list only holds from the command line.
 # DFFHQx4 is added because it has no scan twin.

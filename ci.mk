@@ -18,10 +18,10 @@ ci:
 
 # signoff: every level from this checkout to GDS, then the sign-off command and the own
 # checks. The lane comes first, since the top is built and judged on its views. The lane's
-# sign-off (6 cores, its log in build/signoff/zae_lane.log) runs beside the top's flow
-# (8 threads); the top's sign-off then takes 12 cores, and the own checks and the hand-off
+# sign-off (3 cores, its log in build/signoff/zae_lane.log) runs beside the top's flow
+# (12 threads); the top's sign-off then takes 12 cores, and the own checks and the hand-off
 # views follow.
-SIGNOFF_LANE_CORES := 6
+SIGNOFF_LANE_CORES := 3
 SIGNOFF_TOP_CORES := 12
 
 .PHONY: signoff
