@@ -78,6 +78,14 @@ if {$step eq "vt"} {
     lassign $line name old new
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      # A list chosen on another build of the tree (the clock balance swaps) may name a
+      # cell that this build lacks or has made at another size: that entry is left out,
+      # and the line below says so. A list chosen on this database may not.
+      if {[info exists ::env(ZAE_ECO_VT_OPTIONAL)] && $::env(ZAE_ECO_VT_OPTIONAL) eq "1"} {
+        set found [expr {$inst eq "NULL" ? "no such cell" : [[$inst getMaster] getName]}]
+        puts "zae_top eco: swap left out: $name is $found, not $old"
+        continue
+      }
       error "zae_top eco: no $old named $name"
     }
     set master [[ord::get_db] findMaster $new]

@@ -201,7 +201,11 @@ eco_slew = \
 # mean arrival) into lane 1, whose clock path shares less with the top's registers, and
 # flat hold in shift at FF fell from +9.6 ps to -19.1 ps at the completion port's inputs;
 # with the tap buffer alone it stays at +9.6 ps (flat timing on an edited netlist).
-# Each entry is instance, master now, master to take; the step stops if a master differs.
+# Each entry is instance, master now, master to take. The names come from top-route-18's
+# tree, and the flow does not build the same tree twice (runs/repeatability.rst): the clock
+# gates' clones are numbered by the placement of their flops. An entry whose cell is missing
+# or has another master is left out with a line in eco_9_clock_swaps.log, and flat timing
+# judges the result.
 ZAE_ECO_CLOCK_SWAPS := \
   _95787__clone10:ICGx1_ASAP7_75t_L:ICGx1_ASAP7_75t_R \
   clk_tap_lane1:BUFx8_ASAP7_75t_L:BUFx8_ASAP7_75t_R
@@ -209,7 +213,7 @@ eco_clock_swaps = \
   { $(foreach swap,$(ZAE_ECO_CLOCK_SWAPS),echo '$(subst :, ,$(swap))';) } > $(ZAE_ECO_RESULTS)/clock_swaps.txt && \
   cp $(call results,zae_top)/5_route.odb $(ZAE_ECO_RESULTS)/5_route_slew.odb && \
   $(eco_session) CORNERS=slow ZAE_ECO_STEP=vt ZAE_ECO_IN=5_route_slew.odb ZAE_ECO_OUT=5_route_clock.odb \
-    ZAE_ECO_VT_LIST=$(ZAE_ECO_RESULTS)/clock_swaps.txt RUN_LOG_NAME_STEM=eco_9_clock_swaps && \
+    ZAE_ECO_VT_LIST=$(ZAE_ECO_RESULTS)/clock_swaps.txt ZAE_ECO_VT_OPTIONAL=1 RUN_LOG_NAME_STEM=eco_9_clock_swaps && \
   cp $(ZAE_ECO_RESULTS)/5_route_clock.odb $(call results,zae_top)/5_route.odb
 
 # early lane views
