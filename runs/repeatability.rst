@@ -49,3 +49,23 @@ routing's spread, and the route stage's clock balance swaps, which name two cell
 tree, stop the stage if a rebuilt tree names them differently (they are named by the tree
 stage itself, so they have held so far). The clean checkout's run (``make signoff``, started
 this session) measures that spread on the whole design.
+
+Address randomization (probe of the next session)
+-------------------------------------------------
+
+The lane was synthesized once (``make zae_lane-synth``, two threads) and its floorplan stage
+(``do-floorplan`` of the flow, two threads) run again on that database, each run's tap cell
+database (2_3) compared by the order of its instance and net names:
+
+* The tap cell step alone, six times on one 2_2 database: the same order each time.
+* The whole floorplan stage twice in one folder: the end caps part (``PHY_EDGE_ROW_50_1_Right_49``
+  against ``PHY_EDGE_ROW_51_1_Right_50`` at the same slot). The 2_1 databases already differ
+  in 59 bytes of their tables, with the same instance order.
+* The same with openroad started under ``setarch -R`` (no address randomization), twice in
+  one folder: 2_1 to 2_4 equal byte for byte. Once in each of two folders, at the same time:
+  they part at the tap cells again. A third run in the first folder, from synthesis to the
+  detailed route beside other jobs, parted from the first two already in 2_1.
+
+So the order follows heap addresses, and switching off address randomization narrows the
+spread without removing it; what else moves the addresses (threads, the folder's path) was
+not checked. The flow is left as it was. The probe's scripts and databases were not kept.
