@@ -54,6 +54,14 @@ the top through its global route (0 overflow, setup +20.1 ps and hold +25.1 ps a
 That lane is a different routing of the same placement from lane-route-10, because the flow
 does not repeat a database exactly (runs/repeatability.rst).
 
+`make signoff` was started again from a clean checkout (run release-2, folder as for
+release-1, build folder empty) at 474d3be and brought to dcb6d08 during the lane's
+synthesis, before any stage of the top had run; dcb6d08 changes only the top's route stage
+files, so the run is that of a clean checkout of dcb6d08. Both levels' flows now take 12
+threads (474d3be). It built the lane to GDS in about 25 minutes, and the lane's sign-off
+beside the top's flow gave SIGNOFF PASS zae_lane (29 checks passed; setup +236.6 ps at SS,
+hold +7.5 ps). The top's flow was in its global route when this was written.
+
 Closed:
 
 - The lane: SIGNOFF PASS in lane-7, with setup +235.7 ps at SS and hold +7.1 ps at every
@@ -90,20 +98,24 @@ Open:
 
 - Nothing in `signoff/pending`: every target of the specification is met on the lane
   (lane-7) and the top (top-11 and the own checks on top-route-21).
-- `make signoff` has not yet run to its end from a clean checkout. With the lane's sign-off
-  beside the top's flow (b0bea70) it should take about 7.5 hours: release-1 took 2.5 hours
-  to the top's route stage, top-route-17's route stage took 3 hours 10 minutes, and the
-  top's sign-off 2 hours (top-11). release-1 was stopped in the route stage (see Status),
-  and the next run must start from HEAD, whose route stage has the trunk guides.
+- `make signoff` has not yet run to its end from a clean checkout: release-2 (see Status)
+  is under way. The whole chain takes longer than a working session: the lane and its
+  sign-off about 1.5 hours beside the top, the top's flow about 4 to 5 hours at 12 threads,
+  and the top's sign-off about 2 hours (top-11).
 - The route stage with the trunk guides (top-route-22) is not finished or signed off. Its
   clock balance swaps (the region 10 gate and lane 1's tap buffer to RVT) were chosen on
   top-route-18's arrivals and name cells of that tree, so whether they still help with the
-  guides is not known; the step stops if a rebuilt tree names other cells.
+  guides is not known. An entry whose cell a rebuilt tree lacks, or has made at another
+  size, is now left out with a line in the step's log (dcb6d08), where the stage used to
+  stop; release-2's tree has both cells with the listed masters.
 - The flow does not repeat a database exactly at a fixed thread count. The tap cell step and
   global placement leave instances and nets in a changing order, and the detailed route
   follows that order, so a rebuild is a different routing with figures near, not equal to,
   the signed-off ones (runs/repeatability.rst). A hook that fixed the tap cells' order was
-  tried and left out, since nets still parted after the scan stitch.
+  tried and left out, since nets still parted after the scan stitch. The order follows heap
+  addresses: with address randomization off, two floorplans in one folder were equal byte
+  for byte, but a run in another folder, or later beside other jobs, still parted, so the
+  flow is unchanged (probe recorded in runs/repeatability.rst).
 - The last south trunk buffer, clk_trunk_south3, drives nothing: no tap is nearer to it than
   to another trunk node (runs/top_grt_trunk_probe.rst). Taking it out changes the tree stage.
 - The ECO's steps time the nets that an earlier step of the round made with no wire
