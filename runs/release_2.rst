@@ -1,0 +1,70 @@
+release-2: make signoff from a clean checkout of dcb6d08
+========================================================
+
+Run from an empty build folder (`make signoff`, started at 474d3be and brought to dcb6d08
+during the lane's synthesis, before any stage of the top; dcb6d08 changes only files of the
+top's route stage). Both flows at 12 threads.
+
+* Lane: flow and views in about 25 minutes; its sign-off beside the top's flow (3 cores):
+  SIGNOFF PASS zae_lane, 29 passed (not applicable: frozen, antenna, rebuilt, levels,
+  faults); setup +236.6 ps, hold +7.5 ps; 0 detailed-route violations.
+* Top, from its own logs: global route 0 overflow, setup +19.5 ps and hold +25.1 ps at SS
+  after the repair sessions. Route stage (top-route-22, the first whole one with the trunk
+  guides): the guides moved clk_trunk_west1 (131.1 um, M5 to M7) and clk_trunk_west0
+  (6.3 um, M4 to M6); first detailed route 0 violations in 33 minutes; ECO round 1 from
+  -49.7 ps to +10.0 ps in its last step, round 2 from -29.4 ps to +10.9 ps, each route 0
+  violations; threshold step -12.9 ps (TNS -29.3 ps) to +10.6 ps with 38 cells to LVT;
+  slew step resized one cell; clock balance swaps: both cells found, 2 swapped.
+* The top's sign-off (`signoff run signoff/zae_top.toml -j 12`) started at the end of the
+  session and was stopped unfinished when the session closed: no verdict.
+
+Flat timing on the final database (`make flat-timing` in the release checkout: the lane's
+sign-off netlist and extractions, the top's 6_final.v and the flow's one extraction for both
+corners), excerpt of its output::
+
+    flat-timing: slack of zae_top with every lane (ps)
+    mode   corner      WNS        TNS     hold
+    func   slow       10.6        0.0     22.7
+    func   fast      349.4        0.0      7.5
+    shift  slow     6992.0        0.0     14.9
+    shift  fast     7290.4        0.0      9.8
+    
+    flat-timing: clock arrival at the flops in func, mean of early and late (ps)
+    clock               corner  flops insertion  limit   skew  limit  latest flop
+    clk_cfg             slow      262     603.6    710   23.1    100  u_config.zone_data_low[7]$_SDFFE_PP0P_/CLK
+    clk_core            slow    22530     597.2    600   92.7    100  u_lane6/u_sequencer.abort_die[14]$_DFFE_PP_/CLK
+    clk_core/generators slow       17     327.4    600   91.9      -  u_clocking.u_lane_div6.count[1]$_SDFF_PP0_/CLK
+    clk_lane0           slow      949     614.4    710   46.5    100  u_lane0/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    clk_lane1           slow      949     600.7    710   46.5    100  u_lane1/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    clk_lane2           slow      949     614.8    710   46.4    100  u_lane2/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    clk_lane3           slow      949     603.8    710   46.4    100  u_lane3/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    clk_lane4           slow      949     610.2    710   46.4    100  u_lane4/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    clk_lane5           slow      949     603.6    710   46.4    100  u_lane5/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    clk_lane6           slow      949     629.1    710   46.4    100  u_lane6/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    clk_lane7           slow      949     611.8    710   46.4    100  u_lane7/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    clk_cfg             fast      262     372.8    710   18.5    100  u_config.zone_data_low[7]$_SDFFE_PP0P_/CLK
+    clk_core            fast    22530     371.3    600   66.9    100  u_lane6/u_sequencer.abort_die[14]$_DFFE_PP_/CLK
+    clk_core/generators fast       17     215.1    600   54.6      -  u_clocking.u_lane_div6.count[1]$_SDFF_PP0_/CLK
+    clk_lane0           fast      949     366.5    710   30.0    100  u_lane0/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    clk_lane1           fast      949     364.7    710   30.0    100  u_lane1/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    clk_lane2           fast      949     379.0    710   29.9    100  u_lane2/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    clk_lane3           fast      949     383.3    710   29.9    100  u_lane3/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    clk_lane4           fast      949     360.1    710   30.0    100  u_lane4/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    clk_lane5           fast      949     365.5    710   30.0    100  u_lane5/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    clk_lane6           fast      949     392.8    710   30.0    100  u_lane6/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    clk_lane7           fast      949     392.7    710   29.9    100  u_lane7/u_sequencer.ch_data[63]$_DFFE_PP_/CLK
+    
+    flat-timing: clk_core to clk_lane skew at the crossing registers (clk_lane arrival less clk_core arrival, ps)
+    lane clock         slow range  slow worst       fast range  fast worst
+    clk_lane0         8.0 .. 83.3        83.3      1.9 .. 47.5        47.5
+    clk_lane1         5.5 .. 80.8        80.8      0.7 .. 46.2        46.2
+    clk_lane2         7.4 .. 82.7        82.7      1.5 .. 47.1        47.1
+    clk_lane3         8.1 .. 83.4        83.4      1.9 .. 47.4        47.4
+    clk_lane4         2.3 .. 77.6        77.6     -3.0 .. 44.8        44.8
+    clk_lane5         4.8 .. 80.1        80.1      0.3 .. 45.8        45.8
+    clk_lane6         3.1 .. 78.5        78.5     -0.5 .. 45.1        45.1
+    clk_lane7         3.6 .. 79.0        79.0     -0.2 .. 45.4        45.4
+    
+    flat-timing: PASS
+
+Picture of the final database: runs/zae_top_route_22.png.

@@ -60,7 +60,20 @@ synthesis, before any stage of the top had run; dcb6d08 changes only the top's r
 files, so the run is that of a clean checkout of dcb6d08. Both levels' flows now take 12
 threads (474d3be). It built the lane to GDS in about 25 minutes, and the lane's sign-off
 beside the top's flow gave SIGNOFF PASS zae_lane (29 checks passed; setup +236.6 ps at SS,
-hold +7.5 ps). The top's flow was in its global route when this was written.
+hold +7.5 ps). The top's flow (top-route-22, the first whole route stage with the trunk
+guides) gave, in its own logs: global route with 0 overflow, setup +19.5 ps and hold
++25.1 ps at SS; first detailed route 0 violations (33 minutes at 12 threads); the ECO
+rounds from -49.7 ps and -29.4 ps of routed setup to +10.0 ps and +10.9 ps in their last
+steps, each route 0 violations; flat timing on the routed extraction -12.9 ps (TNS
+-29.3 ps) before and +10.6 ps after 38 threshold swaps, with hold +22.7 ps at SS, +7.5 ps
+at FF in func and +9.8 ps at FF in shift; the slew step resized one cell; both clock
+balance swaps found their cells and were applied. `make flat-timing` on that
+final database passes: func SS setup +10.6 ps, TNS 0, hold +22.7 ps; func FF hold +7.5 ps;
+shift hold +14.9 ps at SS and +9.8 ps at FF; clk_core insertion 597.2 ps and skew 92.7 ps at
+SS (371.3 and 66.9 ps at FF); clk_lane 600.7 to 629.1 ps and clk_cfg 603.6 ps at SS; crossing
+skew at most 83.4 ps at SS and 47.5 ps at FF (runs/release_2.rst, picture
+runs/zae_top_route_22.png). The top's sign-off on it started as the session closed and was
+stopped with no verdict, so HEAD's top is not yet signed off as rebuilt.
 
 Closed:
 
@@ -98,16 +111,19 @@ Open:
 
 - Nothing in `signoff/pending`: every target of the specification is met on the lane
   (lane-7) and the top (top-11 and the own checks on top-route-21).
-- `make signoff` has not yet run to its end from a clean checkout: release-2 (see Status)
-  is under way. The whole chain takes longer than a working session: the lane and its
-  sign-off about 1.5 hours beside the top, the top's flow about 4 to 5 hours at 12 threads,
-  and the top's sign-off about 2 hours (top-11).
-- The route stage with the trunk guides (top-route-22) is not finished or signed off. Its
-  clock balance swaps (the region 10 gate and lane 1's tap buffer to RVT) were chosen on
-  top-route-18's arrivals and name cells of that tree, so whether they still help with the
-  guides is not known. An entry whose cell a rebuilt tree lacks, or has made at another
-  size, is now left out with a line in the step's log (dcb6d08), where the stage used to
-  stop; release-2's tree has both cells with the listed masters.
+- `make signoff` has not yet run to its end from a clean checkout. release-2 (see Status)
+  built both levels to GDS and signed off the lane, and the top passes flat timing, but its
+  sign-off was stopped unfinished when the session closed. If its build folder survives,
+  `signoff run signoff/zae_top.toml` and the own checks on it are the remaining steps (about
+  2 hours); otherwise the whole chain takes about 7 hours (lane and its sign-off beside the
+  top, the top's flow about 5.5 hours at 12 threads, the top's sign-off about 2 hours).
+- The route stage with the trunk guides (top-route-22, release-2) ran to its end and passes
+  flat timing, but no sign-off has finished on it. Its clock balance swaps (the region 10
+  gate and lane 1's tap buffer to RVT) were chosen on top-route-18's arrivals and name cells
+  of that tree; release-2's tree has both cells with the listed masters and took both, and
+  whether they still help with the guides was not measured. An entry whose cell a rebuilt
+  tree lacks, or has made at another size, is left out with a line in the step's log
+  (dcb6d08), where the stage used to stop.
 - The flow does not repeat a database exactly at a fixed thread count. The tap cell step and
   global placement leave instances and nets in a changing order, and the detailed route
   follows that order, so a rebuild is a different routing with figures near, not equal to,
