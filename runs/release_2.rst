@@ -68,3 +68,29 @@ corners), excerpt of its output::
     flat-timing: PASS
 
 Picture of the final database: runs/zae_top_route_22.png.
+
+Clock balance swaps with the trunk guides
+-----------------------------------------
+
+The two swaps of the route stage's last step (the clock gate _95787__clone10 and lane 1's
+tap buffer, LVT to RVT of the same footprint) were chosen on top-route-18's arrivals,
+before the trunk had guides. To see whether they still help on top-route-22, we timed the
+final netlist with both cells set back to their LVT masters (two lines of 6_final.v
+edited in a copy outside the checkout) against the same extraction, with
+``scripts/flat_timing.py --top-netlist ... --top-spef ...`` in a work folder of its own.
+The wires are the same, since the masters share a footprint.
+
+=================================  ====================  ====================
+clk_core, func                     swaps taken out       final (swaps in)
+=================================  ====================  ====================
+insertion at SS, latest flop       597.2 ps              597.2 ps
+skew at SS                         101.0 ps (FAIL)       92.7 ps
+insertion and skew at FF           371.3 ps, 66.9 ps     371.3 ps, 66.9 ps
+func SS setup, TNS                 +10.6 ps, 0           +10.6 ps, 0
+hold, func FF                      +7.5 ps               +7.5 ps
+=================================  ====================  ====================
+
+Without the swaps the check fails on ``clk_core slow: skew 101.0 ps, limit 100 ps``. The
+swaps slow the earliest clk_core registers at SS by about 8 ps and leave the latest flop
+where it was, so the step is still needed with the guides. The crossing skew moved by at
+most 0.3 ps at SS.
