@@ -92,5 +92,5 @@ hold, func FF                      +7.5 ps               +7.5 ps
 
 Without the swaps the check fails on ``clk_core slow: skew 101.0 ps, limit 100 ps``. The
 swaps slow the earliest clk_core registers at SS by about 8 ps and leave the latest flop
-where it was, so the step is still needed with the guides. The crossing skew moved by at
-most 0.3 ps at SS.
+where it was, so the step is still needed with the guides. The largest crossing skew of
+each lane moved by at most 0.1 ps at either corner.
