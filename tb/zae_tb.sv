@@ -1832,6 +1832,108 @@ module zae_tb;
     die_resets_held_by_channel(60);
   endtask
 
+  function automatic bit units_passed(input int first_zone, input int unit);
+    for (int z = first_zone; z < first_zone + 16; z++)
+      if (!passed_anywhere(z, unit))
+        return 0;
+    return 1;
+  endfunction
+
+  // Every die holds a programming and a loading unit, so all 64 entries are in use. Each
+  // zone takes every 16th unit, and the status of units 0 and 1 is held back until the
+  // second 32 units are assigned. Units 1 are released first, so they pass and then wait
+  // behind their zone's unit 0.
+  task automatic full_scoreboard(input int first_zone);
+    int first;
+    int second;
+    int assigned;
+    int where [32];
+    int on_die [32];
+    longint unsigned start;
+    phase("all 64 entries in use, a programming and a loading unit on every die");
+    watchdog = cycle + 120000;
+    program_cycles = 200;
+    reg_write(REG_ENTRY_LIMIT, 64);
+    u_check.clear_records();
+    u_front.data_order = ORDER_INTERLEAVE;
+    u_front.max_units = 32;
+    u_front.min_window = 32;
+    u_front.admit_gap = 0;
+
+    // first unit on every die
+    first = u_front.next_request;
+    for (int i = 0; i < 32; i++) begin
+      status_release_cycle[unit_key(first_zone + i % 16, i / 16)] = HELD;
+      u_front.hold(u_front.append(first_zone + i % 16, 32));
+    end
+    for (int r = first; r < first + 32; r++)
+      wait_assigned(r, 5000);
+    for (int r = first; r < first + 32; r++)
+      u_front.release_data(r);
+
+    // second unit on every die, behind the held programs
+    second = u_front.next_request;
+    for (int i = 0; i < 32; i++)
+      u_front.hold(u_front.append(first_zone + i % 16, 32));
+    start = cycle;
+    do begin
+      step();
+      assigned = 0;
+      for (int r = second; r < second + 32; r++)
+        assigned += u_front.is_assigned(r);
+    end while (assigned < 32 && cycle < start + 50000);
+    if (assigned < 32)
+      fail($sformatf("full scoreboard: only %0d of the second 32 units assigned with ENTRY_LIMIT 64", assigned));
+
+    // first 32 still programming
+    for (int i = 0; i < 32; i++) begin
+      where[i] = find_program(first_zone + i % 16, i / 16);
+      if (where[i] < 0)
+        fail($sformatf("full scoreboard: zone %0d unit %0d was not programming when the second 32 units were assigned",
+                       first_zone + i % 16, i / 16));
+      if (u_front.is_final(first + i))
+        fail($sformatf("full scoreboard: request %0d had its final before the second 32 units were assigned", first + i));
+    end
+    if (u_check.record_cycle.size() != 0)
+      fail($sformatf("full scoreboard: %0d retire records before the held programs passed", u_check.record_cycle.size()));
+
+    // units 1 pass first
+    for (int i = 16; i < 32; i++)
+      if (where[i] >= 0)
+        release_program(where[i], cycle);
+    start = cycle;
+    while (!units_passed(first_zone, 1) && cycle < start + 2000)
+      step();
+    if (!units_passed(first_zone, 1))
+      fail("full scoreboard: the released programs of units 1 did not all pass");
+    cycles(100);
+    if (u_check.record_cycle.size() != 0)
+      fail($sformatf("full scoreboard: %0d retire records while every zone's unit 0 still programmed",
+                     u_check.record_cycle.size()));
+
+    // units 0, then the second data
+    for (int i = 0; i < 16; i++)
+      if (where[i] >= 0)
+        release_program(where[i], cycle);
+    for (int r = second; r < second + 32; r++)
+      u_front.release_data(r);
+    wait_settled(first, second + 31, 60000);
+    for (int r = first; r < second + 32; r++)
+      expect_final(r, STS_OK, "full scoreboard");
+    wait_quiet(5000);
+    check_counters(1, 0);
+
+    // A die holds at most two units, so 64 in flight must have used every die twice.
+    if (u_check.record_cycle.size() != 64)
+      fail($sformatf("full scoreboard: %0d retire records, expected 64", u_check.record_cycle.size()));
+    on_die = '{default: 0};
+    for (int i = 0; i < u_check.record_die.size(); i++)
+      on_die[u_check.record_die[i]]++;
+    for (int d = 0; d < 32; d++)
+      if (on_die[d] != 2)
+        fail($sformatf("full scoreboard: %0d retire records name die %0d, expected 2", on_die[d], d));
+  endtask
+
   task automatic test_depth();
     longint unsigned wait_small;
     longint unsigned wait_full;
@@ -1850,6 +1952,8 @@ module zae_tb;
       fail($sformatf("ENTRY_LIMIT 32: the unit after a striped burst waited only %0d cycles, less than a program",
                      wait_small));
     lane_probes();
+    core_reset_and_start();
+    full_scoreboard(100);
   endtask
 
   // all dividers in phase with the channel controllers and the AXI4-Lite master
