@@ -483,7 +483,9 @@ so the lane does not depend on the depth. The testbench never overrides
 ``SB_DEPTH``, and it uses the ENTRY_LIMIT register to run the engine with fewer
 entries. In the depth run (``+test=depth``) the first unit of a die's next
 burst waited 8 core cycles for its entry with 64 entries and 8,217 cycles with
-32.
+32. The same run ends with every entry in use: 64 units of 16 zones, with a
+programming and a loading unit on each die, the programs held until the last
+unit has its entry, and then every unit retired in zone order.
 
 The scoreboard is the largest unit of the engine (see Cell counts below). A
 smaller depth would shrink it, but a burst striped over all 32 dies would then
