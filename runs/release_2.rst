@@ -16,7 +16,9 @@ top's route stage). Both flows at 12 threads.
   violations; threshold step -12.9 ps (TNS -29.3 ps) to +10.6 ps with 38 cells to LVT;
   slew step resized one cell; clock balance swaps: both cells found, 2 swapped.
 * The top's sign-off (`signoff run signoff/zae_top.toml -j 12`) started at the end of the
-  session and was stopped unfinished when the session closed: no verdict.
+  session and was stopped unfinished when the session closed: no verdict. The next session
+  ran the chain's last three steps by hand on the same build folder and checkout (see
+  below).
 
 Flat timing on the final database (`make flat-timing` in the release checkout: the lane's
 sign-off netlist and extractions, the top's 6_final.v and the flow's one extraction for both
@@ -94,3 +96,58 @@ Without the swaps the check fails on ``clk_core slow: skew 101.0 ps, limit 100 p
 swaps slow the earliest clk_core registers at SS by about 8 ps and leave the latest flop
 where it was, so the step is still needed with the guides. The largest crossing skew of
 each lane moved by at most 0.1 ps at either corner.
+
+The chain's last steps
+----------------------
+
+The build folder survived the end of the session, so the steps that ``make signoff`` runs
+after the top's flow were run by hand in the release checkout (dcb6d08): the top's
+sign-off with ``--record`` (sign-off top-12), the own checks
+(``make scan-flush-lane scan-flush-top xcheck flat-timing slvt-share channel-widths
+lane-utilization clock-slew``) and ``make handoff``. The flow's stamps were not rerun.
+
+Excerpt of top-12's output (83 minutes at ``-j 12``)::
+
+    PASS  bench        16 of 16 items passed, 640 s
+    PASS  coverage     3 of 3 items passed, 775 s
+    PASS  slack        36 of 36 items passed, 1102 s
+    PASS  ir           2 of 2 items passed, 2701 s
+    PASS  mutants      2 of 2 items passed, 3077 s
+    PASS  lvs          7 of 7 items passed, 3230 s
+    PASS  drc          3 of 3 items passed, 4661 s
+            note: the deck ran on 548 of the die's 2736 windows; --seed draws others
+            note: 384630 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  routing      5 of 5 items passed, 5000 s
+    SIGNOFF PASS zae_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ===========================  ================================
+item                        top-12                       limit
+==========================  ===========================  ================================
+setup, func SS              +10.6 ps                     0
+hold, func FF / TT / SS     +10.5 / +18.6 / +22.7 ps     0
+hold, shift FF              +11.0 ps                     0
+slew                        277 ps (place14943/A, SS)    320 ps
+capacitance                 16.0 fF (FF)                 23.04 fF
+clock-pin slew              48.0 ps                      60 ps
+IR drop                     1.06% VSS, 0.77% VDD         2% (the top's share)
+power                       87.2 mW (workload, TT)       none
+coverage                    98.2% lines, 95.9% branches  90%
+mutants                     27 of 30, control 17 of 20   85%, control 70%
+LVS                         0 shorts, 0 of 80,790 open   clean
+==========================  ===========================  ================================
+
+The mutant check named six survivors: the three general ones of
+runs/signoff-top-mutants-1.rst, and three of the control draw in the scoreboard (entry 29's
+slot, entry 53's head and entry 62's die), which the bench could not reach because it never
+had more than about 33 entries in use. The testbench's depth run has since gained a phase
+that fills all 64 entries (see below).
+
+The own checks passed, in the order ``make signoff`` runs them: scan flush of the lane (4
+chains, 1,942 flops) and of the top (40 chains, 30,384 flops, 163,652 cells in the flat
+netlist), the four-state reset check (``XCHECK PASS, 48 outputs checked from 40 core
+cycles after the align pulse``), flat timing (figures as in the excerpt above, now read from
+the sign-off's extractions at SS and FF, and equal to those read from the flow's
+extraction), SLVT share (0 of 163,643 cells), channel widths (11.88 um widest against 12) and lane
+utilization (63.5%); the clock-slew check had nothing to measure. ``make handoff`` wrote the
+GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels to
+build/handoff.

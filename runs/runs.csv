@@ -79,3 +79,4 @@ signoff-lane-8,zae_lane,sign-off on lane-route-10 with the testbench of e480a89 
 release-2-lane,zae_lane,finish and sign-off (make signoff from a clean checkout of dcb6d08 at 12 threads; SIGNOFF PASS zae_lane 29 checks; 0 DRT violations),236.6,0.0,7.5,0,0,1649.9,
 release-2-top-grt,zae_top,grt (make signoff from a clean checkout of dcb6d08 at 12 threads; 0 overflow),19.5,,25.1,0,,,
 top-route-22,zae_top,finish (release-2; first whole route stage with the trunk guides; flat timing PASS: func SS +10.6 ps; hold +7.5 ps at FF; clk_core 597.2 ps and skew 92.7 ps at SS; top sign-off stopped unfinished),10.6,0.0,7.5,0,0,,
+signoff-top-12,zae_top,sign-off on top-route-22 (release-2; SIGNOFF PASS; 29 pass; 83 minutes at -j 12),10.6,0.0,10.5,,0,12070.8,
