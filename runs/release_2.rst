@@ -151,3 +151,43 @@ extraction), SLVT share (0 of 163,643 cells), channel widths (11.88 um widest ag
 utilization (63.5%); the clock-slew check had nothing to measure. ``make handoff`` wrote the
 GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels to
 build/handoff.
+
+Testbench after release-2: all 64 scoreboard entries
+----------------------------------------------------
+
+The depth run (``+test=depth``) gained a last phase (e7a3239). After a core reset, 32 whole
+units of 16 zones load one per die with their program status held, and 32 more units of the
+same zones are assigned behind the held programs, so every die holds a programming and a
+loading unit and entries 0 to 63 are in use. The phase fails unless the first 32 still
+program when the 64th unit is assigned. It then lets each zone's unit 1 pass ahead of its
+unit 0 with no retire record leaving, and requires an OK final for all 64 appends and two
+retire records naming each die, besides the completion checker's own LBA and record checks.
+The RTL is unchanged.
+
+Each of the three control survivors of top-12 was applied by hand to a copy of the RTL
+outside the checkout, and the depth run failed on each while the real RTL passed:
+
+=========================================  ===================================================
+mutation (rtl/zae_scoreboard.sv)           depth run on the mutant, first error
+=========================================  ===================================================
+line 293, alloc_hot[29] stuck at 1 (e_slot)  retired zone 115 unit 1 on die 29, which holds no passed program of it
+line 199, e_head[53] stuck at 0            request 185 (zone 105) not settled after 60000 cycles
+line 293, alloc_hot[62] inverted (e_die)   retired zone 114 unit 3 on die 28, which holds no passed program of it
+=========================================  ===================================================
+
+The depth run grew from 45,069 to 112,919 core cycles (about 2 s more of processor time).
+The kills of the first and third rest on values that the mutated register happens to pick
+up, since entry numbers cannot be seen at the ports, and the 64 entries in use are shown
+through the channel models and the rule that a die holds at most two units, not by a count.
+
+The sign-off's bench, coverage and mutant checks on the new testbench
+(``signoff run signoff/zae_top.toml --only bench,coverage,mutants -j 6``, run s12-top-bench)::
+
+    PASS  bench        16 of 16 items passed, 339 s
+    PASS  coverage     3 of 3 items passed, 346 s
+    PASS  mutants      2 of 2 items passed, 1030 s
+            all 90 % (at least 85), 27 of 30 caught
+            control 100 % (at least 70), 20 of 20 caught
+
+Coverage is unchanged at 98.2% of lines and 95.9% of branches. Gate-level simulation of the
+new phase has not yet run.
