@@ -167,13 +167,13 @@ The RTL is unchanged.
 Each of the three control survivors of top-12 was applied by hand to a copy of the RTL
 outside the checkout, and the depth run failed on each while the real RTL passed:
 
-=========================================  ===================================================
-mutation (rtl/zae_scoreboard.sv)           depth run on the mutant, first error
-=========================================  ===================================================
+===========================================  ======================================================================
+mutation (rtl/zae_scoreboard.sv)             depth run on the mutant, first error
+===========================================  ======================================================================
 line 293, alloc_hot[29] stuck at 1 (e_slot)  retired zone 115 unit 1 on die 29, which holds no passed program of it
-line 199, e_head[53] stuck at 0            request 185 (zone 105) not settled after 60000 cycles
-line 293, alloc_hot[62] inverted (e_die)   retired zone 114 unit 3 on die 28, which holds no passed program of it
-=========================================  ===================================================
+line 199, e_head[53] stuck at 0              request 185 (zone 105) not settled after 60000 cycles
+line 293, alloc_hot[62] inverted (e_die)     retired zone 114 unit 3 on die 28, which holds no passed program of it
+===========================================  ======================================================================
 
 The depth run grew from 45,069 to 112,919 core cycles (about 2 s more of processor time).
 The kills of the first and third rest on values that the mutated register happens to pick
