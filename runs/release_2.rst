@@ -191,3 +191,58 @@ The sign-off's bench, coverage and mutant checks on the new testbench
 
 Coverage is unchanged at 98.2% of lines and 95.9% of branches. Gate-level simulation of the
 new phase has not yet run.
+
+The lane's control survivors
+----------------------------
+
+The lane's sign-off in release-2 left three mutants of its control draw alive (17 of 20).
+With the full-scoreboard phase the lane's bench, coverage and mutant checks give
+(``signoff run signoff/zae_lane.toml --only bench,coverage,mutants -j 4``, run
+s12-lane-bench)::
+
+    PASS  bench        15 of 15 items passed, 878 s
+    PASS  coverage     3 of 3 items passed, 880 s
+    PASS  mutants      2 of 2 items passed, 1239 s
+            all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+            control 90 % (at least 70), 18 of 20 caught
+
+The status queue mutant (rtl/zae_lane_status.sv line 51, one bit of a queue entry's write
+condition) is now caught: it matters only when an answer whose entry has bit 4 set lands
+in queue slot 0, and the phase's entries 16 to 63 give that. Two survive, and we have no
+test for either:
+
+* rtl/zae_lane_bank.sv line 67, ``read_pending`` held at 1. The bank then reads
+  ``fetch_address`` in every core cycle without a write. We read the RTL and take it to be
+  equivalent at the ports. Each read loads ``read_word`` and ``read_toggle`` from the same
+  core edge, so the toggle never shows a request before the word holds its data. The
+  gearbox moves ``fetch_address`` only once the word is in its holding register, and no
+  write can reach a buffer between a request and its capture, because the top writes a
+  buffer only while it holds that buffer's credit. The extra reads cost power only. In a
+  four-state simulation the kit's SRAM model would be cleared by a read of the unreset
+  address just after reset, which silicon would not show, and the Verilator bench is
+  two-state.
+* rtl/zae_lane_sequencer.sv line 556, the abort's match on the upcoming sector's die held
+  at 0. The mutant differs only when ``abort_drop`` falls in the lane cycle in which the
+  aborted die's upcoming sector becomes current. The sector is then sent whole instead of
+  dropped, which is what the real RTL does for an abort that comes one lane cycle later.
+  The interface fixes neither the top's latency from channel status to the abort nor the
+  lane's, so a test could tell the two apart only through the RTL's internal latency.
+
+A phase in the ports run that repeated the abort on every die after one unit per lane was
+tried as a targeted test of the status queue mutant, and left out. It killed the mutant,
+but it failed on the real RTL too: its ``spread_traffic`` waits 30,000 core cycles
+(35.3 us), and in offset order the front end sends one request's 32 sectors at a time at one
+lane's drain rate (about 150 ns a sector). The eighth unit's data (zone 47) therefore
+reached the packer only from 73.1 us on, its program started at 78.0 us, and the wait
+ended at 78.2 us before the program had passed. A debug build outside the checkout showed the data arriving in
+that order at the ports, and die 7's buffers all free until 73.1 us. The failure
+was the phase's own timeout, so no fault of the RTL was found, and the depth phase already
+catches the mutant.
+
+Reading the sequencer for the abort mutant showed one case that we have not simulated. An
+abort that drops a die's loading unit clears ``crc_failed`` for that die. A sector of the
+same unit that was already being sent when the abort arrived is still sent whole, and if
+its CRC fails at beat 31 it sets ``crc_failed`` again after the clear. The die's next unit
+would then have its sectors released unsent and answer its program with a CRC failure,
+although its own data is good. Whether the top can have a bad-CRC sector of a unit in
+flight when it aborts that unit has not been worked out. It is listed as open.

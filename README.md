@@ -78,16 +78,25 @@ Closed:
 Open:
 
 - Testbench after release-2. The depth run gained a last phase that fills all 64 entries of
-  the scoreboard, because the bench had never used more than about 33 and three control
-  mutants of the scoreboard survived there (entry 29's slot, entry 53's head, entry 62's
-  die). Each was tried by hand on a copy of the RTL and fails the new phase. The sign-off's
-  bench, coverage and mutant checks on HEAD's testbench are in runs/release_2.rst; the
-  full sign-off ran with the testbench of dcb6d08.
-- Mutants that the bench does not catch, besides the three above: at the top cnt_finals[20]
-  stuck at 0, the A_ZONE_WAIT match in zrsp_data and the inverted reset of the zone table's
-  ram_read_q (reasons in runs/signoff-top-mutants-1.rst); in the lane's control draw
-  read_pending of the bank, the abort drop of the sequencer's upcoming sector and one bit of
-  a status queue entry (lane sign-off of release-2, not yet studied).
+  the scoreboard, because the bench had never used more than about 33. Three control
+  mutants of the top's scoreboard survived there (entry 29's slot, entry 53's head, entry
+  62's die), and each fails the new phase when applied by hand to a copy of the RTL. With
+  HEAD's testbench the sign-off's bench, coverage and mutant checks pass at both levels
+  (runs s12-top-bench and s12-lane-bench): the top's control draw is caught 20 of 20 (17 in
+  top-12) and the lane's 18 of 20 (17 in release-2), with coverage unchanged. The full
+  sign-off ran with the testbench of dcb6d08.
+- Mutants that the bench does not catch: at the top cnt_finals[20] stuck at 0, the
+  A_ZONE_WAIT match in zrsp_data and the inverted reset of the zone table's ram_read_q
+  (reasons in runs/signoff-top-mutants-1.rst); in the lane's control draw the bank's
+  read_pending held at 1, which we take to be equivalent at the ports, and the abort's match
+  on the sequencer's upcoming sector, which a test could only catch through the RTL's
+  internal abort latency (runs/release_2.rst).
+- Found by reading the lane sequencer, not simulated: an abort that drops a die's loading
+  unit clears that die's CRC failure flag, but a sector of the same unit already being sent
+  is sent whole and can set the flag again at its last beat if its CRC fails. The die's
+  next unit would then answer its program with a CRC failure although its data is good.
+  Whether the top can abort a unit while one of its bad-CRC sectors is in flight has not
+  been worked out (runs/release_2.rst).
 - The flow does not repeat a database exactly at a fixed thread count. The tap cell step and
   global placement leave instances and nets in a changing order, and the detailed route
   follows that order, so a rebuild is a different routing with figures near, not equal to,
