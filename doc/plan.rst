@@ -717,7 +717,9 @@ region 10 gate that hangs on a branch buffer (two flops at 495.8 ps) and lane
 1's tap buffer (lane 1 from 497.1 ps) took RVT, and clk_core's spread at SS fell
 from 103.4 ps to 95.1 ps. A third swap, lane 1's last pad, was left out: it
 moved the register that the port budgets of clk_test take as their reference in
-flat timing into lane 1, and flat hold in shift at FF fell to -19.1 ps.
+flat timing into lane 1, and flat hold in shift at FF fell to -19.1 ps. With the
+trunk on its M6 and M7 guides (release-2) the same two swaps still take
+clk_core's spread at SS from 101.0 ps to 92.7 ps.
 
 Neither level's own sign-off sees a register inside a lane from the top. A flat
 timing script (``make flat-timing``) therefore reads both levels' netlists and
