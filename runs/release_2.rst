@@ -189,8 +189,11 @@ The sign-off's bench, coverage and mutant checks on the new testbench
             all 90 % (at least 85), 27 of 30 caught
             control 100 % (at least 70), 20 of 20 caught
 
-Coverage is unchanged at 98.2% of lines and 95.9% of branches. Gate-level simulation of the
-new phase has not yet run.
+Coverage is unchanged at 98.2% of lines and 95.9% of branches. Gate-level simulation with
+the new testbench on release-2's netlists (the release checkout with HEAD's tb/zae_tb.sv,
+``--only gatesim``, runs s12-top-gatesim and s12-lane-gatesim) passes every run on the
+synthesized and the final netlists from all four start states: 24 of 24 items at the top in
+1,078 s and 22 of 22 at the lane in 667 s, the depth run included.
 
 The lane's control survivors
 ----------------------------

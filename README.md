@@ -83,8 +83,10 @@ Open:
   62's die), and each fails the new phase when applied by hand to a copy of the RTL. With
   HEAD's testbench the sign-off's bench, coverage and mutant checks pass at both levels
   (runs s12-top-bench and s12-lane-bench): the top's control draw is caught 20 of 20 (17 in
-  top-12) and the lane's 18 of 20 (17 in release-2), with coverage unchanged. The full
-  sign-off ran with the testbench of dcb6d08.
+  top-12) and the lane's 18 of 20 (17 in release-2), with coverage unchanged, and
+  gate-level simulation of every run on release-2's synthesized and final netlists passes at
+  both levels (s12-top-gatesim, s12-lane-gatesim). The full sign-off ran with the testbench
+  of dcb6d08.
 - Mutants that the bench does not catch: at the top cnt_finals[20] stuck at 0, the
   A_ZONE_WAIT match in zrsp_data and the inverted reset of the zone table's ram_read_q
   (reasons in runs/signoff-top-mutants-1.rst); in the lane's control draw the bank's
