@@ -498,41 +498,40 @@ Floorplan
 Lane
 ~~~~
 
-The lane's core is sized for 58% utilization, counting its cells, tap cells
-and the bank SRAM (33.25 by 84 um, 2,793 um\ :sup:`2`). With A\ :sub:`cells`
-the lane's cell area at placement, the core area is
-(A\ :sub:`cells` + 2,793) / 0.58.
+The lane's core is sized for 58% utilization of the finished lane, counting its
+standard cells and tap cells as routed and the bank SRAM (33.25 by 84 um,
+2,793 um\ :sup:`2`). Fillers and decaps do not count. With A\ :sub:`cells` the
+routed lane's cell area and A\ :sub:`taps` its tap area, the core area is
+(A\ :sub:`cells` + A\ :sub:`taps` + 2,793) / 0.58.
 
-The first synthesis of the lane (lane-synth-1, Yosys with the ASAP7 LVT and
-RVT libraries at the slow corner) gave 8,927 cells with 1,727 flip-flops and
-1,243 um\ :sup:`2` of cell area, and the tap and end cells add 29 um\ :sup:`2`.
-The flip-flops are mapped to cells of the same area as the scan flip-flops that
-replace them in the flow, so scan adds almost nothing. The core for 58% is then
-(1,243 + 29 + 2,793) / 0.58 = 7,008 um\ :sup:`2`.
+The outline was first sized from synthesis (1,243 um\ :sup:`2` of cells,
+59.4 by 120 um), and the clock tree, scan, hold buffers and repair then took
+the lane to 63.5% in release-2. The outline is now derived from release-2's
+routed lane instead: 1,650 um\ :sup:`2` of cells and 28.5 um\ :sup:`2` of taps
+on a 7,037 um\ :sup:`2` core. Tap area follows the core, so the core for 58% is
+(1,650 + 28.5 x 7,700 / 7,037 + 2,793) / 0.58, about 7,700 um\ :sup:`2`.
 
 The height is fixed at 120 um. It holds the 84 um SRAM with its 5 um keep-outs
 and rows above and below it for the bank's port and read registers, and four
 lanes with their channels fit in the top's west column at that height. The
-core is 58.968 by 119.34 um (1,092 sites by 442 rows), inset by one row and
-four sites, so the lane is **59.4 by 120 um**. The inset keeps the M1 and M2
-rails off the boundary, and only the M6 straps become supply pins.
+core is then 64.584 by 119.34 um (1,196 sites by 442 rows), inset by one row and
+four sites, so the lane is **65.016 by 120 um** (7,802 um\ :sup:`2`). The inset
+keeps the M1 and M2 rails off the boundary, and only the M6 straps become supply
+pins.
 
-The architecture's first estimate of 20,000 cells per lane gave 80 by 120 um.
-The lane measured under half of that, and we size the outline from the
-measurement. The utilization grows through the flow:
+The utilization grows through the flow:
 
 ==================  =================  ============  ==========
 Run                 Stage              Cell area     Utilization
 ==================  =================  ============  ==========
-lane-synth-1        synthesis          1,243 um2     57.9%
-lane-place-1        placement          1,518 um2     61.7%
-lane-cts-2          clock tree         1,795 um2     65.6%
-lane-route-2        routed             1,747 um2     64.9%
+release-2           routed, 59.4 um    1,650 um2     63.5%
+build-13            placement          1,351 um2     54.2%
+build-13            routed             1,687 um2     58.6%
 ==================  =================  ============  ==========
 
-The routed lane of lane-route-2 has 11,756 cells, 1,434 of them hold buffers,
-and no SLVT cell. Clock tree and hold repair account for most of the growth
-(lane-cts-1).
+The own lane-utilization check holds the routed lane to 58% within one point.
+At placement the CI floorplan check wants 51% to 58%, which leaves room for the
+tree and hold buffers.
 
 The SRAM stands flush with the east edge in R0, 5 um above the south edge, so
 its pin edge faces the logic to its west. Its keep-out is 5 um on the west,

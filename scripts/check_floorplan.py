@@ -10,7 +10,10 @@ import odb
 
 # floorplan targets
 UTILIZATION_PCT = 58.0
-UTILIZATION_TOLERANCE_PCT = 2.0
+# The target holds for the final lane. The clock tree, hold buffers and repair after
+# placement took the lane from 54.2% to 58.6% in build-13, so placement must leave room
+# for them without leaving the outline far too large.
+PLACED_GROWTH_PCT = 7.0
 SRAM_MASTER = "fakeram7_256x256"
 SRAM_ORIENT = "R0"
 SRAM_KEEPOUT_UM = 5.0
@@ -72,20 +75,10 @@ def check_utilization(block, results):
                      for inst in block.getInsts() if inst.getMaster().isBlock())
     tap_area = cell_area(block, True) - cell_area(block, False)
     placed = 100.0 * (cell_area(block, True) + macro_area) / core_area
-    print(f"check_floorplan: utilization {placed:.1f}% as placed")
-
-    # The outline is sized from the synthesized cells, the taps and the macro.
-    synth_path = os.path.join(results, "1_synth.odb")
-    if not os.path.exists(synth_path):
-        fail("no synthesized database to size the outline from")
-        return
-    _, synth = read_block(synth_path)
-    sized = 100.0 * (cell_area(synth, False) + tap_area + macro_area) / core_area
-    print(f"check_floorplan: utilization {sized:.1f}% from synthesis "
-          f"(target {UTILIZATION_PCT:.0f}%)")
-    if abs(sized - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        fail(f"outline gives {sized:.1f}% utilization from synthesis, "
-             f"not {UTILIZATION_PCT:.0f}%")
+    print(f"check_floorplan: utilization {placed:.1f}% as placed (tap area {tap_area:.1f} um2)")
+    if not UTILIZATION_PCT - PLACED_GROWTH_PCT <= placed <= UTILIZATION_PCT:
+        fail(f"utilization {placed:.1f}% as placed, outside {UTILIZATION_PCT - PLACED_GROWTH_PCT:.0f}% "
+             f"to {UTILIZATION_PCT:.0f}% ahead of the tree and repair")
 
 
 def check_macro(block):

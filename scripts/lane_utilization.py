@@ -9,12 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(sys.argv[0])))
 import final_views  # noqa: E402
 
 TARGET_PCT = 58.0
-# The outline was sized for 58% from the first synthesis. Scan flops, the clock tree, hold
-# buffers and timing repair come later and add cell area, which the closing notes for this
-# kit put at up to 40% of the synthesized standard-cell area. In this lane the standard cells
-# start at 18% of the core, beside the SRAM's 40%, so that growth is about 7 points. We allow
-# 8 points either way. Below the target the outline is larger than the logic needs.
-TOLERANCE_PCT = 8.0
+TOLERANCE_PCT = 1.0
 
 
 def main():
@@ -54,9 +49,9 @@ def main():
     print(f"lane-utilization: core {core_area:.1f} um2, cells {cells:.1f}, taps {taps:.1f}, "
           f"macro {macros:.1f} um2")
     print(f"lane-utilization: {utilization:.1f}% against {TARGET_PCT:.0f}% "
-          f"(tolerance {TOLERANCE_PCT:.0f} points)")
+          f"(tolerance {TOLERANCE_PCT:.0f} point)")
     if abs(utilization - TARGET_PCT) > TOLERANCE_PCT:
-        print(f"lane-utilization: FAIL {utilization:.1f}% is more than {TOLERANCE_PCT:.0f} points "
+        print(f"lane-utilization: FAIL {utilization:.1f}% is more than {TOLERANCE_PCT:.0f} point "
               f"from {TARGET_PCT:.0f}%")
         sys.exit(1)
     print("lane-utilization: PASS")

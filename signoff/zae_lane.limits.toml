@@ -35,3 +35,9 @@ macro_mw.fakeram7_256x256 = 4.0
 [[goal]]
 figure = "bench_drain_rate_pct"
 min = 99.0
+
+# outline for 58% utilization of the final lane (cells, taps and SRAM over the core)
+[[goal]]
+figure = "die_area_um2"
+min = 7650.0
+max = 7950.0

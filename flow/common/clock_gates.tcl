@@ -11,7 +11,7 @@ set db [ord::get_db]
 # Groups were up to 16 flops within 30 um. At the top (top-route-12) 671 of 14,865 clock pins
 # then read over the 60 ps slew limit at TT, up to 98.4 ps on an ICGx4 with 18 loads, and
 # groups are now up to 12 flops within 24 um.
-set group_size 12
+set group_size [expr {[info exists ::env(ZAE_GATE_GROUP_SIZE)] ? $::env(ZAE_GATE_GROUP_SIZE) : 12}]
 set group_span [ord::microns_to_dbu 24.0]
 
 # Lane-4 sign-off read 66.3 ps of clock-pin slew at TT (limit 60) on six flops of a gate

@@ -39,12 +39,13 @@ export SKIP_REPORT_METRICS   = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # floorplan
-# The height holds the SRAM with its keep-outs. The width gives 58% utilization over the
-# core for the first synthesis (1,243 um2 of cells, 29 um2 of taps and the 2,793 um2 SRAM),
-# rounded up to an outline of 1,100 sites. The core stands one row and four sites inside
-# the outline, so that only the M6 straps reach the block's edge as supply pins.
-export DIE_AREA  = 0 0 59.4 120
-export CORE_AREA = 0.216 0.27 59.184 119.61
+# The height holds the SRAM with its keep-outs. The width gives 58% utilization of the
+# core for the lane as release-2 finished it (1,650 um2 of cells, 28.5 um2 of taps and the
+# 2,793 um2 SRAM), with taps grown in step with the core, rounded to 1,204 sites. The core
+# stands one row and four sites inside the outline, so that only the M6 straps reach the
+# block's edge as supply pins.
+export DIE_AREA  = 0 0 65.016 120
+export CORE_AREA = 0.216 0.27 64.8 119.61
 
 export FOOTPRINT_TCL      = $(ZAE_LANE_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X  = 5
@@ -68,6 +69,10 @@ export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_R
 # the builder makes trees below the two root buffers alone.
 export PRE_CTS_TCL         = $(ZAE_LANE_DIR)/pre_cts.tcl
 export ZAE_CLOCK_GATES_TCL = $(ZAE_COMMON)/clock_gates.tcl
+# Clock gate clones take six flops at most here, against twelve at the top. On the 65 um
+# lane's placement the clk_core tree then reached its latest flop 14 ps sooner at SS, and
+# clk_lane spread over 19 ps against 47 (tree estimates, runs/build_13.rst).
+export ZAE_GATE_GROUP_SIZE = 6
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
   -clk_nets {clk_core_root clk_lane_root}
