@@ -156,7 +156,7 @@ if {![info exists ::zae_clock]} {
   set south_y [expr {[um [[[$block findInst u_lane0] getBBox] yMax]] + 3.5}]
   set previous $trunk_root
   set i 0
-  foreach x {112 252 385 440} {
+  foreach x {112 252 385} {
     set buffer [clock_buffer clk_trunk_south$i $trunk_cell $x $south_y]
     [$buffer findITerm A] connect [[$previous findITerm Y] getNet]
     lappend trunk $buffer
@@ -462,6 +462,19 @@ if {![info exists ::zae_clock]} {
   lappend cfg_links $cfg_feed
   puts [format "zae_top: clk_cfg divider fed from %s, %.1f um" [$best getName] $best_distance]
 
+  # Every trunk buffer must drive a tap, a side buffer, the clk_cfg feed or the next trunk
+  # buffer. In release-2 the last south buffer was nearer to no tap than another node, and
+  # drove nothing.
+  set clock_loads [concat $trunk $side_buffers $cfg_feed [dict keys [dict get $::zae_clock taps]]]
+  foreach buffer $trunk {
+    set driven 0
+    foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$term isInputSignal] && [$term getInst] in $clock_loads} { incr driven }
+    }
+    if {!$driven} { error "zae_top: trunk buffer [$buffer getName] drives no tap or trunk buffer" }
+    puts "zae_top: trunk buffer [$buffer getName] drives $driven clock cells"
+  }
+
   # The clk_cfg taps join the tap equalization below, with their own clock, once the other
   # taps hang on the trunk.
   foreach {tap name members} $cfg_taps {
@@ -712,31 +725,16 @@ proc lane_insertion {} {
 }
 set ::zae_lane_insertion [lane_insertion]
 
-# Routed less estimated arrival of each tap (ps, SS)
-# The taps are padded on placement parasitics, and the routed tree differs by tap. These
-# are the differences in top-eco-1 (the flow of ab7faa0 on this placement): for a region,
-# the mean arrival over all its registers in flat timing on sign-off top-5's extraction, and
-# for a lane, the arrival at its clk_core pin with the lanes' slow view, each less this
-# script's last estimate in top-cts-14 with the pads of its last round (24.9 ps a pad). The
-# clk_cfg taps, which follow the others, keep their estimate. Each tap's estimate takes its
-# difference before the pads are counted.
-set ::zae_tap_offsets {
-  lane0 3.8 lane1 14.9 lane2 13.8 lane3 8.9 lane4 -10.7 lane5 -19.8 lane6 -26.2 lane7 -8.0
-  region0 -1.5 region1 -38.0 region2 -3.0 region3 -10.0 region4 8.1 region5 1.0
-  region6 3.2 region7 -0.4 region8 3.5 region9 -0.2 region10 -5.8 region11 -8.1
-}
-
 proc tap_arrival {tap} {
   set name [dict get $::zae_clock taps $tap]
-  set offset [expr {[dict exists $::zae_tap_offsets $name] ? [dict get $::zae_tap_offsets $name] : 0.0}]
   if {[string match lane* $name]} {
-    return [expr {[mean_arrival [list "u_$name/clk_core"]] + $::zae_lane_insertion + $offset}]
+    return [expr {[mean_arrival [list "u_$name/clk_core"]] + $::zae_lane_insertion}]
   }
   set pins [dict get $::zae_clock regions $name]
   set step [expr {max(1, [llength $pins] / 60)}]
   set sample {}
   for {set i 0} {$i < [llength $pins]} {incr i $step} { lappend sample [lindex $pins $i] }
-  return [expr {[mean_arrival $sample [expr {[string match cfg* $name] ? "clk_cfg" : "clk_core"}]] + $offset}]
+  return [mean_arrival $sample [expr {[string match cfg* $name] ? "clk_cfg" : "clk_core"}]]
 }
 
 set pad_delay 25.0

@@ -6,11 +6,10 @@
 #   clock    clock balance edits at the slow corner
 #   setup    slew and setup repair at the slow corner
 #   hold     hold repair at the fast corner, in the mode that ZAE_TOP_SDC gives
-#   route    a last setup repair, then every signal wire is taken off for the flow's own
-#            detailed route, which starts from the guides in the database
-#   slew     slew and capacitance repair on the extraction of the last route; only the nets
-#            of the cells that it adds or resizes lose their wires, and the flow's detailed
-#            route routes them again around the others
+#   route    flat hold chains and a last setup repair
+#   slew     slew and capacitance repair on the extraction of the last route
+#   After route and slew only the nets that the step changed lose their wires, and the
+#   flow's detailed route routes them again around the others.
 #   unwire   takes the wires off the nets of pins that the detailed route found no access
 #            point for, ahead of its next attempt
 # Each repair step reads ZAE_ECO_IN and writes ZAE_ECO_OUT in the eco flow variant. Only the
@@ -219,6 +218,20 @@ if {$step in {clock setup slew}} {
 foreach inst [$block getInsts] {
   set before([$inst getName]) [[$inst getMaster] getName]
 }
+# Pins of each signal net, so that the route steps can tell which nets a step changed
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] { lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]" }
+  foreach term [$net getBTerms] { lappend pins [$term getName] }
+  return [lsort $pins]
+}
+array set pins_before {}
+if {$step in {route slew}} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
 
 eco_report "before the step"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
@@ -288,13 +301,25 @@ eco_report "after the step"
 report_checks -path_delay max -group_path_count 30 -format end
 report_checks -path_delay min -group_path_count 30 -format end
 
-if {$step eq "route"} {
-  # The detailed router routes every net from its guides. Left in place, the old wires
-  # stood in the way of the new ones: 1.28 million violations a third into the first pass
-  # (ECO test on top-route-13). The guides stay, and the supplies keep their special wires.
+if {$step in {route slew}} {
+  # Only the nets whose pins the step changed, and the nets of new and resized cells, lose
+  # their wires. The flow's detailed route routes them again around every other wire, which
+  # it keeps. A route of every net from its guides took 42 minutes in release-2, and the
+  # slew step's route of its own nets 20.
   set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set changed [expr {![info exists pins_before([$net getName])] || $pins_before([$net getName]) ne [net_pins $net]}]
+    if {!$changed} {
+      foreach term [$net getITerms] {
+        set name [[$term getInst] getName]
+        if {![info exists before($name)] || $before($name) ne [[[$term getInst] getMaster] getName]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {!$changed} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -302,27 +327,9 @@ if {$step eq "route"} {
     }
   }
   puts "zae_top eco: wires taken off $cleared nets"
-}
-if {$step eq "slew"} {
-  # Only the nets of new and resized cells are routed again; every other wire stays.
-  set cleared 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]} continue
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-  }
-  puts "zae_top eco: wires taken off $cleared nets"
   # The stage routes again only when the step changed something.
-  set handle [open $::env(RESULTS_DIR)/slew_changes.txt w]
-  puts $handle [expr {$added + $resized}]
+  set handle [open $::env(RESULTS_DIR)/route_changes.txt w]
+  puts $handle [expr {$added + $resized + $cleared}]
   close $handle
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ZAE_ECO_OUT)

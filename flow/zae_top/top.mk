@@ -60,7 +60,7 @@ after_zae_top_grt = \
 # could be judged on those figures. The balance belongs to the tree stage.
 ZAE_ECO_CLOCK_EDITS :=
 ZAE_ECO_RESULTS = $(BUILD)/zae_top/results/asap7/zae_top/eco
-own_files_zae_top_route := $(CURDIR)/flow/zae_top/eco.tcl $(CURDIR)/flow/zae_top/hold_common.tcl $(CURDIR)/flow/zae_top/names.tcl $(zae_top_recipes) \
+own_files_zae_top_route := $(CURDIR)/scripts/eco_clock_balance.tcl $(CURDIR)/flow/zae_top/eco.tcl $(CURDIR)/flow/zae_top/hold_common.tcl $(CURDIR)/flow/zae_top/names.tcl $(zae_top_recipes) \
   $(CURDIR)/constraints/zae_top_shift.sdc $(CURDIR)/scripts/eco_flat_hold.tcl $(CURDIR)/scripts/sta_session.tcl \
   $(CURDIR)/scripts/eco_vt_swap.tcl
 # Flat timing of the whole hierarchy after the hold steps lists the top's register pins that
@@ -94,7 +94,7 @@ eco_session = $(call orfs,zae_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flo
 # and extracted database, where its smaller edits are timed on real wires.
 # One or two rounds.
 ZAE_ECO_ROUNDS := 2
-after_zae_top_route = $(eco_round)$(if $(filter 2,$(ZAE_ECO_ROUNDS)), && $(eco_round)) && $(eco_vt) && $(eco_slew) && $(eco_clock_swaps)
+after_zae_top_route = $(eco_round)$(if $(filter 2,$(ZAE_ECO_ROUNDS)), && $(eco_round)) && $(eco_vt) && $(eco_slew) && $(eco_clock_balance)
 eco_round = \
   rm -rf $(ZAE_ECO_RESULTS) && mkdir -p $(ZAE_ECO_RESULTS) $(ZAE_ECO_LOGS) && \
   cp $(call results,zae_top)/5_route.odb $(ZAE_ECO_RESULTS)/5_route_flow.odb && \
@@ -117,7 +117,8 @@ eco_round = \
     ZAE_SDC_NAME=5_route_flow.sdc HOLD_SLACK_MARGIN=$(ZAE_ECO_FLAT_MARGIN) \
     ZAE_ECO_FLAT_HOLD='$(foreach s,$(ZAE_ECO_FLAT_SESSIONS),$(ZAE_ECO_RESULTS)/flat_hold_$(s).txt)' \
     RUN_LOG_NAME_STEM=eco_4_setup && \
-  $(call orfs,zae_top) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+  $(eco_route) && \
+  $(call orfs,zae_top) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc && \
   cp $(ZAE_ECO_RESULTS)/5_route.odb $(call results,zae_top)/5_route.odb && \
   cp $(ZAE_ECO_RESULTS)/5_route.sdc $(call results,zae_top)/5_route.sdc
 
@@ -156,21 +157,22 @@ eco_vt = \
 # Slew repair after the last route (eco.tcl, step slew)
 # The threshold step leaves the routed wires as they are, so its extraction is that of the
 # database that goes to sign-off. Slew and capacitance repair on it, with this margin in
-# percent of each limit, adds or resizes cells; only their nets lose their wires, and the
-# flow's detailed route routes those again around the rest. With no change the stage keeps
-# the threshold step's database.
+# percent of each limit, adds or resizes cells, and only the nets that it changed are routed
+# again. With no change the stage keeps the threshold step's database.
 ZAE_ECO_SLEW_MARGIN := 10
+
+# ECO routes
 # The route can stop on a pin without an access point (DRT-1231) on a net that kept its
-# wires; that net then loses them too (eco.tcl, step unwire), up to ZAE_ECO_ROUTE_ATTEMPTS
+# wires. That net then loses them too (eco.tcl, step unwire), up to ZAE_ECO_ROUTE_ATTEMPTS
 # routes in all. Any other failure stops the stage.
 ZAE_ECO_ROUTE_ATTEMPTS := 4
-eco_slew_route = \
+eco_route = \
   for attempt in $$(seq 1 $(ZAE_ECO_ROUTE_ATTEMPTS)); do \
     if $(call orfs,zae_top) FLOW_VARIANT=eco do-5_2_route; then break; fi; \
     sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ZAE_ECO_LOGS)/5_2_route.log \
       > $(ZAE_ECO_RESULTS)/unwire.txt; \
     if [ ! -s $(ZAE_ECO_RESULTS)/unwire.txt ] || [ $$attempt = $(ZAE_ECO_ROUTE_ATTEMPTS) ]; then \
-      echo "zae_top route: detailed route after the slew step failed (attempt $$attempt)"; exit 1; fi; \
+      echo "zae_top route: ECO detailed route failed (attempt $$attempt)"; exit 1; fi; \
     cat $(ZAE_ECO_RESULTS)/unwire.txt >> $(ZAE_ECO_RESULTS)/unwire_all.txt; \
     $(eco_session) CORNERS=slow ZAE_ECO_STEP=unwire ZAE_ECO_IN=5_1_grt.odb ZAE_ECO_OUT=5_1_grt.odb \
       ZAE_SDC_NAME=5_1_grt.sdc ZAE_ECO_UNWIRE_FILE=$(ZAE_ECO_RESULTS)/unwire.txt RUN_LOG_NAME_STEM=eco_8_unwire_$$attempt; \
@@ -178,42 +180,41 @@ eco_slew_route = \
 eco_slew = \
   $(eco_session) CORNERS=slow ZAE_ECO_STEP=slew ZAE_ECO_IN=5_route.odb ZAE_ECO_OUT=5_1_grt.odb \
     ZAE_SDC_NAME=5_route_flow.sdc ZAE_ECO_SLEW_MARGIN=$(ZAE_ECO_SLEW_MARGIN) RUN_LOG_NAME_STEM=eco_7_slew && \
-  changes=$$(cat $(ZAE_ECO_RESULTS)/slew_changes.txt) && \
+  changes=$$(cat $(ZAE_ECO_RESULTS)/route_changes.txt) && \
   if [ "$$changes" -gt 0 ]; then \
-    $(eco_slew_route) && \
+    $(eco_route) && \
     $(call orfs,zae_top) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc && \
     cp $(ZAE_ECO_RESULTS)/5_route.odb $(call results,zae_top)/5_route.odb && \
     cp $(ZAE_ECO_RESULTS)/5_route.sdc $(call results,zae_top)/5_route.sdc; \
   else echo "zae_top route: the slew step changed nothing"; fi
 
-# Clock balance by threshold (eco.tcl, step vt)
-# Cells of the clock tree take the RVT master of the same footprint, so that the earliest
-# registers come later with no change to placement or wires. In flat timing of
-# top-route-18 at SS, clk_core spread over 103.4 ps (limit 100): from the two flops behind
-# the clock gate _95787__clone10, which hangs on a branch buffer of region 10's tree
-# (495.8 ps), and lane 1 (from 497.1 ps), to lane 7 (599.2 ps); the next earliest registers
-# are lane 3's, from 505.2 ps. In sta on top-route-18's final extraction, the gate as
-# ICGx1_ASAP7_75t_R took its flops to 504.1 ps, and lane 1's tap buffer as BUFx8_ASAP7_75t_R
-# took lane 1 to 504.8 ps at SS. Both of lane 1's clock pins sit behind the tap, so its
-# crossing skew stays.
-# Lane 1's last pad as RVT as well (top-route-20, 512.5 ps) moved the register that the
-# port budgets of clk_test reference in flat timing (sign-off's at_mean_arrival, at the
-# mean arrival) into lane 1, whose clock path shares less with the top's registers, and
-# flat hold in shift at FF fell from +9.6 ps to -19.1 ps at the completion port's inputs;
-# with the tap buffer alone it stays at +9.6 ps (flat timing on an edited netlist).
-# Each entry is instance, master now, master to take. The names come from top-route-18's
-# tree, and the flow does not build the same tree twice (runs/repeatability.rst): the clock
-# gates' clones are numbered by the placement of their flops. An entry whose cell is missing
-# or has another master is left out with a line in eco_9_clock_swaps.log, and flat timing
-# judges the result.
-ZAE_ECO_CLOCK_SWAPS := \
-  _95787__clone10:ICGx1_ASAP7_75t_L:ICGx1_ASAP7_75t_R \
-  clk_tap_lane1:BUFx8_ASAP7_75t_L:BUFx8_ASAP7_75t_R
-eco_clock_swaps = \
-  { $(foreach swap,$(ZAE_ECO_CLOCK_SWAPS),echo '$(subst :, ,$(swap))';) } > $(ZAE_ECO_RESULTS)/clock_swaps.txt && \
+# Clock balance by threshold (scripts/eco_clock_balance.tcl)
+# On the extraction of the database that goes to sign-off, flat timing of the whole
+# hierarchy at func SS finds the earliest clk_core registers, and the top-level clock cells
+# nearest the root above them take their RVT master, while every register below a cell stays
+# ZAE_CLOCK_BALANCE_GUARD ps under the latest. Placement and wires stay as routed. Sessions at
+# FF and in shift apply the list and report hold, and the log gives the skew before and after.
+ZAE_CLOCK_BALANCE_SKEW := 80
+ZAE_CLOCK_BALANCE_GUARD := 2
+eco_balance_session = ZAE_LEVEL=zae_top ZAE_MODE=$${s%_*} ZAE_CORNER=$${s\#*_} ZAE_SDC= \
+    ZAE_LANE_NETLIST=$(LANE_RESULTS)/6_final.v ZAE_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+    ZAE_TOP_NETLIST=$(ZAE_ECO_RESULTS)/5_route_slew.v ZAE_TOP_SPEF=$(ZAE_ECO_RESULTS)/eco.spef
+eco_clock_balance = \
   cp $(call results,zae_top)/5_route.odb $(ZAE_ECO_RESULTS)/5_route_slew.odb && \
+  $(eco_session) CORNERS=slow ZAE_ECO_STEP=extract ZAE_ECO_IN=5_route_slew.odb \
+    ZAE_NAMES_TCL=$(CURDIR)/flow/zae_top/names.tcl RUN_LOG_NAME_STEM=eco_9_extract && \
+  s=func_slow && $(eco_balance_session) ZAE_CLOCK_BALANCE_SKEW=$(ZAE_CLOCK_BALANCE_SKEW) \
+    ZAE_CLOCK_BALANCE_GUARD=$(ZAE_CLOCK_BALANCE_GUARD) ZAE_CLOCK_BALANCE_LIST=$(ZAE_ECO_RESULTS)/clock_balance.txt \
+    sta -no_splash -exit $(CURDIR)/scripts/eco_clock_balance.tcl > $(ZAE_ECO_LOGS)/eco_9_clock_balance.log 2>&1 && \
+  grep -q '^eco_clock_balance: .* cells swapped to RVT' $(ZAE_ECO_LOGS)/eco_9_clock_balance.log && \
+  pids= && for s in $(ZAE_ECO_VT_CHECKS); do \
+    $(eco_balance_session) ZAE_ECO_VT_APPLY=$(ZAE_ECO_RESULTS)/clock_balance.txt \
+      sta -no_splash -exit $(CURDIR)/scripts/eco_vt_swap.tcl > $(ZAE_ECO_LOGS)/eco_9_balance_check_$$s.log 2>&1 & \
+    pids="$$pids $$!"; done && \
+  for p in $$pids; do wait $$p; done && \
+  for s in $(ZAE_ECO_VT_CHECKS); do grep -q '^eco_vt_swap: applied' $(ZAE_ECO_LOGS)/eco_9_balance_check_$$s.log; done && \
   $(eco_session) CORNERS=slow ZAE_ECO_STEP=vt ZAE_ECO_IN=5_route_slew.odb ZAE_ECO_OUT=5_route_clock.odb \
-    ZAE_ECO_VT_LIST=$(ZAE_ECO_RESULTS)/clock_swaps.txt ZAE_ECO_VT_OPTIONAL=1 RUN_LOG_NAME_STEM=eco_9_clock_swaps && \
+    ZAE_ECO_VT_LIST=$(ZAE_ECO_RESULTS)/clock_balance.txt RUN_LOG_NAME_STEM=eco_9_clock_balance_apply && \
   cp $(ZAE_ECO_RESULTS)/5_route_clock.odb $(call results,zae_top)/5_route.odb
 
 # early lane views
