@@ -26,6 +26,27 @@ if {$level eq "zae_top"} {
 }
 link_design $level
 
+# parasitics
+# They are read ahead of the SDC, as sign-off reads them: the SDC's port delays count from
+# the register nearest the mean clock arrival, which it finds as it is read. Read after the
+# SDC, flat timing picked those registers on bare wires, and on release-2 read shift hold
+# at FF as +9.8 ps where it is -5.3 ps. The SDC's set_load holds only once the parasitics
+# are read again.
+proc read_parasitics {} {
+  global env level
+  if {$level eq "zae_top"} {
+    for {set k 0} {$k < 8} {incr k} {
+      read_spef -path u_lane$k $env(ZAE_LANE_SPEF)
+    }
+    if {$env(ZAE_TOP_SPEF) ne ""} {
+      read_spef $env(ZAE_TOP_SPEF)
+    }
+  } else {
+    read_spef $env(ZAE_LANE_SPEF)
+  }
+}
+read_parasitics
+
 # constraints
 # Sign-off's own sessions hold the scan controls by case analysis when SIGNOFF_MODE is set,
 # and the SDCs propagate clocks once the tree is built.
@@ -34,15 +55,4 @@ set env(SIGNOFF_MODE) $mode
 set sdc [expr {[info exists env(ZAE_SDC)] && $env(ZAE_SDC) ne "" ? $env(ZAE_SDC) : "constraints/${level}_${mode}.sdc"}]
 puts "session: $level $mode $corner, SDC $sdc"
 read_sdc $sdc
-
-# parasitics
-if {$level eq "zae_top"} {
-  for {set k 0} {$k < 8} {incr k} {
-    read_spef -path u_lane$k $env(ZAE_LANE_SPEF)
-  }
-  if {$env(ZAE_TOP_SPEF) ne ""} {
-    read_spef $env(ZAE_TOP_SPEF)
-  }
-} else {
-  read_spef $env(ZAE_LANE_SPEF)
-}
+read_parasitics
