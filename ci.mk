@@ -19,22 +19,37 @@ ci:
 # signoff: every level from this checkout to GDS, then the sign-off command and the own
 # checks. The lane comes first, since the top is built and judged on its views. The lane's
 # sign-off (3 cores, its log in build/signoff/zae_lane.log) runs beside the top's flow
-# (12 threads); the top's sign-off then takes 12 cores, and the own checks and the hand-off
-# views follow.
+# (12 threads). The top's sign-off then takes 11 cores, and the own checks and the hand-off
+# views run beside it, three at a time. The table of the top's Liberty view against flat
+# timing is a record and does not stop the chain. Each step's start and end go to
+# build/signoff/chain.log.
 SIGNOFF_LANE_CORES := 3
-SIGNOFF_TOP_CORES := 12
+SIGNOFF_TOP_CORES := 11
+OWN_CHECKS := scan-flush-lane scan-flush-top xcheck flat-timing slvt-share channel-widths \
+  lane-utilization clock-slew
+chain_mark = echo "$$(date -u +%FT%TZ) $(1)" >> build/signoff/chain.log
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory zae_lane-finish lane-views
 	mkdir -p build/signoff
+	$(call chain_mark,start $$(git rev-parse --short HEAD))
+	$(MAKE) --no-print-directory zae_lane-finish lane-views
+	$(call chain_mark,lane views written)
 	signoff run signoff/zae_lane.toml -j $(SIGNOFF_LANE_CORES) > build/signoff/zae_lane.log 2>&1 & lane=$$!; \
 	  top=0; $(MAKE) --no-print-directory -j1 zae_top-finish || top=$$?; \
+	  $(call chain_mark,top flow exit $$top); \
 	  lane_rc=0; wait $$lane || lane_rc=$$?; \
+	  $(call chain_mark,lane sign-off exit $$lane_rc); \
 	  tail -n 5 build/signoff/zae_lane.log; \
 	  echo "signoff: lane sign-off exit $$lane_rc, top flow exit $$top"; \
 	  [ $$lane_rc -eq 0 ] && [ $$top -eq 0 ]
-	signoff run signoff/zae_top.toml -j $(SIGNOFF_TOP_CORES)
-	$(MAKE) --no-print-directory scan-flush-lane scan-flush-top xcheck flat-timing slvt-share \
-	  channel-widths lane-utilization clock-slew
-	$(MAKE) --no-print-directory handoff
+	signoff run signoff/zae_top.toml -j $(SIGNOFF_TOP_CORES) > build/signoff/zae_top.log 2>&1 & top=$$!; \
+	  checks=0; $(MAKE) --no-print-directory -k -j 3 $(OWN_CHECKS) divider-phase handoff || checks=$$?; \
+	  $(MAKE) --no-print-directory -k crossing-report handoff-timing || checks=$$?; \
+	  $(MAKE) --no-print-directory liberty-ports || echo "signoff: the top's Liberty view misses port arcs (runs/top_liberty_ports.rst)"; \
+	  $(call chain_mark,own checks and hand-off exit $$checks); \
+	  top_rc=0; wait $$top || top_rc=$$?; \
+	  $(call chain_mark,top sign-off exit $$top_rc); \
+	  tail -n 5 build/signoff/zae_top.log; \
+	  echo "signoff: top sign-off exit $$top_rc, own checks and hand-off exit $$checks"; \
+	  [ $$top_rc -eq 0 ] && [ $$checks -eq 0 ]
