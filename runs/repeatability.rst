@@ -69,3 +69,19 @@ database (2_3) compared by the order of its instance and net names:
 So the order follows heap addresses, and switching off address randomization narrows the
 spread without removing it; what else moves the addresses (threads, the folder's path) was
 not checked. The flow is left as it was. The probe's scripts and databases were not kept.
+
+Cause
+-----
+
+The order in which the database keeps new instances and nets follows the heap addresses
+of the installed OpenROAD's objects, not anything the project's scripts choose: the same
+floorplan stage on the same inputs repeats byte for byte in one folder with address
+randomization off, and parts again with it on, in another folder, or beside other jobs.
+The project cannot pin that without changing the tools, which it does not do. What the
+project does instead:
+
+* Every figure in the README and the targets table comes from one release run, never from
+  a mix of builds.
+* No flow step names an instance that an earlier build made. The route stage's clock
+  balance picks its cells from the arrivals measured on the database in hand
+  (scripts/eco_clock_balance.tcl), where it used to name two cells of top-route-18's tree.
