@@ -830,7 +830,14 @@ lane drain                              99% of lane cycles with a sector and a r
 RTL freeze
 ----------
 
-The RTL is frozen as it stands in rtl/ since commit da93119, where it last changed (a third
-buffer in the matching delay). The testbench passes all 12 runs on it, and coverage of both
-levels runs in CI. From here on an RTL change needs a reason from a report, the review
-table or a failing test, given in its commit and in a run record under runs/.
+The RTL was frozen at commit da93119 (a third buffer in the matching delay). The testbench
+passes all 12 runs on it, and coverage of both levels runs in CI. From there on an RTL change
+needs a reason from a report, the review table or a failing test, given in its commit and in
+a run record under runs/.
+
+One change has been made since. The lane sequencer sends a sector whole once its first beat
+is on the channel, even when an abort drops its unit, and the abort clears the die's CRC
+failure flag. A bad CRC on that sector then set the flag again at its last beat, and the
+die's next unit, whose data was good, was answered with a CRC failure. The abort run's phase
+for this case failed on the frozen RTL (runs/build_13.rst). The sequencer now marks a
+sector whose unit is aborted while it is in transfer, and its CRC no longer sets the flag.

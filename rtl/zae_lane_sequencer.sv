@@ -219,6 +219,7 @@ module zae_lane_sequencer
   logic [ZONE_W-1:0]       current_zone;
   logic [UNIT_W-1:0]       current_unit;
   logic                    current_drop;
+  logic                    current_cancelled;
   logic [4:0]              current_beat;
   logic [4:0]              current_fetched;
 
@@ -566,8 +567,10 @@ module zae_lane_sequencer
         current_fetched <= '0;
       end
       current_beat <= '0;
+      current_cancelled <= 1'b0;
     end else begin
       current_drop <= current_drop_now || (abort_drop && current_beat == 5'd0 && !send_first && current_die == abort_head_die);
+      current_cancelled <= current_cancelled || (abort_drop && current_die == abort_head_die);
       current_fetched <= current_fetched_next;
       if (beat_step) begin
         current_beat <= current_beat + 5'd1;
@@ -635,7 +638,9 @@ module zae_lane_sequencer
       if (abort_drop && program_pending[abort_head_die]) begin
         program_done[abort_head_die] <= !program_done[abort_head_die];
       end
-      if (send_beat && !current_pad && current_beat == 5'd31 && !crc_match) begin
+      // A sector already on the channel when its unit is aborted is sent whole, and its
+      // CRC must not fail the die's next unit.
+      if (send_beat && !current_pad && !current_cancelled && current_beat == 5'd31 && !crc_match) begin
         crc_failed[current_die] <= 1'b1;
       end
       if (report_crc) begin

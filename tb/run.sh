@@ -5,6 +5,8 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 build=${TB_BUILD:-build/tb}
+folder=${TB_RTL:-rtl}
+jobs=${TB_JOBS:-4}
 kit=$FLOW_HOME/platforms/asap7/verilog
 mkdir -p "$build"
 
@@ -18,15 +20,17 @@ for ram in fakeram7_256x256 fakeram_256x64; do
   grep -q 'mem\[addr_in\] <= wd_in;' "$build/$ram.v"
 done
 
-rtl=(rtl/zae_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/zae_pkg.sv$'))
+rtl=("$folder/zae_pkg.sv" $(ls "$folder"/*.sv | grep -v '/zae_pkg.sv$'))
 cells=("$kit"/stdcell/asap7sc7p5t_*.v)
 bench=(tb/zae_tb_pkg.sv tb/zae_channel_model.sv tb/zae_axil_master.sv tb/zae_front_end.sv
        tb/zae_completion_checker.sv tb/zae_tb.sv)
+# The latency check is bound into the design, so it stays out of design.json's bench.
+checks=(tb/zae_latency_check.sv)
 
-verilator --binary --timing -j 4 --top-module zae_tb -Mdir "$build/obj" -o zae_tb \
+verilator --binary --timing -j "$jobs" --top-module zae_tb -Mdir "$build/obj" -o zae_tb \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
   "${rtl[@]}" "${cells[@]}" "$build/fakeram7_256x256.v" "$build/fakeram_256x64.v" "${bench[@]}" \
-  > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+  "${checks[@]}" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 runs=("+test=workload +seed=1" "+test=rollback +seed=2" "+test=abort +seed=3" "+test=pads +seed=4"
       "+test=resets +seed=5" "+test=protocol +seed=6" "+test=order +seed=7" "+test=depth +seed=8"

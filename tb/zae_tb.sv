@@ -1270,6 +1270,237 @@ module zae_tb;
     close_zones(20000);
     check_counters(0, 0);
     leak_probe(160);
+
+    phase("abort of a unit on die 0 while its sector with a bad CRC is on the channel, then a good unit there");
+    watchdog = cycle + 200000;
+    cycles(DIES_READY_CYCLES);
+    reg_write(REG_ENTRY_LIMIT, 64);
+    u_front.scheduler_on = 0;
+    begin
+      int request;
+      int good;
+      bit started;
+      bit answered;
+      bit leaked;
+
+      // After the core reset the allocator starts at die 0, and held units take every other
+      // die, so each later unit lands on die 0. It is on lane 0, the instance that the lane's
+      // sign-off mutates.
+      request = u_front.append(121, 8);
+      hold_other_dies(120);
+      wait_assigned(request, 5000);
+      u_front.drop_data(request);
+      good = u_front.append(123, 32);
+      u_front.hold(good);
+      abort_during_bad_sector(request, good, 0, 1, started, answered, leaked);
+      if (!answered)
+        fail("die 0 was not given its next unit before column 1 ended, so the abort missed the sector");
+      u_front.scheduler_on = 1;
+      u_front.release_data(good);
+      wait_settled(good, good, 20000);
+      expect_final(good, STS_OK, "unit on die 0 after an abort met its bad sector on the channel");
+      if (!passed_on_lone_die(good))
+        fail("the unit after the abort did not pass on die 0");
+    end
+
+    phase("the same abort at every lane cycle from column 1's first beat on, then a good unit on die 0");
+    u_front.scheduler_on = 0;
+    begin
+      int request;
+      int next;
+      int delay;
+      int rounds;
+      int answered_count;
+      int leaked_count;
+      int first_late;
+      bit started;
+      bit answered;
+      bit leaked;
+      bit again;
+      rounds = 0;
+      answered_count = 0;
+      leaked_count = 0;
+      first_late = -1;
+      again = 0;
+      delay = 0;
+      request = u_front.append(122, 8);
+      wait_assigned(request, 5000);
+      u_front.drop_data(request);
+
+      // Each step of 4 core cycles moves the abort by one lane cycle, so one cut meets the
+      // lane cycle of column 1's last beat, in which column 2 moves up behind it.
+      while (delay < 4 * ABORT_STEPS) begin
+        bit last;
+        last = delay == 4 * (ABORT_STEPS - 1);
+        if (last) begin
+          next = u_front.append(123, 32);
+          u_front.hold(next);
+        end else
+          next = u_front.append(121 + rounds % 2, 8);
+        abort_during_bad_sector(request, next, delay, 0, started, answered, leaked);
+        rounds++;
+        answered_count += answered;
+        leaked_count += leaked;
+        if (started && !answered && first_late < 0)
+          first_late = delay;
+        if (!last)
+          u_front.drop_data(next);
+        request = next;
+
+        // a round whose unit was dropped before column 1 runs once more at the same delay
+        if (started || again || last) begin
+          delay += 4;
+          again = 0;
+        end else
+          again = 1;
+      end
+      note($sformatf("%0d rounds, cut 0 to %0d cycles after column 1 started: die 0 free before column 1 ended in %0d (not from %0d cycles on), column 2 at the die in %0d",
+                     rounds, 4 * (ABORT_STEPS - 1), answered_count, first_late, leaked_count));
+      u_front.scheduler_on = 1;
+      u_front.release_data(request);
+      wait_settled(request, request, 20000);
+      expect_final(request, STS_OK, "unit on die 0 after the aborts");
+      if (!passed_on_lone_die(request))
+        fail("the unit after the aborts did not pass on die 0");
+    end
+  endtask
+
+  // Die 0 sits on channel 0 at position 0.
+  localparam int LONE_DIE = 0;
+  localparam int LONE_POSITION = 0;
+  localparam int ABORT_STEPS = 40;
+
+  // 31 held units, one on each die from die 1 on
+  task automatic hold_other_dies(input int zone);
+    int first;
+    first = u_front.next_request;
+    u_front.hold(u_front.append(zone, 256));
+    u_front.hold(u_front.append(zone, 256));
+    u_front.hold(u_front.append(zone, 256));
+    u_front.hold(u_front.append(zone, 224));
+    for (int r = first; r < first + 4; r++)
+      wait_assigned(r, 5000);
+  endtask
+
+  // one sector of a request by hand, whole or cut short
+  function automatic void push_request_sector(input int request, input int index, input bit bad_crc, input int beats);
+    sector_t sector;
+    int zone;
+    int offset;
+    int unsigned serial;
+    zone = u_front.request_zone[request];
+    offset = u_front.offset(request) + index;
+    serial = u_front.serial_of(request);
+    sector = make_sector(serial, index, zone, offset);
+    if (bad_crc) begin
+      sector[4064] = ~sector[4064];
+      crc_corrupt[content_tag(serial, index)] = 1;
+    end
+    sent_sector[lba_key(zone, offset)] = {serial, 8'(index)};
+    for (int b = 0; b < beats; b++)
+      u_front.push_beat(u_front.tag_of(request), index, sector[128*b +: 128]);
+  endfunction
+
+  function automatic bit lone_die_sending(input int zone, input int unit, input int column);
+    return u_channel0.beat_count != 0 && u_channel0.data_die == 2'(LONE_POSITION) && u_channel0.data_zone == 8'(zone) &&
+           u_channel0.data_unit == 15'(unit) && u_channel0.data_col == 5'(column);
+  endfunction
+
+  function automatic bit passed_on_lone_die(input int request);
+    longint unsigned key;
+    key = die_unit_key(LONE_DIE, u_front.request_zone[request], u_front.offset(request) / 32);
+    return flash_unit_state.exists(key) && flash_unit_state[key] == UNIT_PASSED;
+  endfunction
+
+  function automatic bit lone_die_holds(input int zone, input int unit);
+    return u_channel0.page_open[LONE_POSITION] && u_channel0.page_zone[LONE_POSITION] == zone &&
+           u_channel0.page_unit[LONE_POSITION] == unit;
+  endfunction
+
+  // a tag that is free and not on the command port
+  function automatic int spare_tag();
+    for (int t = 63; t >= 0; t--)
+      if (!u_front.tag_busy[t] && !(u_front.command_on_port && t == int'(ing_cmd_tag)))
+        return t;
+    return -1;
+  endfunction
+
+  // The unit gets columns 0 to 2, column 1 with a bad CRC, and half of column 3. A beat of a
+  // free tag cuts column 3 `delay` cycles after column 1 starts, which rolls the zone back
+  // and aborts the unit. The next request waits for die 0, so its assignment shows when
+  // the lane answered the abort.
+  task automatic abort_during_bad_sector(input int request, input int next, input int delay, input bit verbose,
+                                         output bit started, output bit answered, output bit leaked);
+    int zone;
+    int unit;
+    int tag;
+    longint unsigned start;
+    longint unsigned column_start;
+    longint unsigned cut_cycle;
+    longint unsigned column_end;
+    logic [31:0] columns;
+    logic [31:0] bad_columns;
+    zone = u_front.request_zone[request];
+    unit = u_front.offset(request) / 32;
+    u_check.allow_rollback(zone);
+    answered = 0;
+    leaked = 0;
+
+    // The model keeps a die's page while zone and unit stay the same, and a round whose
+    // sectors were all dropped would leave the page of the round before it.
+    u_channel0.page_open[LONE_POSITION] = 0;
+
+    for (int s = 0; s < 4; s++)
+      push_request_sector(request, s, s == 1, s == 3 ? 16 : 32);
+
+    // column 1 on the channel, then the cut
+    start = cycle;
+    while (!lone_die_sending(zone, unit, 1) && cycle < start + 600)
+      step();
+    started = lone_die_sending(zone, unit, 1);
+    if (!started)
+      fail($sformatf("column 1 of zone %0d unit %0d never reached channel 0, so die 0 dropped the unit (cut at +%0d)",
+                     zone, unit, delay));
+    column_start = cycle;
+    cycles(delay);
+    tag = spare_tag();
+    if (tag < 0)
+      fail("no free tag for the beat that cuts column 3");
+    u_front.push_beat(tag, 0, 128'hC07);
+    cut_cycle = cycle;
+
+    // the next unit's assignment and the end of column 1
+    start = cycle;
+    column_end = 0;
+    while ((!u_front.is_assigned(next) || (started && column_end == 0)) && cycle < start + 3000) begin
+      step();
+      if (column_end == 0 && lone_die_holds(zone, unit) && u_channel0.page_present[LONE_POSITION][1])
+        column_end = cycle;
+    end
+    if (!u_front.is_assigned(next))
+      fail($sformatf("the unit after zone %0d's abort was not assigned (cut at +%0d)", zone, delay));
+    answered = u_front.is_assigned(next) && column_end != 0 && u_front.request_assigned_cycle[next] < column_end;
+
+    // the rest of the append, which the engine discards
+    cycles(20);
+    for (int s = 4; s < 8; s++)
+      push_request_sector(request, s, 0, 32);
+    wait_settled(request, request, 5000);
+    expect_final(request, STS_WRITE_FAIL, $sformatf("append cut at +%0d from its bad sector", delay));
+
+    columns = lone_die_holds(zone, unit) ? u_channel0.page_present[LONE_POSITION] : '0;
+    bad_columns = lone_die_holds(zone, unit) ? u_channel0.page_bad[LONE_POSITION] : '0;
+    if (verbose)
+      note($sformatf("zone %0d unit %0d: column 1 (bad CRC) on channel 0 from cycle %0d, cut at cycle %0d, whole at die 0 at cycle %0d; next unit assigned to die 0 at cycle %0d; die 0 holds columns %08h, bad %08h",
+                     zone, unit, column_start, cut_cycle, column_end, u_front.request_assigned_cycle[next], columns,
+                     bad_columns));
+    if (started && (columns[1:0] != 2'b11 || !bad_columns[1]))
+      fail($sformatf("zone %0d unit %0d: die 0 holds columns %08h (bad %08h), expected columns 0 and 1 with 1 bad (cut at +%0d)",
+                     zone, unit, columns, bad_columns, delay));
+    leaked = columns[2];
+    if (leaked)
+      fail($sformatf("zone %0d unit %0d: column 2 reached die 0 after column 1 failed its CRC and the unit was aborted (cut at +%0d)",
+                     zone, unit, delay));
   endtask
 
   // R2: pads close partial units
