@@ -8,14 +8,23 @@
 #   hold     hold repair at the fast corner, in the mode that ZAE_TOP_SDC gives
 #   route    flat hold chains and a last setup repair
 #   slew     slew and capacitance repair on the extraction of the last route
-#   After route and slew only the nets that the step changed lose their wires, and the
-#   flow's detailed route routes them again around the others.
+#   After route only the nets that the round changed since the routed database lose their
+#   wires, after slew those that the step changed, and the flow's detailed route routes
+#   them again around the others.
 #   unwire   takes the wires off the nets of pins that the detailed route found no access
 #            point for, ahead of its next attempt
 # Each repair step reads ZAE_ECO_IN and writes ZAE_ECO_OUT in the eco flow variant. Only the
 # cells that a step adds or resizes move; every other cell is locked while they are legalized.
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ZAE_ECO_STEP)
+
+# Pins of a signal net, by which the route steps tell the nets that the round changed
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] { lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]" }
+  foreach term [$net getBTerms] { lappend pins [$term getName] }
+  return [lsort $pins]
+}
 
 if {$step eq "extract"} {
   load_design $::env(ZAE_ECO_IN) 5_route_flow.sdc
@@ -24,6 +33,15 @@ if {$step eq "extract"} {
   # and dropped them (868 STA-1652 warnings in the first ECO session).
   source $::env(ZAE_NAMES_TCL)
   orfs_write_db $::env(RESULTS_DIR)/$::env(ZAE_ECO_IN)
+  set handle [open $::env(RESULTS_DIR)/routed_pins.txt w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    puts $handle [concat N [list [$net getName]] [net_pins $net]]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    puts $handle [concat I [list [$inst getName] [[$inst getMaster] getName]] [$inst getLocation]]
+  }
+  close $handle
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/eco.spef
@@ -218,19 +236,32 @@ if {$step in {clock setup slew}} {
 foreach inst [$block getInsts] {
   set before([$inst getName]) [[$inst getMaster] getName]
 }
-# Pins of each signal net, so that the route steps can tell which nets a step changed
-proc net_pins {net} {
-  set pins {}
-  foreach term [$net getITerms] { lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]" }
-  foreach term [$net getBTerms] { lappend pins [$term getName] }
-  return [lsort $pins]
-}
+# The slew step compares with its own input, which is routed.
 array set pins_before {}
-if {$step in {route slew}} {
+array set place_before {}
+if {$step eq "slew"} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set pins_before([$net getName]) [net_pins $net]
   }
+  foreach inst [$block getInsts] { set place_before([$inst getName]) [$inst getLocation] }
+}
+# The route step compares with the round's routed database, as the extraction saw it.
+if {$step eq "route"} {
+  set handle [open $::env(RESULTS_DIR)/routed_pins.txt]
+  while {[gets $handle line] >= 0} {
+    set rest [lassign $line kind name]
+    if {$kind eq "N"} {
+      set pins_before($name) $rest
+    } elseif {$kind eq "I"} {
+      lassign $rest master x y
+      set before($name) $master
+      set place_before($name) [list $x $y]
+    } else {
+      error "zae_top eco: unparsed line in routed_pins.txt: $line"
+    }
+  }
+  close $handle
 }
 
 eco_report "before the step"
@@ -249,6 +280,39 @@ if {$step eq "clock"} {
     }
   }
 } elseif {$step eq "setup"} {
+  # Core reset synchronizer on its region's tap
+  # Its output stage sets every lane divider, and the dividers are clocked at the lane taps,
+  # ahead of the lanes' matching delay and trees. From a leaf of its region's tree it was
+  # clocked about 90 ps after the far dividers, and in build-13 the path to lane 7's divider
+  # missed setup by 109 ps at global route. The stage takes its clock from the tap above
+  # its leaf, found through the tree.
+  foreach inst [$block getInsts] {
+    if {![string match {u_clocking.u_core_reset_sync.reset*} [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    set tap ""
+    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {[string match {clk_tap_region*} [$cell getName]] && ![string match {*_pad*} [$cell getName]]} {
+        set tap $cell
+        break
+      }
+      set input [$cell findITerm A]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    if {$tap eq ""} {
+      puts "zae_top eco: [$inst getName] hangs on no region tap, left as it is"
+    } elseif {[$clock getNet] ne [[$tap findITerm Y] getNet]} {
+      puts "zae_top eco: [$inst getName] clock from [[$clock getNet] getName] to [[[$tap findITerm Y] getNet] getName]"
+      $clock disconnect
+      $clock connect [[$tap findITerm Y] getNet]
+    }
+  }
+  set_propagated_clock [all_clocks]
+
   set_max_fanout 32 [current_design]
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   repair_timing -setup -setup_margin $::env(ZAE_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
@@ -302,7 +366,7 @@ report_checks -path_delay max -group_path_count 30 -format end
 report_checks -path_delay min -group_path_count 30 -format end
 
 if {$step in {route slew}} {
-  # Only the nets whose pins the step changed, and the nets of new and resized cells, lose
+  # Only the nets whose pins changed, and the nets of new, resized and moved cells, lose
   # their wires. The flow's detailed route routes them again around every other wire, which
   # it keeps. A route of every net from its guides took 42 minutes in release-2, and the
   # slew step's route of its own nets 20.
@@ -312,8 +376,10 @@ if {$step in {route slew}} {
     set changed [expr {![info exists pins_before([$net getName])] || $pins_before([$net getName]) ne [net_pins $net]}]
     if {!$changed} {
       foreach term [$net getITerms] {
-        set name [[$term getInst] getName]
-        if {![info exists before($name)] || $before($name) ne [[[$term getInst] getMaster] getName]} {
+        set inst [$term getInst]
+        set name [$inst getName]
+        if {![info exists before($name)] || $before($name) ne [[$inst getMaster] getName] ||
+            ![info exists place_before($name)] || $place_before($name) ne [$inst getLocation]} {
           set changed 1
           break
         }
