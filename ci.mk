@@ -21,8 +21,9 @@ ci:
 # sign-off (3 cores, its log in build/signoff/zae_lane.log) runs beside the top's flow
 # (12 threads). The top's sign-off then takes 11 cores, and the own checks and the hand-off
 # views run beside it, three at a time. The table of the top's Liberty view against flat
-# timing is a record and does not stop the chain. Each step's start and end go to
-# build/signoff/chain.log.
+# timing is a record and does not stop the chain. Both sign-off runs write their figures
+# to runs/signoff.csv (--record), which the release commits. Each step's start and end go
+# to build/signoff/chain.log.
 SIGNOFF_LANE_CORES := 3
 SIGNOFF_TOP_CORES := 11
 OWN_CHECKS := scan-flush-lane scan-flush-top xcheck flat-timing slvt-share channel-widths \
@@ -35,7 +36,7 @@ signoff:
 	$(call chain_mark,start $$(git rev-parse --short HEAD))
 	$(MAKE) --no-print-directory zae_lane-finish lane-views
 	$(call chain_mark,lane views written)
-	signoff run signoff/zae_lane.toml -j $(SIGNOFF_LANE_CORES) > build/signoff/zae_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/zae_lane.toml -j $(SIGNOFF_LANE_CORES) --record > build/signoff/zae_lane.log 2>&1 & lane=$$!; \
 	  top=0; $(MAKE) --no-print-directory -j1 zae_top-finish || top=$$?; \
 	  $(call chain_mark,top flow exit $$top); \
 	  lane_rc=0; wait $$lane || lane_rc=$$?; \
@@ -43,7 +44,7 @@ signoff:
 	  tail -n 5 build/signoff/zae_lane.log; \
 	  echo "signoff: lane sign-off exit $$lane_rc, top flow exit $$top"; \
 	  [ $$lane_rc -eq 0 ] && [ $$top -eq 0 ]
-	signoff run signoff/zae_top.toml -j $(SIGNOFF_TOP_CORES) > build/signoff/zae_top.log 2>&1 & top=$$!; \
+	signoff run signoff/zae_top.toml -j $(SIGNOFF_TOP_CORES) --record > build/signoff/zae_top.log 2>&1 & top=$$!; \
 	  checks=0; $(MAKE) --no-print-directory -k -j 3 $(OWN_CHECKS) divider-phase handoff || checks=$$?; \
 	  $(MAKE) --no-print-directory -k crossing-report handoff-timing || checks=$$?; \
 	  $(MAKE) --no-print-directory liberty-ports || echo "signoff: the top's Liberty view misses port arcs (runs/top_liberty_ports.rst)"; \

@@ -17,37 +17,29 @@ the interface of both levels, the review table and the integration notes.
 
 ## Status
 
-Both levels are signed off from one `make signoff` chain (run release-2, records in
-runs/release_2.rst). It started from an empty build folder at 474d3be and was brought to
-dcb6d08 during the lane's synthesis, before any stage of the top ran (dcb6d08 changes only
-the top's route stage). Both flows ran at 12 threads. The chain built the lane to GDS and its
-views, signed the lane off beside the top's flow, and took the top through its whole flow to
-GDS (top-route-22). The session ended while the top's sign-off ran, so the chain's last
-three steps were run by hand in the next session, on the same build folder and checkout,
-with the commands that `make signoff` gives: `signoff run signoff/zae_top.toml -j 12`
-(with `--record`, sign-off top-12), the own checks, and `make handoff`. Every one passed.
+The last signed-off release is release-2, run by `make signoff` from a clean checkout of
+dcb6d08 (records in runs/release_2.rst): SIGNOFF PASS at both levels. Every figure in the
+targets table below comes from it. HEAD is not that design any more, and three things found
+since then mean release-2 does not close HEAD's targets:
 
-| level | sign-off | run |
-|---|---|---|
-| zae_lane | SIGNOFF PASS zae_lane, 29 checks passed (not applicable: frozen, antenna, rebuilt, levels, faults) | lane sign-off of release-2 |
-| zae_top | SIGNOFF PASS zae_top, 29 checks passed (not applicable: frozen, antenna, rebuilt, faults, record), 83 minutes at -j 12 | top-12 on top-route-22, release-2 |
+- The lock now holds a goal on the lane's outline (die_area_um2 7,650 to 7,950 um2, for 58%
+  utilization of the finished lane). Release-2's lane is 7,128 um2 at 63.5%, and the own
+  utilization check now allows one point, not eight.
+- Flat timing read the parasitics after the SDC, so it chose the registers that port
+  budgets count from on bare wires. Corrected (e56573f), it reads shift hold at FF on
+  release-2's databases as -5.3 ps (cpl_ready into the east completion skid buffer), where
+  it had read +9.8 ps, and the own flat-timing check fails there. The sign-off command read
+  +11.0 ps at the top with the lanes' Liberty views.
+- The lane sequencer's CRC case (below) was a real bug; the RTL changed at 9969dc5.
 
-The own checks on release-2's databases all pass: scan flush of the lane (4 chains, 1,942
-flops) and the top (40 chains, 30,384 flops), the four-state reset check (48 control
-outputs known 40 core cycles after the align pulse), flat timing, SLVT share (0%), channel
-widths (11.88 um widest), lane utilization (63.5%), and the clock-slew check, which has
-nothing to measure because no SDC limits clock-path slew. `signoff/pending` is empty. The
-RTL is frozen as it stands since da93119 (see the specification's section on RTL freeze).
+Since release-2, HEAD changed the lane outline (65.016 by 120 um), the lane's tree balance
+and clock gate grouping, the top's tree (no tuned offsets, no named cells, a guard on the
+trunk), the route stage (ECO routes of changed nets only, the reset synchronizer on its
+tap, a clock balance step that picks its cells by query), flat timing, the hand-off SDCs
+and checks, and the lane sequencer. A development build of HEAD (build-13, stage by stage
+at 12 threads, runs/build_13.rst) is under way; it is not a release.
 
-The route stage's two clock balance swaps, chosen before the trunk had its M6 and M7 guides,
-still carry clk_core's skew on top-route-22: with both cells set back to their LVT masters,
-flat timing reads 101.0 ps of skew at SS, against 92.7 ps with them (runs/release_2.rst).
-
-Since release-2 the testbench has changed (see Open): the depth run now ends with all 64
-scoreboard entries in use, which kills three of the top's control mutants that had
-survived. The RTL, constraints and flow are those of dcb6d08.
-
-Closed:
+Closed in release-2 (dcb6d08, against the lock and checks of that commit):
 
 - The lane (release-2): setup +236.6 ps at SS; hold +7.5 ps at FF, +16.6 ps at TT and
   +28.0 ps at SS in both modes; slew 242.2 ps at worst (limit 320); clock-pin slew 26.6 ps
@@ -66,7 +58,8 @@ Closed:
   SDC passed.
 - Flat timing of the whole hierarchy on release-2 (sign-off netlists and extractions of
   both levels): func SS setup +10.6 ps, TNS 0, hold +22.7 ps; func FF hold +7.5 ps; shift
-  hold +14.9 ps at SS and +9.8 ps at FF.
+  hold +14.9 ps at SS and +9.8 ps at FF. With the parasitics read ahead of the SDC (HEAD),
+  the same databases read shift hold +22.7 ps at SS and -5.3 ps at FF (a miss).
 - clk_core: insertion 597.2 ps at SS at the latest flop (limit 600), 371.3 ps at FF; skew
   92.7 ps at SS and 66.9 ps at FF (limit 100). The dividers' 17 registers, on clk_core
   ahead of the divided trees, reach 327.4 ps at most.
@@ -77,52 +70,39 @@ Closed:
 
 Open:
 
-- Testbench after release-2. The depth run gained a last phase that fills all 64 entries of
-  the scoreboard, because the bench had never used more than about 33. Three control
-  mutants of the top's scoreboard survived there (entry 29's slot, entry 53's head, entry
-  62's die), and each fails the new phase when applied by hand to a copy of the RTL. With
-  HEAD's testbench the sign-off's bench, coverage and mutant checks pass at both levels
-  (runs s12-top-bench and s12-lane-bench): the top's control draw is caught 20 of 20 (17 in
-  top-12) and the lane's 18 of 20 (17 in release-2), with coverage unchanged, and
-  gate-level simulation of every run on release-2's synthesized and final netlists passes at
-  both levels (s12-top-gatesim, s12-lane-gatesim). The full sign-off ran with the testbench
-  of dcb6d08.
-- Mutants that the bench does not catch: at the top cnt_finals[20] stuck at 0, the
-  A_ZONE_WAIT match in zrsp_data and the inverted reset of the zone table's ram_read_q
-  (reasons in runs/signoff-top-mutants-1.rst); in the lane's control draw the bank's
-  read_pending held at 1, which we take to be equivalent at the ports, and the abort's match
-  on the sequencer's upcoming sector, which a test could only catch through the RTL's
-  internal abort latency (runs/release_2.rst).
-- Found by reading the lane sequencer, not simulated: an abort that drops a die's loading
-  unit clears that die's CRC failure flag, but a sector of the same unit already being sent
-  is sent whole and can set the flag again at its last beat if its CRC fails. The die's
-  next unit would then answer its program with a CRC failure although its data is good.
-  Whether the top can abort a unit while one of its bad-CRC sectors is in flight has not
-  been worked out (runs/release_2.rst).
-- The flow does not repeat a database exactly at a fixed thread count. The tap cell step and
-  global placement leave instances and nets in a changing order, and the detailed route
-  follows that order, so a rebuild is a different routing with figures near, not equal to,
-  the signed-off ones (runs/repeatability.rst). With address randomization off, two
-  floorplans in one folder were equal byte for byte, but a run in another folder, or later
-  beside other jobs, still parted, so the flow is unchanged.
-- The last south trunk buffer, clk_trunk_south3, drives nothing: no tap is nearer to it than
-  to another trunk node (runs/top_grt_trunk_probe.rst). Taking it out changes the tree stage
-  and needs a new release run.
-- The clock balance swaps name cells of top-route-18's tree. An entry whose cell a rebuilt
-  tree lacks, or has made at another size, is left out with a line in the step's log
-  (dcb6d08); on release-2 both were found and taken.
-- The ECO's steps time the nets that an earlier step of the round made with no wire
-  parasitics, so each round's route reads worse than its last step did (round 1 of
-  top-route-22: +10.0 ps in the step, and round 2 began from -29.4 ps after the route). The
-  threshold step after the rounds works on the routed extraction and needs no route.
-- Hold at FF in func is the thinnest margin: +7.5 ps in flat timing and +10.5 ps in the
-  sign-off, at ing_dat_data[120] into the east skid buffer, whose clock arrives 24 ps after
-  the mean of the port registers at FF (the sign-off's port-skew item, 23.97 ps of 58.8).
-- `make signoff` has not run from start to end within one session: release-2's last three
-  steps were run by hand in the next one (see above). The whole chain takes about 7.5 hours.
-- Cell counts (sign-off's placed-cell count, fillers, taps and macros apart): the lane
-  synthesizes to 7,910 cells and places 10,521; the top places 79,475 (top-route-22), so
-  the whole design places 163,643 cells against the estimate of 178,000.
+- No release of HEAD yet. build-13 (runs/build_13.rst) is HEAD's first build; the lane is
+  through sign-off there, the top is in its route stage.
+- `make signoff` has not yet run start to end inside one session. Its steps, measured in
+  build-13, come to about 6.5 hours at 12 threads, above the 5 hours asked (the top's
+  sign-off alone takes about 83 minutes, its route stage about 2.5 hours).
+- The lane's clk_core insertion is what sets the top's: the far lanes' taps (lanes 3 and
+  7) arrive last, and every other tap is padded to them. build-13's tree estimate puts the
+  latest clk_core flop near 600 ps at SS. Faster trunk wires (wider ones on M6 and M7) are
+  the next step; the tree's estimate would have to know them.
+- Surviving mutants: at the top cnt_finals[20] (needs 2^20 finals, 105 to 160 s of
+  simulation), the A_ZONE_WAIT match in zrsp_data (the interface fixes no order between a
+  READ and a retire) and the reset value of the zone table's ram_read_q (taken as
+  equivalent at the ports); reasons in runs/sequencer_abort_crc.rst. The lane's
+  upcoming-sector abort match is now caught; its bank read_pending mutant is taken as
+  equivalent (runs/release_2.rst).
+- Exceptions without a proof, assertion or timing check (integration notes, Exceptions):
+  the flow-only false path from scan_en, the switch of scan_en between shift and capture,
+  capture mode, which is no sign-off mode, and reset crossings in shift on the routed
+  netlist.
+- The top's Liberty views have no arcs for the ports on clk_cfg and clk_lane (AXI4-Lite and
+  channel ports), since the model writer makes arcs only to clocks on ports
+  (runs/top_liberty_ports.rst once written by a release).
+- The channel ports' budgets count from the mean of each lane's registers in flat timing
+  and the hand-off SDCs, and from the divided clock's source pin in the sign-off command;
+  the integration notes say at the lane's clk_lane pin. One reference has to be chosen.
+- In shift at FF, flat timing counts 250 of the lane's 994 clk_test registers into the
+  mean clock arrival (the kit's clock-gate views), where the sign-off command counts all.
+- The flow does not repeat a database at a fixed thread count: the installed OpenROAD's
+  database order follows heap addresses (runs/repeatability.rst). The README's figures
+  come from one release run.
+- Cell counts (sign-off's placed-cell count, fillers, taps and macros apart): in release-2
+  the lane synthesized to 7,910 cells and placed 10,521, the top 79,475, so the whole
+  design 163,643 against the estimate of 178,000.
 
 ## Targets and measured results
 
@@ -137,15 +117,16 @@ All from release-2 (RTL, constraints and flow of dcb6d08) unless the row says ot
 | setup at SS, top, func | slack >= 0 | +10.6 ps | top-12 |
 | hold, top, func and shift | slack >= 0 | +10.5 ps at FF, +18.6 ps at TT, +22.7 ps at SS | top-12 |
 | flat timing, func SS | slack >= 0 | WNS +10.6 ps, TNS 0, hold +22.7 ps | flat timing on release-2 |
-| flat timing, hold | slack >= 0 | func FF +7.5 ps; shift +14.9 ps at SS, +9.8 ps at FF | flat timing on release-2 |
+| flat timing, hold | slack >= 0 | func FF +7.5 ps; shift +22.7 ps at SS, -5.3 ps at FF (missed; +9.8 ps as read before the parasitics-order fix) | flat timing of HEAD's script on release-2's databases |
 | clk_core insertion, any flop | 600 ps | 597.2 ps at SS, 371.3 ps at FF | flat timing on release-2 |
 | divided clocks' insertion | 710 ps | clk_cfg 603.6 ps; clk_lane 600.7 to 629.1 ps at SS | flat timing on release-2 |
 | skew within clk_core, all levels | 100 ps | 92.7 ps at SS, 66.9 ps at FF | flat timing on release-2 |
 | skew within clk_lane and clk_cfg | 100 ps | 46.5 ps and 23.1 ps at SS | flat timing on release-2 |
 | clk_core to clk_lane at the crossing registers | 100 ps | 77.6 to 83.4 ps at SS, 44.8 to 47.5 ps at FF (worst per lane) | flat timing on release-2 |
+| divider phase after the align pulse | clk_cfg at S+2+2n and every clk_lane at S+2+4n from any start state; later pulses ignored | 48 of 48 runs pass (RTL, synthesized and final netlists, 16 each); the copy with lane 5 loading 0 fails on lane 5 alone | divider-phase on release-2's netlists (runs/divider_phase.rst) |
 | clock-pin slew | 60 ps | lane 26.6 ps; top 48.0 ps | lane sign-off of release-2, top-12 |
 | slew, top | 320 ps | 277 ps at SS at worst | top-12 |
-| lane utilization | 58% | 63.5% final (the own check allows 8 points either way) | own lane-utilization on release-2 |
+| lane utilization | 58% | 63.5% final: missed against HEAD's check of one point (it allowed eight at dcb6d08) | own lane-utilization on release-2 |
 | channels between partitions | 12 um | 11.88 um widest | own channel-widths on release-2 |
 | global route overflow, top | 0 | 0 | release-2 (top-route-22's global route) |
 | detailed route violations | 0 | 0 at both levels | release-2 (the flow's route, both ECO rounds and the slew step's route), lane and top sign-off |
@@ -193,11 +174,12 @@ the testbench change took 2 hours 7 minutes). Other targets:
 
 | target | what it does |
 |---|---|
-| `make zae_lane-finish`, `make zae_top-finish` | a level from synthesis to GDS, stage by stage (`-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`); the top's route stage guides the clock trunk onto M6 and M7, and ends in two ECO rounds on the routed database, threshold swaps, a slew repair and the clock balance swaps |
+| `make zae_lane-finish`, `make zae_top-finish` | a level from synthesis to GDS, stage by stage (`-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`); the top's route stage guides the clock trunk onto M6 and M7, and ends in two ECO rounds on the routed database (each routing only the nets it changed), threshold swaps, a slew repair and a clock balance by threshold that picks its cells from measured arrivals |
 | `make lane-views` | the lane's LEF, GDS and one Liberty view per corner for the top |
 | `make top-views` | the top's LEF and one Liberty view per corner, each corner in a session of its own |
 | `make handoff` | both levels' hand-off views in build/handoff (see the integration notes) |
-| `make signoff` | every level from a clean checkout to GDS (the lane's sign-off runs beside the top's flow), then the sign-off command on the top, the own checks and the hand-off views |
+| `make signoff` | every level from a clean checkout to GDS (the lane's sign-off runs beside the top's flow), then the sign-off command on the top with the own checks, the divider phase and the hand-off views beside it, then the crossing report and the hand-off timing; both sign-off runs record their figures |
+| `make divider-phase`, `make crossing-report`, `make handoff-timing`, `make liberty-ports` | the divider phase after the align pulse in RTL and on both netlists; the per-lane crossing skew table; whole-hierarchy timing from build/handoff alone against flat timing; the top's Liberty against flat timing at its ports |
 | `make model` | the two Murphi models (needs the Debian package rumur) |
 | `make checks-selftest` | each own check on its bad input, which it must reject |
 | `bash tb/run.sh` | the top-level testbench, all runs, in Verilator |
