@@ -651,9 +651,12 @@ within about 520 um of the root, and the trunk pads the nearer taps so that all
 taps arrive together. Arriving together means that each tap's registers centre
 on the same mean arrival: a region counts at the mean over its registers, and a
 lane at its ``clk_core`` pin plus the mean of its slow view's least and greatest
-insertion. Each tap's estimate on placement parasitics also takes the
-difference between its routed and estimated arrival in the last routed run of
-the same placement (top-eco-1: -38.0 to +14.9 ps by tap).
+insertion. The estimate is on placement parasitics alone. Earlier builds added
+each tap's routed-less-estimated difference from one routed run, but those
+figures belonged to that run's placement, and a rebuild places the regions
+elsewhere. The south branch ends at the buffer nearest lane 3's tap, and the
+tree stage stops on any trunk buffer that drives no tap, side buffer or trunk
+buffer.
 
 The trunk's buffers are BUFx24 about every 130 um. Every clock net that drives
 no register pin (trunk, taps, pads and the inner levels of the region trees) is
@@ -709,16 +712,30 @@ leaf buffer at their centre. In top-route-15 one gate hung on a leaf about
 the tree is built, a gate more than 40 um from its leaf is therefore moved onto
 the nearest leaf of the same tree that drives fewer than 20 sinks.
 
-The route stage ends with a clock balance that changes no wire: cells of the
-clock tree take the RVT master of the same footprint where flat timing of the
-routed database shows the earliest registers of the spread. In top-route-21 the
-region 10 gate that hangs on a branch buffer (two flops at 495.8 ps) and lane
-1's tap buffer (lane 1 from 497.1 ps) took RVT, and clk_core's spread at SS fell
-from 103.4 ps to 95.1 ps. A third swap, lane 1's last pad, was left out: it
-moved the register that the port budgets of clk_test take as their reference in
-flat timing into lane 1, and flat hold in shift at FF fell to -19.1 ps. With the
-trunk on its M6 and M7 guides (release-2) the same two swaps still take
-clk_core's spread at SS from 101.0 ps to 92.7 ps.
+The route stage ends with a clock balance that changes no wire. On the
+extraction of the database that goes to sign-off, flat timing at func SS finds
+the clk_core registers earlier than the latest less 80 ps, and the top-level
+clock cells nearest the root above them take the RVT master of the same
+footprint, as long as no register below a cell comes within 2 ps of the latest
+and setup and hold at SS stay positive. The cells are found from the measured
+arrivals, never named in advance. An earlier form named two cells of
+top-route-18's tree, which took clk_core's spread at SS from 101.0 to 92.7 ps
+on release-2. On release-2's final database the query took it from 92.8 to
+82.7 ps in 12 swaps and stopped at lane 3, whose own spread then set the skew.
+Sessions at FF and in shift apply the list and report hold.
+
+Inside the lane the builder makes one tree for the clock gates and one for the
+free registers below each root buffer, and leaves them apart. The lane's
+post-tree hook pads the free tree to the middle of the gated flops' spread, and
+the lane's gate clones drive six flops at most, so that the gates' own delays
+differ less. The lane's slow view then spans 133.5 to 175.7 ps of clk_core
+insertion (build-13), against 112.6 to 182.0 ps in release-2.
+
+The core reset synchronizer's output stage sets every lane divider, and the
+dividers are clocked at the lane taps, ahead of the lanes' matching delay and
+trees, a few hundred picoseconds before a region's leaf. The ECO's setup step
+therefore hangs that stage on its region's tap (build-13: the path to lane 7's
+divider was 100 ps short at global route).
 
 Neither level's own sign-off sees a register inside a lane from the top. A flat
 timing script (``make flat-timing``) therefore reads both levels' netlists and
