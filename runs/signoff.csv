@@ -6,18 +6,18 @@ zae_lane,bench_drain_rate_pct,100
 zae_lane,bench_ingest_rate_pct,100
 zae_lane,bench_offset_order_ingest_pct,27.92
 zae_lane,bench_single_unit_lane_pct,98.47
-zae_lane,cell_area_um2,1649.87
-zae_lane,core_area_um2,7037.24
-zae_lane,die_area_um2,7128
+zae_lane,cell_area_um2,1687.12
+zae_lane,core_area_um2,7707.45
+zae_lane,die_area_um2,7801.92
 zae_lane,excepted_endpoints,0
 zae_lane,exceptions,2
-zae_lane,hold_slack_ns,0.00708
+zae_lane,hold_slack_ns,0.007534
 zae_lane,period_ns,1.176
-zae_lane,power_mw,8.01721
-zae_lane,setup_slack_ns,0.235718
-zae_lane,synth_cells,7910
-zae_lane,timed_endpoints,9004
-zae_lane,wire_length_um,69620.6
+zae_lane,power_mw,8.18274
+zae_lane,setup_slack_ns,0.220961
+zae_lane,synth_cells,7716
+zae_lane,timed_endpoints,9236
+zae_lane,wire_length_um,73722.8
 zae_top,bench_cycles,48546
 zae_top,bench_depth32_next_unit_wait_cycles,8217
 zae_top,bench_depth64_next_unit_wait_cycles,8
