@@ -8,7 +8,7 @@ zone's write pointer moves only across contiguous programmed units. It is built 
 850 MHz as one lane partition (`zae_lane`, placed eight times) and a top level (`zae_top`)
 on an L-shaped outline around the DRAM PHY.
 
-![Lane layout](runs/zae_lane_finish.png)
+![Lane layout (build-13, 65.016 by 120 um)](runs/zae_lane_finish.png)
 
 ![Top level, routed (top-route-22)](runs/zae_top_route_22.png)
 
