@@ -201,6 +201,11 @@ top-views: $(BUILD)/zae_top/stamps/finish.done
 	done
 
 handoff: top-views
+	$(MAKE) --no-print-directory handoff-gather
+
+# The gathering alone, on views that top-views has written
+.PHONY: handoff-gather
+handoff-gather:
 	python3 scripts/handoff.py --out $(BUILD)/handoff
 
 # checks

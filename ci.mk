@@ -19,15 +19,16 @@ ci:
 # signoff: every level from this checkout to GDS, then the sign-off command and the own
 # checks. The lane comes first, since the top is built and judged on its views. The lane's
 # sign-off (3 cores, its log in build/signoff/zae_lane.log) runs beside the top's flow
-# (12 threads). The top's sign-off then takes 11 cores, and the own checks and the hand-off
-# views run beside it, three at a time. The table of the top's Liberty view against flat
-# timing is a record and does not stop the chain. Both sign-off runs write their figures
-# to runs/signoff.csv (--record), which the release commits. Each step's start and end go
-# to build/signoff/chain.log.
+# (12 threads). The top's sign-off then takes 11 cores. The checks that read only the flow's
+# results run beside it, three at a time; those that read the sign-off's netlists and
+# extractions follow it. The table of the top's Liberty view against flat timing is a
+# record and does not stop the chain. Both sign-off runs write their figures to
+# runs/signoff.csv (--record), which the release commits. Each step's start and end go to
+# build/signoff/chain.log.
 SIGNOFF_LANE_CORES := 3
 SIGNOFF_TOP_CORES := 11
-OWN_CHECKS := scan-flush-lane scan-flush-top xcheck flat-timing slvt-share channel-widths \
-  lane-utilization clock-slew
+CHECKS_BESIDE := xcheck divider-phase lane-utilization channel-widths scan-flush-lane top-views
+CHECKS_AFTER := scan-flush-top flat-timing slvt-share clock-slew handoff-gather
 chain_mark = echo "$$(date -u +%FT%TZ) $(1)" >> build/signoff/chain.log
 
 .PHONY: signoff
@@ -45,12 +46,14 @@ signoff:
 	  echo "signoff: lane sign-off exit $$lane_rc, top flow exit $$top"; \
 	  [ $$lane_rc -eq 0 ] && [ $$top -eq 0 ]
 	signoff run signoff/zae_top.toml -j $(SIGNOFF_TOP_CORES) --record > build/signoff/zae_top.log 2>&1 & top=$$!; \
-	  checks=0; $(MAKE) --no-print-directory -k -j 3 $(OWN_CHECKS) divider-phase handoff || checks=$$?; \
-	  $(MAKE) --no-print-directory -k crossing-report handoff-timing || checks=$$?; \
-	  $(MAKE) --no-print-directory liberty-ports || echo "signoff: the top's Liberty view misses port arcs (runs/top_liberty_ports.rst)"; \
-	  $(call chain_mark,own checks and hand-off exit $$checks); \
+	  checks=0; $(MAKE) --no-print-directory -k -j 3 $(CHECKS_BESIDE) || checks=$$?; \
+	  $(call chain_mark,checks beside the sign-off exit $$checks); \
 	  top_rc=0; wait $$top || top_rc=$$?; \
 	  $(call chain_mark,top sign-off exit $$top_rc); \
 	  tail -n 5 build/signoff/zae_top.log; \
+	  $(MAKE) --no-print-directory -k -j 3 $(CHECKS_AFTER) || checks=$$?; \
+	  $(MAKE) --no-print-directory -k crossing-report handoff-timing || checks=$$?; \
+	  $(MAKE) --no-print-directory liberty-ports || echo "signoff: the top's Liberty view misses port arcs (runs/top_liberty_ports.rst)"; \
+	  $(call chain_mark,own checks and hand-off exit $$checks); \
 	  echo "signoff: top sign-off exit $$top_rc, own checks and hand-off exit $$checks"; \
 	  [ $$top_rc -eq 0 ] && [ $$checks -eq 0 ]
