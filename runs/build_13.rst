@@ -94,3 +94,109 @@ Each is the core reset synchronizer's output stage, placed among the south arm's
 tap, 262 ps before the synchronizer's leaf (372.7 against 634.7 ps at SS, a probe on the
 global route database with global-route parasitics), and the data took 925 ps. The ECO's
 setup step now hangs that stage on its region's tap (2f47359), about 135 ps earlier.
+
+Route stage
+-----------
+
+The first detailed route of every net took 28.7 minutes to 0 violations (release-2: 42).
+Each ECO round then routed only the nets that it changed, about 12 minutes a route, and a
+round took 24 to 26 minutes with its extraction, steps and flat hold sessions (release-2:
+60 to 66 minutes with a route of every net).
+
+======================================  ==========  ========  ========================
+step                                    setup (SS)  TNS (ps)  note
+======================================  ==========  ========  ========================
+round 1 start, routed                   -19.6 ps    -254.0    reset synchronizer moved
+round 1 setup step                      +10.3 ps    0
+round 1 flat hold step                                        196 buffers on 113 pins
+round 2 start, routed                   -11.0 ps    -88.0
+round 2 setup step                      +10.1 ps    0
+threshold step, flat timing             -16.6 ps    -16.6     7 cells to LVT, +10.2 ps
+slew step                                                     no change, no route
+clock balance                           +10.2 ps    0         9 cells to RVT
+======================================  ==========  ========  ========================
+
+The clock balance found clk_core from 454.2 to 608.3 ps at SS (154.1 ps) and took it to
+464.1 to 608.3 ps. It stopped at the core reset synchronizer's output stage, which the
+round's setup step had hung on region 10's tap::
+
+    eco_clock_balance: early u_clocking.u_core_reset_sync.reset$_DFF_P_/CLK 464.1 ps:
+      clk_tap_region10 BUFx12f_ASAP7_75t_L 464.1-602.4 < clk_tap_region10_pad3 ...
+
+Every cell above that register also clocks registers within 6 ps of the latest, so no swap
+was left. The sessions at FF and in shift read hold +7.4 ps (func FF), +6.4 ps (shift FF)
+and +29.4 ps (shift SS) after the swaps.
+
+Flat timing
+-----------
+
+`scripts/flat_timing.py` on the final netlists, the lane's sign-off netlist and
+extractions and the top flow's one extraction for both corners (the top's sign-off was
+extracting at the time)::
+
+    mode   corner      WNS        TNS     hold
+    func   slow       10.2        0.0     29.2
+    func   fast      385.3        0.0      7.4
+    shift  slow     6784.1        0.0     31.7
+    shift  fast     7240.4        0.0      6.4
+
+    clock               corner  flops insertion  limit   skew  limit  latest flop
+    clk_core            slow    22530     608.3    600  144.2    100  u_lane3/u_bank.low_half[67]$_DFFE_PP_/CLK
+    clk_core            fast    22530     394.1    600   85.9    100  u_engine.u_tag_table.final_hold$_SDFFE_PP0P_/CLK
+    clk_lane0..7        slow      950     584.2 to 641.7   710   21.7    100
+    clk_cfg             slow      262     669.2    710   24.8    100
+
+    flat-timing: FAIL clk_core slow: insertion 608.3 ps at u_lane3/u_bank.low_half[67]$_DFFE_PP_/CLK, limit 600 ps
+    flat-timing: FAIL clk_core slow: skew 144.2 ps, limit 100 ps
+
+Setup and hold close in both modes at both corners, and the lanes' trees now leave far more
+room between the clocks:
+
+==========  ======================  ======================  ====================
+lane        crossing, SS (ps)       crossing, FF (ps)       release-2, SS worst
+==========  ======================  ======================  ====================
+0           16.3 to 58.8            -11.0 to 32.0           83.3
+1           24.8 to 61.5            6.8 to 33.1             80.8
+2           23.3 to 60.0            6.0 to 32.3             82.7
+3           25.6 to 62.3            7.2 to 40.6             83.4
+4           18.2 to 56.7            -14.9 to 30.9           77.6
+5           14.0 to 58.9            -10.5 to 31.9           80.1
+6           8.5 to 58.5             -7.4 to 31.6            78.5
+7           0.5 to 57.5             -1.5 to 31.3            79.0
+==========  ======================  ======================  ====================
+
+Two clock targets are missed:
+
+* Skew within clk_core is 144.2 ps at SS because of one register, the reset synchronizer's
+  output stage, which the ECO clocks from its region's tap to reach the far dividers in
+  time. Without it the spread is 522.7 (lane 7) to 608.3 ps, 85.6 ps. The skew target
+  counts every register, so that move is the wrong cure. The synchronizer has to sit
+  where its paths to both arms' far dividers are short (near the root at the L's inner
+  corner), which is a placement change.
+* Insertion is 608.3 ps at SS in lane 3, whose tap the tree stage estimated at 550.8 ps
+  with one pad; routed, lane 3 came about 35 ps later than that estimate, more than any
+  other tap. Release-2 read 597.2 ps. The far taps are unpadded or nearly so, and a
+  routing error on them lands straight on the insertion.
+
+Times
+-----
+
+=====================================  ==========  ==================
+step                                   build-13    release-2
+=====================================  ==========  ==================
+lane synthesis to views                22 min      about 25 min
+lane sign-off (3 cores, beside)        55 min      beside
+top synthesis and floorplan            4.7 min     5 min
+top placement                          19.5 min    20 min
+top tree and its hold sessions         17.0 min    21 min
+top global route and repair sessions   52.7 min    54 min
+top route stage                        93.8 min    208 min
+top finish                             10.8 min    23 min
+top flow in all                        199 min     341 min
+=====================================  ==========  ==================
+
+The cut is the route stage's: ECO rounds that route only their own nets. With the top's
+sign-off (83 minutes in release-2) and the checks after it, the chain comes to about 5.6
+hours at these thread counts, still above the 5 hours asked. The next cuts are in the
+global route stage's seven sessions and in starting the top's floorplan and placement on
+the lane's floorplan abstract while the lane is routed.

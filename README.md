@@ -37,7 +37,22 @@ and clock gate grouping, the top's tree (no tuned offsets, no named cells, a gua
 trunk), the route stage (ECO routes of changed nets only, the reset synchronizer on its
 tap, a clock balance step that picks its cells by query), flat timing, the hand-off SDCs
 and checks, and the lane sequencer. A development build of HEAD (build-13, stage by stage
-at 12 threads, runs/build_13.rst) is under way; it is not a release.
+at 12 threads, runs/build_13.rst) went from synthesis to GDS at both levels; it is not a
+release, since the files changed while it ran.
+
+| build-13 (development build, not a release) | limit | measured |
+|---|---|---|
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS zae_lane, 28 checks (record written) |
+| lane outline and utilization | 7,650 to 7,950 um2; 58% +-1 | 65.016 x 120 um = 7,801.9 um2; 58.6% |
+| lane setup, hold | >= 0 | +221.0 ps at SS; +7.5 ps at FF |
+| top flow | | synthesis to GDS in 199 minutes (release-2: 341) |
+| flat timing, func | >= 0 | SS WNS +10.2 ps, TNS 0, hold +29.2 ps; FF hold +7.4 ps |
+| flat timing, shift | >= 0 | hold +31.7 ps at SS, +6.4 ps at FF |
+| clk_core insertion | 600 ps | 608.3 ps at SS (missed, lane 3), 394.1 ps at FF |
+| clk_core skew | 100 ps | 144.2 ps at SS (missed: the reset synchronizer's output stage on its tap; 85.6 ps without it), 85.9 ps at FF |
+| clk_lane skew | 100 ps | 21.7 ps at SS, 15.0 ps at FF (release-2: 46.5, 30.0) |
+| crossing skew, worst lane | 100 ps | 62.3 ps at SS, 40.6 ps at FF (release-2: 83.4, 47.5) |
+| divider phase | all in phase | see runs/build_13.rst once the top's checks end |
 
 Closed in release-2 (dcb6d08, against the lock and checks of that commit):
 
@@ -70,15 +85,22 @@ Closed in release-2 (dcb6d08, against the lock and checks of that commit):
 
 Open:
 
-- No release of HEAD yet. build-13 (runs/build_13.rst) is HEAD's first build; the lane is
-  through sign-off there, the top is in its route stage.
+- No release of HEAD yet. build-13 (runs/build_13.rst) is HEAD's first build: the lane is
+  signed off there, the top reached GDS with setup and hold closed in flat timing, and its
+  sign-off ran at the end of session 13.
+- clk_core skew in build-13 is 144.2 ps at SS, from one register: the ECO hangs the core
+  reset synchronizer's output stage on its region's tap, because from a leaf its paths to
+  the far lanes' dividers (clocked at the lane taps) missed setup by up to 100 ps. The
+  target counts every register, so the cure is to place the synchronizer near the root,
+  where both arms' dividers are within reach, and drop the tap move.
+- clk_core insertion in build-13 is 608.3 ps at SS (lane 3), against 600 ps and the aim of
+  585 ps. The far lanes' taps carry no pads, so their routing error lands on the insertion
+  (lane 3 routed about 35 ps later than its estimate). Next: a balance step that takes pads
+  off the latest taps by query, and faster trunk wires.
 - `make signoff` has not yet run start to end inside one session. Its steps, measured in
-  build-13, come to about 6.5 hours at 12 threads, above the 5 hours asked (the top's
-  sign-off alone takes about 83 minutes, its route stage about 2.5 hours).
-- The lane's clk_core insertion is what sets the top's: the far lanes' taps (lanes 3 and
-  7) arrive last, and every other tap is padded to them. build-13's tree estimate puts the
-  latest clk_core flop near 600 ps at SS. Faster trunk wires (wider ones on M6 and M7) are
-  the next step; the tree's estimate would have to know them.
+  build-13, come to about 5.6 hours at these thread counts, above the 5 hours asked: lane
+  22 minutes, top flow 199 minutes (route stage 94, global route stage 53), top sign-off
+  about 83 minutes, checks after it about 30.
 - Surviving mutants: at the top cnt_finals[20] (needs 2^20 finals, 105 to 160 s of
   simulation), the A_ZONE_WAIT match in zrsp_data (the interface fixes no order between a
   READ and a retire) and the reset value of the zone table's ram_read_q (taken as
