@@ -733,9 +733,13 @@ insertion (build-13), against 112.6 to 182.0 ps in release-2.
 
 The core reset synchronizer's output stage sets every lane divider, and the
 dividers are clocked at the lane taps, ahead of the lanes' matching delay and
-trees, a few hundred picoseconds before a region's leaf. The ECO's setup step
-therefore hangs that stage on its region's tap (build-13: the path to lane 7's
-divider was 100 ps short at global route).
+trees, a few hundred picoseconds before a region's leaf. Its two stages are
+fenced into a 20 um box at the L's inner corner, where both arms' far dividers
+are within reach. Build-13 placed it among the south arm's registers, 770 um
+from lane 7's divider (100 ps short at global route), and hung its output stage
+on its region's tap in the ECO instead, which made it the earliest clk_core
+register by 58 ps and put clk_core's skew at 144.2 ps. The skew target counts
+every register, so the synchronizer is placed, not clocked early.
 
 Neither level's own sign-off sees a register inside a lane from the top. A flat
 timing script (``make flat-timing``) therefore reads both levels' netlists and

@@ -200,3 +200,12 @@ sign-off (83 minutes in release-2) and the checks after it, the chain comes to a
 hours at these thread counts, still above the 5 hours asked. The next cuts are in the
 global route stage's seven sessions and in starting the top's floorplan and placement on
 the lane's floorplan abstract while the lane is routed.
+
+After build-13
+--------------
+
+The ECO's move of the synchronizer's output stage onto its tap is taken out again, and the
+floorplan fences both stages into a 20 um box at the L's inner corner (81.6, 134.6 um on
+this outline), so that both arms' far dividers are within reach from the start. The
+floorplan stage was run with it on build-13's synthesized top (the fence holds the two
+stages); placement with the fence has not run yet.

@@ -280,39 +280,6 @@ if {$step eq "clock"} {
     }
   }
 } elseif {$step eq "setup"} {
-  # Core reset synchronizer on its region's tap
-  # Its output stage sets every lane divider, and the dividers are clocked at the lane taps,
-  # ahead of the lanes' matching delay and trees. From a leaf of its region's tree it was
-  # clocked about 90 ps after the far dividers, and in build-13 the path to lane 7's divider
-  # missed setup by 109 ps at global route. The stage takes its clock from the tap above
-  # its leaf, found through the tree.
-  foreach inst [$block getInsts] {
-    if {![string match {u_clocking.u_core_reset_sync.reset*} [$inst getName]]} continue
-    set clock [$inst findITerm CLK]
-    set net [$clock getNet]
-    set tap ""
-    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set cell [$driver getInst]
-      if {[string match {clk_tap_region*} [$cell getName]] && ![string match {*_pad*} [$cell getName]]} {
-        set tap $cell
-        break
-      }
-      set input [$cell findITerm A]
-      if {$input eq "NULL"} break
-      set net [$input getNet]
-    }
-    if {$tap eq ""} {
-      puts "zae_top eco: [$inst getName] hangs on no region tap, left as it is"
-    } elseif {[$clock getNet] ne [[$tap findITerm Y] getNet]} {
-      puts "zae_top eco: [$inst getName] clock from [[$clock getNet] getName] to [[[$tap findITerm Y] getNet] getName]"
-      $clock disconnect
-      $clock connect [[$tap findITerm Y] getNet]
-    }
-  }
-  set_propagated_clock [all_clocks]
-
   set_max_fanout 32 [current_design]
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   repair_timing -setup -setup_margin $::env(ZAE_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
