@@ -77,6 +77,42 @@ proc below {net_name} {
   return $::below($net_name)
 }
 
+# The registers below a clock net, as below finds them
+proc registers_below {net_name} {
+  set found {}
+  set nets [list $net_name]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {[dict exists $seen $current]} continue
+    dict set seen $current 1
+    foreach load [get_pins -quiet -of_objects [get_nets $current] -filter "direction==input"] {
+      set load_name [get_full_name $load]
+      if {[get_property $load is_hierarchical]} {
+        if {[regexp {^(u_lane[0-9]+)/clk_core$} $load_name -> lane]} {
+          foreach pin [dict keys $::arrivals] {
+            if {[string match "$lane/*" $pin]} { lappend found $pin }
+          }
+        }
+        continue
+      }
+      if {[dict exists $::arrivals $load_name]} {
+        lappend found $load_name
+        continue
+      }
+      set cell [get_cells -of_objects $load]
+      set ref [get_property $cell ref_name]
+      if {[regexp {^(DFF|SDF|DHL|DLL|fakeram)} $ref]} continue
+      if {[string match ICG* $ref] && [get_property $load lib_pin_name] ne "CLK"} continue
+      foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+        set output_net [get_nets -quiet -of_objects $output]
+        if {$output_net ni {"" NULL}} { lappend nets [get_full_name $output_net] }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # Top-level clock buffers and gates with an RVT twin, each with its clock input and output net
 set candidates {}
 foreach cell [get_cells *] {
@@ -134,6 +170,54 @@ lassign [spread $arrivals] earliest latest
 set ceiling [expr {$latest - $guard}]
 puts [format "eco_clock_balance: before: clk_core %d registers from %.1f to %.1f ps, skew %.1f ps" \
   [dict size $arrivals] $earliest $latest [expr {$latest - $earliest}]]
+
+# Pads off the latest branches
+# With ZAE_CLOCK_BALANCE_PADS the session only chooses tap pads to take out, for the ECO
+# round's clock step, which routes their nets again. A pad goes when registers at the
+# latest arrival lie below it and, less the pad's own delay, none below it comes earlier
+# than the target skew allows. The far lanes' taps carry few pads, so a tap padded on the
+# placement estimate sets the insertion when its route comes in late (lane 3 in build-13,
+# 35 ps over its estimate with one pad of 30.6 ps).
+if {[info exists env(ZAE_CLOCK_BALANCE_PADS)] && $env(ZAE_CLOCK_BALANCE_PADS) ne ""} {
+  set pads {}
+  dict for {name entry} $candidates {
+    if {![regexp {^clk_tap_[a-z_0-9]+_pad[0-9]+$} $name]} continue
+    set delay [expr {([get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]) * $unit}]
+    lappend pads [list $name $delay [lindex $entry 3]]
+  }
+  set removed {}
+  for {set round 1} {$round <= 8} {incr round} {
+    lassign [spread $arrivals] earliest latest
+    array unset below
+    set best ""
+    foreach pad $pads {
+      lassign $pad name delay net
+      if {$name in $removed} continue
+      lassign [below $net] low high
+      if {$high < $latest - 0.5} continue
+      if {$low - $delay < $earliest && $latest - ($low - $delay) > $target} continue
+      if {$best eq "" || $delay > [lindex $best 1]} { set best $pad }
+    }
+    if {$best eq ""} break
+    lassign $best name delay net
+    lappend removed $name
+    # The registers below it come earlier by its delay; the next round reads them so.
+    set moved 0
+    foreach pin [registers_below $net] {
+      dict set arrivals $pin [expr {[dict get $arrivals $pin] - $delay}]
+      incr moved
+    }
+    lane_spans
+    lassign [spread $arrivals] earliest latest
+    puts [format "eco_clock_balance: pad %s (%.1f ps) out, %d registers earlier, clk_core then %.1f to %.1f ps" \
+      $name $delay $moved $earliest $latest]
+  }
+  set handle [open $env(ZAE_CLOCK_BALANCE_LIST) w]
+  foreach name $removed { puts $handle "remove:$name" }
+  close $handle
+  puts "eco_clock_balance: [llength $removed] pads chosen to come out"
+  exit 0
+}
 
 set swaps {}
 set tried [dict create]
