@@ -201,6 +201,22 @@ hours at these thread counts, still above the 5 hours asked. The next cuts are i
 global route stage's seven sessions and in starting the top's floorplan and placement on
 the lane's floorplan abstract while the lane is routed.
 
+Checks beside the top's sign-off
+--------------------------------
+
+Run by the same commands as make signoff's second half, on build-13's results:
+
+* xcheck: PASS, 48 outputs known 40 core cycles after the align pulse.
+* divider-phase: PASS, 48 runs (RTL 16, synthesized 16, final 16), every lane divider from
+  each of its counts and the clk_cfg divider from both states, the pulse at offsets 3 to 6
+  and a second pulse ignored.
+* lane-utilization: 58.6% against 58% (one point). On its bad input (588 BUFx12f added,
+  two points of the core) it fails: "FAIL 60.6% is more than 1 point from 58%".
+* The CI floorplan check's placed-utilization window failed on the same database as it
+  must: "FAIL utilization 60.6% as placed, outside 51% to 58% ahead of the tree and repair".
+* channel-widths: PASS, 11.88 um widest. scan-flush-lane: PASS, 4 chains, 1,943 flops.
+* top-views: the top's Liberty views at SS, FF and TT.
+
 After build-13
 --------------
 
