@@ -52,7 +52,8 @@ release, since the files changed while it ran.
 | clk_core skew | 100 ps | 144.2 ps at SS (missed: the reset synchronizer's output stage on its tap; 85.6 ps without it), 85.9 ps at FF |
 | clk_lane skew | 100 ps | 21.7 ps at SS, 15.0 ps at FF (release-2: 46.5, 30.0) |
 | crossing skew, worst lane | 100 ps | 62.3 ps at SS, 40.6 ps at FF (release-2: 83.4, 47.5) |
-| divider phase | all in phase | see runs/build_13.rst once the top's checks end |
+| divider phase after the align pulse | all in phase | 48 of 48 runs pass (RTL, synthesized and final netlists) |
+| checks beside the sign-off | PASS | xcheck, lane utilization 58.6%, channels 11.88 um, lane scan flush (4 chains, 1,943 flops) |
 
 Closed in release-2 (dcb6d08, against the lock and checks of that commit):
 
