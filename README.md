@@ -10,7 +10,7 @@ on an L-shaped outline around the DRAM PHY.
 
 ![Lane layout (build-13, 65.016 by 120 um)](runs/zae_lane_finish.png)
 
-![Top level, routed (top-route-22)](runs/zae_top_route_22.png)
+![Top level, routed (build-13, development build of HEAD)](runs/zae_top_build_13.png)
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and clocking,
 the interface of both levels, the review table and the integration notes.
