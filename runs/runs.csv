@@ -80,3 +80,6 @@ release-2-lane,zae_lane,finish and sign-off (make signoff from a clean checkout 
 release-2-top-grt,zae_top,grt (make signoff from a clean checkout of dcb6d08 at 12 threads; 0 overflow),19.5,,25.1,0,,,
 top-route-22,zae_top,finish (release-2; first whole route stage with the trunk guides; flat timing PASS: func SS +10.6 ps; hold +7.5 ps at FF; clk_core 597.2 ps and skew 92.7 ps at SS; top sign-off stopped unfinished),10.6,0.0,7.5,0,0,,
 signoff-top-12,zae_top,sign-off on top-route-22 (release-2; SIGNOFF PASS; 29 pass; 83 minutes at -j 12),10.6,0.0,10.5,,0,12070.8,
+build-13-lane,zae_lane,sign-off (build-13; 65.016 x 120 um; SIGNOFF PASS; 28 pass; --record),221.0,0.0,7.5,0,0,1687.1,58.6
+build-13-top-grt,zae_top,grt (build-13; 0 overflow; four lane divider endpoints short at the check session),-100.0,,23.1,0,,,
+build-13-top,zae_top,sign-off on the route stage with incremental ECO routes (build-13; SIGNOFF PASS; 29 pass; 50 minutes at -j 11; flat timing FAIL on clk_core insertion 608.3 ps and skew 144.2 ps),10.2,0.0,7.4,0,0,12103.8,
