@@ -197,9 +197,8 @@ top flow in all                        199 min     341 min
 
 The cut is the route stage's: ECO rounds that route only their own nets. With the top's
 sign-off (83 minutes in release-2) and the checks after it, the chain comes to about 5.6
-hours at these thread counts, still above the 5 hours asked. The next cuts are in the
-global route stage's seven sessions and in starting the top's floorplan and placement on
-the lane's floorplan abstract while the lane is routed.
+hours at these thread counts with release-2's 83-minute sign-off; with this build's own
+sign-off (50 minutes at -j 11) it comes to 4.9 hours (below).
 
 Checks beside the top's sign-off
 --------------------------------
@@ -216,6 +215,36 @@ Run by the same commands as make signoff's second half, on build-13's results:
   must: "FAIL utilization 60.6% as placed, outside 51% to 58% ahead of the tree and repair".
 * channel-widths: PASS, 11.88 um widest. scan-flush-lane: PASS, 4 chains, 1,943 flops.
 * top-views: the top's Liberty views at SS, FF and TT.
+
+Top sign-off and the checks after it
+------------------------------------
+
+`signoff run signoff/zae_top.toml -j 11 --record` on build-13's top, 17:29 to 18:19 UTC
+(50 minutes): SIGNOFF PASS zae_top, 29 passed (not applicable: frozen, antenna, rebuilt,
+faults, record). Setup +10.2 ps at func SS; hold +7.4 ps at FF in both modes, +20.6 ps
+(func) and +18.4 ps (shift) at TT, +33.6 and +31.7 ps at SS; clock-pin slew 51.3 ps;
+IR drop 0.99%; power 88.7 mW; 79,769 placed cells (the whole design 165,737 with eight
+lanes of 10,746); coverage 98.2% of lines and 95.9% of branches; mutants 90%, control
+100%; DRC 0 and routing 0 violations.
+
+The checks that read the sign-off's netlists and extractions, after it:
+
+* flat-timing: the same figures as on the flow's extraction above; FAIL on clk_core's
+  insertion (608.3 ps) and skew (144.2 ps) at SS.
+* scan-flush-top: PASS, 40 chains, 30,392 flops. slvt-share: PASS (0%). clock-slew: no SDC
+  sets a clock-path slew limit, nothing to measure.
+* handoff-gather, then handoff-timing: PASS, the hand-off folder alone gives WNS and hold
+  equal to flat timing's (0.0 ps apart in all four sessions).
+* crossing-report: PASS, runs/crossing_skew.rst.
+* liberty-ports: runs/top_liberty_ports.rst. The top's Liberty view has no arcs for the
+  AXI4-Lite and channel ports (their clocks are generated inside), so those rows read
+  "none"; ingest and completion setup agree with flat timing without derates within
+  0.1 ps.
+
+The chain's parts in build-13, end to end without the gaps between them: lane 21.9
+minutes, top flow 198.8, top sign-off with the checks beside it 50.0, checks after it
+20.8, in all 291.5 minutes (4.9 hours). They ran as separate commands, and `make signoff`
+itself has still not run whole.
 
 After build-13
 --------------
