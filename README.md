@@ -43,6 +43,9 @@ release, since the files changed while it ran.
 | build-13 (development build, not a release) | limit | measured |
 |---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS zae_lane, 28 checks (record written) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS zae_top, 29 checks, 50 minutes at -j 11 (record written) |
+| top setup, hold (sign-off) | >= 0 | +10.2 ps at func SS; +7.4 ps at FF in both modes |
+| top clock-pin slew, IR drop, power | 60 ps; 2% | 51.3 ps; 0.99%; 88.7 mW |
 | lane outline and utilization | 7,650 to 7,950 um2; 58% +-1 | 65.016 x 120 um = 7,801.9 um2; 58.6% |
 | lane setup, hold | >= 0 | +221.0 ps at SS; +7.5 ps at FF |
 | top flow | | synthesis to GDS in 199 minutes (release-2: 341) |
@@ -53,7 +56,9 @@ release, since the files changed while it ran.
 | clk_lane skew | 100 ps | 21.7 ps at SS, 15.0 ps at FF (release-2: 46.5, 30.0) |
 | crossing skew, worst lane | 100 ps | 62.3 ps at SS, 40.6 ps at FF (release-2: 83.4, 47.5) |
 | divider phase after the align pulse | all in phase | 48 of 48 runs pass (RTL, synthesized and final netlists) |
-| checks beside the sign-off | PASS | xcheck, lane utilization 58.6%, channels 11.88 um, lane scan flush (4 chains, 1,943 flops) |
+| own checks | PASS, but flat timing | xcheck, lane utilization 58.6%, channels 11.88 um, scan flush (lane 4 chains of 1,943 flops, top 40 of 30,392), SLVT 0%; flat timing FAIL on clk_core insertion and skew |
+| hand-off timing | within 1 ps of flat timing | 0.0 ps apart in func and shift at SS and FF |
+| chain time | 5 hours | 291.5 minutes by its parts, run as separate commands |
 
 Closed in release-2 (dcb6d08, against the lock and checks of that commit):
 
@@ -86,9 +91,11 @@ Closed in release-2 (dcb6d08, against the lock and checks of that commit):
 
 Open:
 
-- No release of HEAD yet. build-13 (runs/build_13.rst) is HEAD's first build: the lane is
-  signed off there, the top reached GDS with setup and hold closed in flat timing, and its
-  sign-off ran at the end of session 13.
+- No release of HEAD yet. build-13 (runs/build_13.rst) is HEAD's first build: SIGNOFF
+  PASS at both levels, setup and hold closed in flat timing, but clk_core's insertion and
+  skew missed (below). It ran stage by stage while the files changed, so it is not a
+  release; the fence of the reset synchronizer (aebae86) came after it and has not been
+  placed yet.
 - clk_core skew in build-13 is 144.2 ps at SS, from one register: the ECO hangs the core
   reset synchronizer's output stage on its region's tap, because from a leaf its paths to
   the far lanes' dividers (clocked at the lane taps) missed setup by up to 100 ps. The
@@ -98,10 +105,10 @@ Open:
   585 ps. The far lanes' taps carry no pads, so their routing error lands on the insertion
   (lane 3 routed about 35 ps later than its estimate). Next: a balance step that takes pads
   off the latest taps by query, and faster trunk wires.
-- `make signoff` has not yet run start to end inside one session. Its steps, measured in
-  build-13, come to about 5.6 hours at these thread counts, above the 5 hours asked: lane
-  22 minutes, top flow 199 minutes (route stage 94, global route stage 53), top sign-off
-  about 83 minutes, checks after it about 30.
+- `make signoff` has not yet run start to end inside one session. Its parts, run as
+  separate commands in build-13, took 291.5 minutes: lane 21.9, top flow 198.8 (route
+  stage 94, global route stage 53), top sign-off with the checks beside it 50.0, checks
+  after it 20.8.
 - Surviving mutants: at the top cnt_finals[20] (needs 2^20 finals, 105 to 160 s of
   simulation), the A_ZONE_WAIT match in zrsp_data (the interface fixes no order between a
   READ and a retire) and the reset value of the zone table's ram_read_q (taken as
