@@ -79,7 +79,7 @@ previous_finish := route
 
 # Variables that ORFS does not know go with the stage that reads them, and files that a
 # hook sources by itself go with its stage. Any other unknown variable counts everywhere.
-own_variables_place := SCAN_CHAINS SCAN_DOMAIN_ORDER SCAN_AVOID_LAST SCAN_PORT_BUFFER
+own_variables_place := SCAN_CHAINS SCAN_DOMAIN_ORDER SCAN_AVOID_LAST SCAN_PORT_BUFFER ZAE_SCAN_STITCH_TCL
 own_variables_cts := ZAE_LANE_SDC ZAE_TOP_SDC ZAE_CLOCK_GATES_TCL ZAE_SUBTREE_TCL ZAE_GATE_GROUP_SIZE
 OWN_VARIABLES := $(foreach stage,$(STAGES),$(own_variables_$(stage)))
 own_files_floorplan := $(CURDIR)/flow/common/pins.tcl

@@ -733,9 +733,10 @@ insertion (build-13), against 112.6 to 182.0 ps in release-2.
 
 The core reset synchronizer's output stage sets every lane divider, and the
 dividers are clocked at the lane taps, ahead of the lanes' matching delay and
-trees, a few hundred picoseconds before a region's leaf. Its two stages are
-fenced into a 20 um box at the L's inner corner, where both arms' far dividers
-are within reach. Build-13 placed it among the south arm's registers, 770 um
+trees, a few hundred picoseconds before a region's leaf. Its two stages move to
+the L's inner corner after global placement, ahead of the buffering and
+legalization, where both arms' far dividers are within reach (a placement fence
+of their own made the placer diverge). Build-13 placed it among the south arm's registers, 770 um
 from lane 7's divider (100 ps short at global route), and hung its output stage
 on its region's tap in the ECO instead, which made it the earliest clk_core
 register by 58 ps and put clk_core's skew at 144.2 ps. The skew target counts

@@ -249,8 +249,19 @@ itself has still not run whole.
 After build-13
 --------------
 
-The ECO's move of the synchronizer's output stage onto its tap is taken out again, and the
-floorplan fences both stages into a 20 um box at the L's inner corner (81.6, 134.6 um on
-this outline), so that both arms' far dividers are within reach from the start. The
-floorplan stage was run with it on build-13's synthesized top (the fence holds the two
-stages); placement with the fence has not run yet.
+The ECO's move of the synchronizer's output stage onto its tap is taken out again. A
+placement fence of 20 um at the L's inner corner for its two stages made the global
+placement diverge on build-13's synthesized top::
+
+    [WARNING GPL-0306] GPL component has no placed instances.
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being -nan.
+
+so the place stage's hook after global placement (flow/zae_top/global_place.tcl) moves the
+two stages to the corner instead, ahead of the buffering and legalization, and then
+stitches the chains as before.
+
+The floorplan and place stages were run with that hook on build-13's synthesized top, in a
+scratch work area at 12 threads: global placement converged, the scan stitch made its 40
+chains as before, and after buffering and legalization the two stages stand at (82.9,
+134.7) and (84.9, 134.7) um with no placement violation. The tree, global route and the
+dividers' setup with the synchronizer there have not run.

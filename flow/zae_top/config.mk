@@ -76,7 +76,8 @@ export MAX_ROUTING_LAYER = M7
 # The top's own flops form eight chains on scan_in[39:32] and scan_out[39:32]. The lanes'
 # chains reach their ports through the RTL. No chain ends on a reset synchronizer's first
 # stage, and the clk_cfg flops lead, since their clock comes later through the divider's mux.
-export POST_GLOBAL_PLACE_TCL = $(ZAE_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ZAE_TOP_DIR)/global_place.tcl
+export ZAE_SCAN_STITCH_TCL   = $(ZAE_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS           = 8
 export SCAN_FIRST_PORT       = 32
 export SCAN_AVOID_LAST       = *first_stage*

@@ -101,27 +101,6 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 
-# Core reset synchronizer
-# Its output stage sets every lane divider, and the dividers are clocked at the lane taps,
-# a few hundred picoseconds before the registers around them. Left to the placer, the
-# synchronizer sat among the south arm's registers in build-13, 770 um from lane 7's
-# divider, and missed setup there by 100 ps at global route. A fence at the L's inner
-# corner, where the two arms meet, keeps both arms' far dividers within reach.
-set corner_x [expr {[um [[[$block findInst u_lane4] getBBox] xMax]] + 16.0}]
-set corner_y [expr {[um [[[$block findInst u_lane0] getBBox] yMax]] + 6.0}]
-set fence [odb::dbRegion_create $block core_reset_fence]
-odb::dbBox_create $fence [dbu $corner_x] [dbu $corner_y] [dbu [expr {$corner_x + 20.0}]] [dbu [expr {$corner_y + 20.0}]]
-set group [odb::dbGroup_create $fence core_reset_group]
-set fenced 0
-foreach inst [$block getInsts] {
-  if {[string match {u_clocking.u_core_reset_sync.*} [$inst getName]] && [[$inst getMaster] isSequential]} {
-    $group addInst $inst
-    incr fenced
-  }
-}
-if {$fenced != 2} { error "zae_top: expected the core reset synchronizer's two stages, found $fenced" }
-puts [format "zae_top: core reset synchronizer fenced at %.1f %.1f" $corner_x $corner_y]
-
 # Clock wrapper cells
 # The kit cells of the clock wrappers (root and bypass muxes, clock buffers, matching delays)
 # are kept as written. Timing-driven placement otherwise removes each lane's matching delay
