@@ -34,8 +34,9 @@ since then mean release-2 does not close HEAD's targets:
 
 Since release-2, HEAD changed the lane outline (65.016 by 120 um), the lane's tree balance
 and clock gate grouping, the top's tree (no tuned offsets, no named cells, a guard on the
-trunk), the route stage (ECO routes of changed nets only, the reset synchronizer on its
-tap, a clock balance step that picks its cells by query), flat timing, the hand-off SDCs
+trunk), the placement of the core reset synchronizer, the route stage (ECO routes of
+changed nets only, a clock balance step that picks its cells by query), flat timing, the
+hand-off SDCs
 and checks, and the lane sequencer. A development build of HEAD (build-13, stage by stage
 at 12 threads, runs/build_13.rst) went from synthesis to GDS at both levels; it is not a
 release, since the files changed while it ran.
