@@ -61,6 +61,9 @@ release, since the files changed while it ran.
 | hand-off timing | within 1 ps of flat timing | 0.0 ps apart in func and shift at SS and FF |
 | chain time | 5 hours | 291.5 minutes by its parts, run as separate commands |
 
+runs/signoff.csv holds build-13's figures of both levels (both sign-off runs with
+`--record`), so the next run's record check compares with build-13, not release-2.
+
 Closed in release-2 (dcb6d08, against the lock and checks of that commit):
 
 - The lane (release-2): setup +236.6 ps at SS; hold +7.5 ps at FF, +16.6 ps at TT and
