@@ -265,3 +265,15 @@ scratch work area at 12 threads: global placement converged, the scan stitch mad
 chains as before, and after buffering and legalization the two stages stand at (82.9,
 134.7) and (84.9, 134.7) um with no placement violation. The tree, global route and the
 dividers' setup with the synchronizer there have not run.
+
+The same placement then went through the tree and global route stages with make's own
+recipes (a scratch build folder with build-13's lane, 12 threads, 19:09 to 20:10 UTC). The
+global route's check session read setup +20.4 ps and hold +20.9 ps at SS with no
+violating endpoint, where build-13 had the four dividers' endpoints at -74.5 to -100.0 ps::
+
+    5_1_grt_setup.log:       worst slack max -362.4   (before repair)
+    5_1_grt_setup.log:       worst slack max 18.1     (after)
+    5_1_grt_check.log:       worst slack max 20.4
+    5_1_grt_check.log:       worst slack min 20.9
+
+The route stage and the clock figures of this placement have not run.

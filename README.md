@@ -99,13 +99,15 @@ Open:
   PASS at both levels, setup and hold closed in flat timing, but clk_core's insertion and
   skew missed (below). It ran stage by stage while the files changed, so it is not a
   release. After it the reset synchronizer moved to the L's inner corner after global
-  placement (f5c6307); that placement ran on build-13's synthesized top, but its tree,
-  global route and timing have not.
+  placement (f5c6307); with it, build-13's synthesized top went through placement, tree and
+  global route in a scratch folder, and the global route's check read setup +20.4 ps
+  with no violating endpoint (build-13: -100.0 ps at four divider endpoints). Its route
+  stage and clock figures have not run.
 - clk_core skew in build-13 is 144.2 ps at SS, from one register: the ECO hangs the core
   reset synchronizer's output stage on its region's tap, because from a leaf its paths to
   the far lanes' dividers (clocked at the lane taps) missed setup by up to 100 ps. The
   target counts every register, so HEAD drops the tap move and places the synchronizer at
-  the L's inner corner, where both arms' dividers are within reach (not yet timed).
+  the L's inner corner, where both arms' dividers are within reach (global route +20.4 ps).
 - clk_core insertion in build-13 is 608.3 ps at SS (lane 3), against 600 ps and the aim of
   585 ps. The far lanes' taps carry no pads, so their routing error lands on the insertion
   (lane 3 routed about 35 ps later than its estimate). Next: a balance step that takes pads
