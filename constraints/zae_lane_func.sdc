@@ -5,15 +5,17 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk_core -period 1176 [get_ports clk_core]
 create_clock -name clk_lane -period 4704 [get_ports clk_lane]
 
-# The top's divider drives clk_lane and only about 35 ps of its delay is matched on the
-# clk_core branch, so clk_lane reaches its pin about 55 ps after clk_core.
-set_clock_latency -source 55 [get_clocks clk_lane]
-
-# The flow repairs both modes from this file. In shift clk_lane comes only about 10 ps
-# after clk_core, and hold from clk_lane into clk_core (the SRAM address above all) must
-# hold there too, so outside sign-off the early latency is the shift value.
-if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_clock_latency -source -early 10 [get_clocks clk_lane]
+# The top's divider drives clk_lane, and the matching delay on the clk_core branch takes
+# back most of its delay, so clk_lane reaches its pin after clk_core by the offset below.
+# Sign-off times each corner alone. The flow loads both corners in one session and repairs
+# both modes from this file, so there the late latency is the slow offset and the early one
+# the fast corner's shift offset, as in the shift constraints.
+set lane_offset [dict create slow 48 typical 32 fast 24]
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set_clock_latency -source [dict get $lane_offset $::env(SIGNOFF_ROLE)] [get_clocks clk_lane]
+} else {
+    set_clock_latency -source -late [dict get $lane_offset slow] [get_clocks clk_lane]
+    set_clock_latency -source -early 11 [get_clocks clk_lane]
 }
 
 set_clock_uncertainty -setup 35.3 [get_clocks clk_core]
@@ -42,9 +44,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 
 # boundary
-# The top drives both clock pins from its own clock buffer wrappers (BUFx4).
+# The top drives clk_core from the matching delay's AND-OR cell and clk_lane from a clock
+# buffer, both LVT.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_lane}]
+set_driving_cell -lib_cell AO22x2_ASAP7_75t_L -from_pin A1 -pin Y [get_ports clk_core]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk_lane]
 set_load 10 [all_outputs]
 
 # core side

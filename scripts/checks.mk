@@ -147,6 +147,12 @@ checks-selftest:
 	awk '$$2 == "crossing" && $$3 == "clk_lane3" { $$6 = sprintf("%.1f", $$6 + 30) } { print }' \
 	  $(FLAT_TIMING_FOLDER)/zae_top_func_slow.log > $(SELFTEST)/flat_timing_wide/zae_top_func_slow.log
 	! cmp -s $(FLAT_TIMING_FOLDER)/zae_top_func_slow.log $(SELFTEST)/flat_timing_wide/zae_top_func_slow.log
+# Flat timing's func logs with lane 3's worst pair at SS given a clk_core register of lane 1.
+	mkdir -p $(SELFTEST)/flat_timing_stray
+	cp $(FLAT_TIMING_FOLDER)/zae_top_func_fast.log $(SELFTEST)/flat_timing_stray/
+	awk '$$2 == "crossing" && $$3 == "clk_lane3" { sub(/^u_lane[0-9]+\//, "", $$7); $$7 = "u_lane1/" $$7 } { print }' \
+	  $(FLAT_TIMING_FOLDER)/zae_top_func_slow.log > $(SELFTEST)/flat_timing_stray/zae_top_func_slow.log
+	! cmp -s $(FLAT_TIMING_FOLDER)/zae_top_func_slow.log $(SELFTEST)/flat_timing_stray/zae_top_func_slow.log
 
 	@$(call expect_failure,scan-flush-lane,$(call scan_flush_lane_command,$(SELFTEST)/scan_flush_lane,--lane-netlist $(SELFTEST)/zae_lane_scan_bad.v),chain [0-9]+: FAIL)
 	@$(call expect_failure,scan-flush-top,$(call scan_flush_top_command,$(SELFTEST)/scan_flush_top,--lane-netlist $(SELFTEST)/zae_lane_scan_bad.v $(if $(SCAN_TOP_NETLIST),--top-netlist $(SCAN_TOP_NETLIST))),chain [0-9]+: FAIL)
@@ -158,6 +164,7 @@ checks-selftest:
 	@$(call expect_failure,clock-slew,$(call clock_slew_command,$(SELFTEST)/clock_slew,--sdc tests/cases/clock_slew_tight.sdc),limit 5.0 ps)
 	@$(call expect_failure,handoff-timing,$(call handoff_timing_command,$(SELFTEST)/handoff_timing,$(SELFTEST)/handoff_bad),func fast: hold -[0-9]+[.][0-9] ps against)
 	@$(call expect_failure,crossing-report,$(call crossing_report_command,$(SELFTEST)/flat_timing_wide,$(SELFTEST)/crossing_skew.rst),lane 3 at SS: 1[0-9]{2}[.][0-9] ps between)
+	@$(call expect_failure,crossing-report-stray,$(call crossing_report_command,$(SELFTEST)/flat_timing_stray,$(SELFTEST)/crossing_stray.rst),lane 3 at SS: u_lane1/[^ ]+ and u_lane3/[^ ]+ are not the ends of one path in lane 3)
 	@$(call expect_failure,divider-phase,$(call divider_phase_command,$(SELFTEST)/divider_phase,--bad-lane 5),every run of the copy failed on lane 5 alone)
 
 	@if [ -s $(SELFTEST)/misses ]; then \

@@ -65,6 +65,12 @@ def main():
             if count == 0 or pair is None:
                 problems.append(f"lane {lane} at {kit}: no crossing register pair in {log_path}")
                 continue
+            core_lane = pair[0].split("/")[0]
+            if not pair[1].startswith(f"u_lane{lane}/") or (core_lane.startswith("u_lane")
+                                                            and core_lane != f"u_lane{lane}"):
+                problems.append(f"lane {lane} at {kit}: {pair[0]} and {pair[1]} are not the ends of "
+                                f"one path in lane {lane}")
+                continue
             worst = low if abs(low) > abs(high) else high
             row.update(count=count, low=low, high=high, worst=worst, pair=pair)
             if abs(worst) > LIMIT_PS:
@@ -109,8 +115,9 @@ def main():
         "of a pair is the clk_lane register's clock arrival less the clk_core register's, each",
         "arrival taken as the mean of its early and late arrival, so the SDC's symmetric derates",
         "cancel. Flat timing measures it over every pair, in both directions, on the whole",
-        "hierarchy in func mode. The limit is 100 ps at both corners, and the worst pair is the one",
-        "furthest from zero.",
+        "hierarchy in func mode. Both ends of a pair lie in the lane, or the clk_core end at the",
+        "top, and the report fails on any other pair. The limit is 100 ps at both corners, and the",
+        "worst pair is the one furthest from zero.",
         "",
         *lines,
         "",

@@ -143,6 +143,22 @@ def main():
             if skew > SKEW_LIMIT_PS and not generators:
                 problems.append(f"{clock} {corner}: skew {skew:.1f} ps, limit {SKEW_LIMIT_PS:.0f} ps")
 
+    # lane clock pins
+    if level == "zae_top":
+        print(f"\nflat-timing: clk_lane less clk_core at each lane's clock pins, mean of early and late (ps)")
+        print(f"{'mode':6} {'corner':6} " + " ".join(f"{'lane ' + str(lane):>7}" for lane in range(8)))
+        for mode, corner in sessions:
+            offsets = {int(line[2]): line[3:] for line in results[(mode, corner)] if line[1] == "pin_offset"}
+            cells = []
+            for lane in range(8):
+                fields = offsets.get(lane)
+                if fields is None or len(fields) != 3:
+                    cells.append(f"{'none':>7}")
+                    problems.append(f"{mode} {corner}: no clock pin offset for lane {lane}")
+                else:
+                    cells.append(f"{float(fields[2]):7.1f}")
+            print(f"{mode:6} {corner:6} " + " ".join(cells))
+
     # crossings
     print(f"\nflat-timing: clk_core to clk_lane skew at the crossing registers "
           f"(clk_lane arrival less clk_core arrival, ps)")
@@ -168,6 +184,11 @@ def main():
         print(f"{clock:12} " + " ".join(cells))
     if not lane_clocks:
         problems.append("no lane clock found in func")
+    for corner in CORNERS:
+        for line in results[("func", corner)]:
+            if line[1] == "crossing_stray":
+                problems.append(f"{line[2]} {corner}: {line[3]} path(s) whose ends lie outside the lane, "
+                                f"such as {' '.join(line[4:])}")
 
     print()
     for problem in problems:

@@ -9,6 +9,32 @@ proc ps {seconds} {
 # slack
 puts "result slack [ps [sta::worst_slack_cmd max]] [ps [sta::total_negative_slack_cmd max]] [ps [sta::worst_slack_cmd min]]"
 
+# lane clock pins
+# clk_lane's arrival less clk_core's at each lane's pins, read at the first cells inside the
+# lane, which is the offset that the lane's constraints give clk_lane as source latency.
+if {$level eq "zae_top"} {
+  for {set k 0} {$k < 8} {incr k} {
+    set figures {}
+    foreach port {clk_core clk_lane} {
+      set first ""
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet u_lane$k/$port] -filter "direction==input"] {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late eq "" || $early eq ""} continue
+        set mean [expr {($late + $early) / 2.0}]
+        if {$first eq "" || $mean < $first} { set first $mean }
+      }
+      lappend figures $first
+    }
+    lassign $figures core lane
+    if {$core eq "" || $lane eq ""} {
+      puts "result pin_offset $k none"
+    } else {
+      puts [format "result pin_offset %d %.1f %.1f %.1f" $k $core $lane [expr {$lane - $core}]]
+    }
+  }
+}
+
 if {$mode eq "func"} {
   # clock arrival at every flop
   # Each figure is the mean of the early and late arrival, so the SDC's symmetric derates
@@ -82,13 +108,20 @@ if {$mode eq "func"} {
   # crossing registers
   # Both ends of every functional path between clk_core and a lane clock, in both directions,
   # the worst setup and the worst hold path of each endpoint. Scan inputs are timed in this
-  # mode too, but they carry no transfer, so they are left out.
+  # mode too, but they carry no transfer, so they are left out. Path objects die with the
+  # next search, and a property query can start one, so each path's pins are read before
+  # anything else is asked. At the top every path ends in its own lane, or at the top on the
+  # core side, and a pair that does not is reported as a fault.
   set lane_clocks {}
   foreach clock [get_clocks clk_lane*] {
     lappend lane_clocks [get_property $clock name]
   }
   foreach lane_clock [lsort $lane_clocks] {
+    set lane ""
+    regexp {([0-9]+)$} $lane_clock -> lane
     set pairs 0
+    set strays 0
+    set stray ""
     set low 1e9
     set high -1e9
     set worst ""
@@ -96,18 +129,36 @@ if {$mode eq "func"} {
       foreach delay {max min} {
         set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
                     -group_path_count 1000000 -endpoint_path_count 1]
+        set path_pins {}
         foreach end $ends {
-          if {[get_property [$end pin] lib_pin_name] eq "SI"} continue
-          set start [[[$end path] start_path] pin]
+          lappend path_pins [list [$end pin] [[[$end path] start_path] pin] [[$end target_clk_path] pin]]
+        }
+        set ends {}
+
+        foreach entry $path_pins {
+          lassign $entry end_pin start capture_pin
+          if {[get_property $end_pin lib_pin_name] eq "SI"} continue
           if {[get_property $start is_port]} continue
           set launch [get_full_name [get_cells -of_objects $start]]/CLK
-          set capture [get_full_name [[$end target_clk_path] pin]]
-          if {![info exists arrival($launch)] || ![info exists arrival($capture)]} continue
+          set capture [get_full_name $capture_pin]
           if {$from eq "clk_core"} {
-            set skew [expr {$arrival($capture) - $arrival($launch)}]
+            set core_end $launch
+            set lane_end $capture
+          } else {
+            set core_end $capture
+            set lane_end $launch
+          }
+          if {$lane ne "" && (![string match "u_lane$lane/*" $lane_end]
+              || ([regexp {^u_lane[0-9]+/} $core_end] && ![string match "u_lane$lane/*" $core_end]))} {
+            incr strays
+            set stray "$core_end $lane_end"
+            continue
+          }
+          if {![info exists arrival($launch)] || ![info exists arrival($capture)]} continue
+          set skew [expr {$arrival($lane_end) - $arrival($core_end)}]
+          if {$from eq "clk_core"} {
             set pair "$launch -> $capture"
           } else {
-            set skew [expr {$arrival($launch) - $arrival($capture)}]
             set pair "$capture <- $launch"
           }
           incr pairs
@@ -116,6 +167,9 @@ if {$mode eq "func"} {
           if {$worst eq "" || abs($skew) > abs([lindex $worst 0])} { set worst [list $skew $pair] }
         }
       }
+    }
+    if {$strays > 0} {
+      puts "result crossing_stray $lane_clock $strays $stray"
     }
     if {$pairs == 0} {
       puts "result crossing $lane_clock 0"

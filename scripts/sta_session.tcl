@@ -48,10 +48,12 @@ proc read_parasitics {} {
 read_parasitics
 
 # constraints
-# Sign-off's own sessions hold the scan controls by case analysis when SIGNOFF_MODE is set,
-# and the SDCs propagate clocks once the tree is built.
+# As in sign-off's own sessions, SIGNOFF_MODE holds the scan controls by case analysis,
+# SIGNOFF_ROLE picks the lane's clock offset, and the SDCs propagate clocks once the tree
+# is built.
 set ::clock_tree_built 1
 set env(SIGNOFF_MODE) $mode
+set env(SIGNOFF_ROLE) $corner
 set sdc [expr {[info exists env(ZAE_SDC)] && $env(ZAE_SDC) ne "" ? $env(ZAE_SDC) : "constraints/${level}_${mode}.sdc"}]
 puts "session: $level $mode $corner, SDC $sdc"
 read_sdc $sdc

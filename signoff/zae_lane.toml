@@ -44,9 +44,14 @@ output_ns = [0.0, 2.890]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# the top's matching delay drives clk_core and a clock buffer clk_lane
 [[timing.port]]
-name = "clk_*"
-driver = "BUFx4_ASAP7_75t_R"
+name = "clk_core"
+driver = "AO22x2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "clk_lane"
+driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "*"
