@@ -161,8 +161,9 @@ Port timing budgets
 Each budget below is the part of the clock period that lies outside the block,
 counted from the mean clock arrival at the block's port registers. At the
 top's channel ports those registers are the lanes' ``clk_lane`` pins. Every
-minimum delay is 0 ps. Every input is driven by a BUFx2 (a BUFx4 at the lane's
-clock pins) and every output drives 10 fF. The SDC sets each delay, and the
+minimum delay is 0 ps. Every input is driven by a BUFx2 (at the lane's clock
+pins by the top's AO22x2 on ``clk_core`` and BUFx4 on ``clk_lane``) and every
+output drives 10 fF. The SDC sets each delay, and the
 sign-off holds it to the entry named in the last column, where "limits" is the
 level's targets from the specification and "configuration" its sign-off
 configuration.
@@ -437,8 +438,8 @@ leaves the 50 ps setup and hold checks as the view gives them at every corner.
 About 270 of the lane's hold endpoints in lane-cts-1 were SRAM inputs that
 needed those 50 ps. The bank's address, written on clk_lane and captured on
 clk_core, was the lane's first hold miss in shift at FF (-18.9 ps in
-lane-shift-1), because clk_lane leads by only about 10 ps there. The flow now
-repairs clk_lane-to-clk_core hold with that offset. The 227 ps slew limit is
+lane-shift-1), because clk_lane comes only about 11 ps after clk_core there.
+The flow now repairs clk_lane-to-clk_core hold with that offset. The 227 ps slew limit is
 tighter than the 320 ps that the standard cells allow, and sign-off's
 electrical check held the SRAM pins to it at both levels in release-2.
 
@@ -576,25 +577,24 @@ so the budgets are listed here too.
        the synthesized top. The ports run's scan capture phase releases every
        reset under clk_test in RTL.
    * - zae_lane func
-     - Source latency of 55 ps on clk_lane
-     - The top's divider drives clk_lane and only about 35 ps of its delay is
-       matched on the clk_core branch, so clk_lane reaches its pin about 55 ps
-       after clk_core. (The specification, Clocks, now has the three-buffer
-       matching delay take back about 70 ps of about 120 ps, which leaves
-       about 50 ps.)
-     - Release-2's flat timing, which puts the top's real trees in its place.
-       Func SS setup +10.6 ps and FF hold +7.5 ps, with clk_lane less clk_core
-       at the crossing registers at most 83.4 ps at SS and 47.5 ps at FF,
-       against the specification's 100 ps. The lane sign-off of release-2
-       times with it.
+     - Source latency on clk_lane of 48 ps at SS, 32 ps at TT and 24 ps at FF
+     - The top's divider drives clk_lane, and the matching delay on the
+       clk_core branch takes back most of its delay, so clk_lane reaches its
+       pin that much after clk_core (the specification, Clocks). The clock
+       pins' drivers are the matching delay's AO22x2 and a BUFx4, both LVT.
+     - Flat timing, which puts the top's real trees in their place and
+       prints each lane's pin offset in both modes at SS and FF, and the
+       crossing report of the same run.
    * - zae_lane func
-     - Early source latency of 10 ps on clk_lane, in the flow only
-     - In shift clk_lane comes only about 10 ps after clk_core, and hold from
-       clk_lane into clk_core (the SRAM address above all) must hold there
-       too.
-     - It makes repair more cautious, not less. The shift chains at that
-       offset are timed by the lane sign-off's shift mode and by release-2's
-       flat timing in shift. Functional paths at the shift offset, as in
+     - Late source latency of 48 ps and early of 11 ps on clk_lane, in the
+       flow only
+     - The flow loads both corners in one session and repairs both modes
+       from this file. The early value is the FF offset in shift, and hold
+       from clk_lane into clk_core (the SRAM address above all) must hold
+       there too.
+     - It makes repair more cautious than either corner alone. The shift
+       chains at that offset are timed by the lane sign-off's shift mode and
+       by flat timing in shift. Functional paths at the shift offset, as in
        capture, are timed only in the flow.
    * - zae_lane func
      - ``scan_en`` and ``scan_mode`` held at 0, in sign-off only
@@ -629,13 +629,13 @@ so the budgets are listed here too.
        and hold checks are not derated.
    * - zae_lane shift
      - The test clock on the ``clk_lane`` pin created as a clock of its own,
-       ``clk_lane``, with 10 ps of source latency
+       ``clk_lane``, with source latency of 18 ps at SS, 14 ps at TT and
+       11 ps at FF
      - Both clock pins carry the test clock in shift. The one on
-       ``clk_lane`` keeps about 10 ps of the divider's bypass path as source
-       latency, which sign-off takes only on a clock. The two are one clock in
-       phase and are timed together.
-     - Release-2's flat timing in shift, with the top's real tree (hold
-       +14.9 ps at SS, +9.8 ps at FF).
+       ``clk_lane`` keeps the bypass path's clock buffer as source latency,
+       which sign-off takes only on a clock. The two are one clock in phase
+       and are timed together.
+     - Flat timing in shift, with the top's real tree, and its pin offsets.
    * - zae_lane shift
      - ``scan_en`` and ``scan_mode`` held at 1
      - Shift holds both scan controls high.

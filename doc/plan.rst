@@ -242,14 +242,29 @@ cover, and the layout uses their LVT flavour.
 The divider flop, its output inverter and the clock buffer come to about
 120 ps at SS on the clk_lane branch (top-cts-9), which is more than the 100 ps
 allowed between the two clocks at a crossing register. The three buffers of the
-matching delay take about 70 ps of that back in func mode only. With two, clk_lane
-reached the lane pins 77 to 80 ps after clk_core at SS and the routed top's crossing
-skew reached 100.4 ps, and with three it is about 48 ps (top-cts-13, estimate). In shift mode
+matching delay take about 70 ps of that back in func mode only. In shift mode
 the dividers are bypassed, so a func-mode delay there would put clk_core after
 clk_lane and fail lane-to-core hold. At the lane pins clk_lane therefore
-arrives after clk_core by about 50 ps in func mode and by the clock buffer alone
-in shift mode (about 10 ps). The lane's
-constraints give each clock pin that offset as source latency, per mode.
+arrives after clk_core by the offsets below, and the lane's constraints give
+clk_lane each one as source latency, per mode and corner. The lane's
+``clk_core`` pin is driven by the matching delay's AO22x2 and its ``clk_lane``
+pin by the BUFx4, both LVT.
+
+=====  =======  =======  =======
+Mode   SS       TT       FF
+=====  =======  =======  =======
+func   48 ps    32 ps    24 ps
+shift  18 ps    14 ps    11 ps
+=====  =======  =======  =======
+
+The SS func figure is the top's tree at the lane pins (top-cts-13, 46.6 to
+48.0 ps). The others scale it, or the shift path's own cells, by the ratio
+that an STA of the two branches' cells gives between the corners (func 31.9,
+21.5 and 15.8 ps, shift 17.8, 13.6 and 11.2 ps without wires). Flat timing
+prints each lane's offset in both modes at SS and FF, so the figures are
+checked on every layout. The flow loads both corners in one session, so it
+takes the SS func offset as the late latency and the FF shift offset as the
+early one.
 
 All clocks are synchronous. Every crossing between clk_core, clk_cfg and
 clk_lane is a timed single-cycle path to the next edge of the capturing clock,
@@ -690,8 +705,8 @@ target                                         600 ps          710 ps
 
 The skew within each clock, lanes included, must be at most 100 ps, and so
 must the skew between clk_core and clk_lane at every crossing register. The
-55 ps offset at the lane pins uses half of the crossing budget and leaves about
-45 ps for the mismatch of the two trees inside a lane. The offset moves slack
+48 ps offset at the lane pins at SS uses about half of the crossing budget and
+leaves about 50 ps for the mismatch of the two trees inside a lane. The offset moves slack
 between the directions. A core-to-lane path gains it for setup and loses it for
 hold, and a lane-to-core path does the opposite, so the fast corner decides the
 hold buffers on the core-to-lane bus and the slow corner the setup on the
