@@ -153,7 +153,9 @@ append gets exactly one completion, a ``CPL_ASSIGNED`` with that status and
 ``cpl_lba`` set to ``{zone, 0}``. An accepted append gets ``CPL_ASSIGNED``
 with ``STS_OK`` and its first LBA ``{zone, allocation pointer}``. The
 allocation pointer moves by the length, the zone becomes OPEN, and it becomes
-FULL when the allocation pointer reaches the capacity.
+FULL when the allocation pointer reaches the capacity. A flush, idle or
+eviction pad that brings the allocation pointer to the capacity leaves the
+zone OPEN, and a later append then gets ``STS_BOUNDARY``.
 
 A flush or finish takes a tag like an append, gets no ``CPL_ASSIGNED`` and
 exactly one ``CPL_FINAL``. It is rejected with ``STS_TAG_BUSY`` if its tag is
@@ -163,7 +165,8 @@ Otherwise the zone's partial unit, if any, is padded to its end, and the final
 carries ``{zone, padded allocation pointer}``. It is ``STS_OK`` once the write
 pointer has reached that pointer, and ``STS_WRITE_FAIL`` if the zone rolls back
 first. A finish makes the zone FULL when it is committed, before its pad
-completes. A rollback returns a FULL zone to OPEN.
+completes. A rollback returns a FULL zone to OPEN and leaves an OPEN zone
+OPEN, also when both pointers return to 0.
 
 A tag counts as assigned from the handshake of its ``CPL_ASSIGNED`` at the
 engine's completion register, and it is free again once its ``CPL_FINAL`` is
@@ -180,9 +183,9 @@ frees its die at ``ST_CRC_FAIL``, although it is never programmed.
 Data port
 ~~~~~~~~~
 
-The 32 beats of a sector are expected back to back. A sector transfer starts
-at its first beat and ends at its 32nd beat, or earlier when a beat of another
-tag or sector index cuts it short. Each transfer is judged once, at its first
+A sector transfer starts at its first beat and ends at its 32nd beat.
+``ing_dat_valid`` may be low between its beats, and only a beat of another tag
+or sector index cuts it short. Each transfer is judged once, at its first
 beat, and all its beats follow that decision:
 
 ==========================================================  ====================  ==============
@@ -198,14 +201,16 @@ loading, and its zone not rolling back
 any transfer of a failed append                             discarded             no
 ==========================================================  ====================  ==============
 
-A sector that is cut short fails its append, its partial buffer is freed and
-its zone rolls back. The beat that cuts it is not counted for the cut, and it
-is judged as the first beat of its own transfer. A failed append is one whose
-failed flag is set at the first beat. A cut sets that flag one cycle after the
-cut, and a rollback sets it when the sweep of the tag table reaches the tag,
-up to one sweep later. A discarded beat never stalls the port. The first beat
-of a sector needs a free buffer in its die's slot, and with none free
-``ing_dat_ready`` falls until the lane returns one.
+Only a transfer that is being written fails its append when it is cut short,
+and then its partial buffer is freed and its zone rolls back. A discarded
+transfer that is cut short is treated as any other discarded transfer. The beat
+that cuts it is not counted for the cut, and it is judged as the first beat of
+its own transfer. A failed append is one whose failed flag is set at the first
+beat. A cut sets that flag one cycle after the cut, and a rollback sets it when
+the sweep of the tag table reaches the tag, up to one sweep later. A discarded
+beat never stalls the port. The first beat of a sector needs a free buffer in
+its die's slot, and with none free ``ing_dat_ready`` falls until the lane
+returns one.
 
 A lane sends one sector per 32 lane cycles (128 core cycles) on its channel,
 so a unit whose data is sent alone is taken at that rate once its die's four
@@ -239,7 +244,9 @@ Completions leave one per cycle. When several are ready in one cycle,
 ``CPL_RETIRED`` goes first, then ``CPL_ASSIGNED`` and the finals of rejected
 flushes and finishes, then the walk's ``CPL_FINAL``. Retire records leave in
 entry-index order, and an entry is freed when its record is handed to the
-completion port.
+completion port. Pending retire records are offered one at a time, each four
+cycles after the last was taken, so a ``CPL_ASSIGNED`` can leave between two
+of them.
 
 ==============  ===========  ===================  ===========================  =========
 Kind            cpl_tag      cpl_status           cpl_lba                      cpl_die
@@ -264,10 +271,20 @@ Pads
 
 An open zone whose allocation pointer is not on a unit boundary is padded when
 it has seen no sector and no commit for the idle time, if CONTROL bit 0 is set.
+A sector counts when its first beat is written, after any wait for a buffer.
 The pad starts between IDLE_LIMIT + 8 and 9/8 x IDLE_LIMIT + 18 core cycles
 after the zone's last sector or commit, and only while the assign stage is
-idle. With IDLE_LIMIT at 0 it starts after 9 cycles. CNT_PADS counts every pad
-sector.
+idle. With IDLE_LIMIT at 0 it starts after 9 cycles. One due zone at a time
+waits for the assign stage, and a later sector does not call off its pad. A
+sector to a due zone that is not yet waiting restarts its idle time.
+
+The idle time is counted in nine ticks of a free-running tick whose period
+follows IDLE_LIMIT (one eighth of it, rounded up, plus one cycle). A new
+IDLE_LIMIT applies from the tick in progress, and ticks already counted stay.
+The idle time is counted whether CONTROL bit 0 is set or not, so setting the
+bit pads a zone that is already due at once. CNT_PADS counts each pad sector as
+its ``UC_SECTOR`` is sent to the lane, so a pad that a rollback stops counts
+only the sectors it sent.
 
 Channel protocol
 ----------------
@@ -491,21 +508,23 @@ Register map
 ------------
 
 The AXI4-Lite slave has 32-bit registers at byte addresses. It takes one write
-and one read at a time, and its ready outputs are registered. The write
-address and data may come in either order or together, and the response
-follows once both are in. A read's ``s_axil_rvalid`` and data come three
-clk_cfg cycles after its address is taken. Every ready output is low until the
-engine runs and clk_cfg is out of reset. The address is decoded on all 12
-bits, so an unaligned address is another address. Other addresses read 0 and
-ignore writes, every response is OKAY, and ``wstrb`` is honoured per byte.
+and one read at a time, and its ready outputs are registered. The write address
+and data may come in either order or together, and the response follows once
+both are in. A read's ``s_axil_rvalid`` rises at the second clk_cfg edge after
+the one that takes its address, so its data can be taken at the third. Every
+ready output is low until the engine runs and clk_cfg is out of reset. The
+address is decoded on all 12 bits, so an unaligned address is another address.
+Other addresses read 0 and ignore writes, every response is OKAY, and ``wstrb``
+is honoured per byte.
 
 ========  =============  ======  ==========  ==========================================================
 Address   Name           Access  Reset       Fields
 ========  =============  ======  ==========  ==========================================================
 0x000     ID             RO      0x5A414501
-0x004     CONTROL        RW      0x1         bit 0: idle pad enable
+0x004     CONTROL        RW      0x1         bit 0: idle pad enable, as in Pads
 0x008     IDLE_LIMIT     RW      0x010000    [23:0]: core cycles without a sector or assignment
-                                             before an open zone's partial unit is padded
+                                             before an open zone's partial unit is padded, as
+                                             in Pads
 0x00C     ENTRY_LIMIT    RW      SB_DEPTH    [6:0]: entries in use, where 0 or above SB_DEPTH
                                              means SB_DEPTH, read back as written (raw)
 0x010     STATUS         RO                  bit 0: running, bit 1: zone command busy
@@ -523,18 +542,21 @@ Address   Name           Access  Reset       Fields
 ========  =============  ======  ==========  ==========================================================
 
 A write to CONTROL, IDLE_LIMIT or ENTRY_LIMIT copies all three registers into
-the engine. The counters count on clk_core, one cycle after each event, wrap at
-2\ :sup:`32`, and are cleared by a core or a configuration reset.
+the engine. The counters count on clk_core, wrap at 2\ :sup:`32`, and are
+cleared by a core or a configuration reset. A discarded beat is in
+CNT_PROTO_ERR after the eighth core edge from its handshake at ``ing_dat``
+while nothing stalls, and later while the data port stalls.
 
 A write to ZONE_CMD that enables byte 0 or 1 starts a zone command, unless one
-is busy, in which case the write is ignored. STATUS bit 1 and ZONE_CMD bit 31
-stay high until the command is done, and ZONE_CMD bit 30 then tells whether it
-was refused. Busy and done are seen through clk_cfg copies of the engine's
-flags, so they can lag by one clk_cfg cycle. A refused command changes
-nothing. ZONE_DATA_LO and ZONE_DATA_HI change only on a READ, which returns
-the entry as it stands after the command. After a configuration reset a
-command still in the engine keeps the busy bit high until it ends, and its
-answer is dropped.
+is busy, in which case the write is ignored. A byte that the write does not
+enable keeps its field from the last command, 0 after a core or configuration
+reset. STATUS bit 1 and ZONE_CMD bit 31 stay high until the command is done,
+and ZONE_CMD bit 30 then tells whether it was refused. Busy and done are seen
+through clk_cfg copies of the engine's flags, so they can lag by one clk_cfg
+cycle. A refused command changes nothing. ZONE_DATA_LO and ZONE_DATA_HI change
+only on a READ, which returns the entry as it stands after the command. After a
+configuration reset a command still in the engine keeps the busy bit high until
+it ends, and its answer is dropped.
 
 ============  ====  ================================================================
 Op            Code  Action
@@ -658,9 +680,9 @@ each request still acts whole.
        slower clock. The clk_lane side of a lane has no normal edge between
        edge 1 of its reset and core edge 6 after release.
    * - Beat of another sector before the 32nd beat
-     - The cut-off append fails, its partial buffer is freed, its zone rolls
-       back, and the port does not stall. The cutting beat is judged as the
-       first beat of its own transfer.
+     - If the cut-off transfer was being written, its append fails, its partial
+       buffer is freed and its zone rolls back. The port does not stall. The
+       cutting beat is judged as the first beat of its own transfer.
    * - Traffic before start-up is done
      - The ingest and AXI4-Lite ready outputs are low, and the lanes are held
        in reset, until start-up ends. A second align pulse is ignored.

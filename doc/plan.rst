@@ -131,10 +131,11 @@ specification.
 #. A unit gets its entry and die when it is assigned. The allocator takes the
    lowest free entry below ENTRY_LIMIT, and the next die in round-robin order,
    counting from the die it gave out last, that is ready and has no unit
-   loading. Dies use cache program, so a die holds at most two units, one
-   programming and one loading. A unit stops loading at its
-   ``ST_PROG_STARTED``, ``ST_CRC_FAIL`` or ``ST_ABORT_DONE``, and the top sends
-   no sector of a die's next unit before then.
+   loading. After a core reset the count starts at die 0. Dies use cache
+   program, so a die holds at most two units, one programming and one loading.
+   A unit stops loading at its ``ST_PROG_STARTED``, ``ST_CRC_FAIL`` or
+   ``ST_ABORT_DONE``, and the top sends no sector of a die's next unit before
+   then.
 
 #. Sector order within a unit is free. A sector takes any free buffer of its
    die's slot and carries its column to the lane. Each buffer is a credit that
@@ -180,13 +181,13 @@ specification.
 Engine pipeline
 ---------------
 
-The assign stage handles one command at a time, so no allocation pointer has
-to be forwarded between its stages. The message model found that a
-two-stage assign without that bypass gives two appends the same offset
-(the design review, B2). An append to a resident zone takes 8 + 2 x (units it
-starts) core cycles in the stage, and a slot fill from the zone table adds
-about 5. A zone command wins over a waiting ingest command, and a due idle pad
-goes before either.
+The assign stage handles one command at a time, so no allocation pointer has to
+be forwarded between its stages. The message model found that a two-stage
+assign without that bypass gives two appends the same offset (the design
+review, B2). An append to a resident zone takes 7 + 2 x (units it starts) core
+cycles in the stage, or 8 when it starts none, and a slot fill from the zone
+table adds about 5. A zone command wins over a waiting ingest command, and a
+due idle pad goes before either.
 
 Only one pad job runs at a time, and commands wait for it. The least recently
 used slot is chosen by fills and commits. A slot is released only when its
@@ -745,8 +746,8 @@ every register, so the synchronizer is placed, not clocked early.
 Neither level's own sign-off sees a register inside a lane from the top. A flat
 timing script (``make flat-timing``) therefore reads both levels' netlists and
 each lane copy's parasitics, and reports insertion, skew and the clk_core to
-clk_lane skew at the crossing registers of every lane, in both modes and at
-both corners.
+clk_lane skew at the crossing registers of every lane, in func at both
+corners.
 
 The dividers' registers are clocked by clk_core at the lane taps, ahead of the
 matching delay, so they arrive a lane tree and the matching delay (about 250 ps
@@ -760,8 +761,6 @@ counts against the clk_core limit. Since they come early, a path from another
 clk_core register into a divider has that much less than a cycle: the reset
 from the core reset synchronizer into lane 7's divider, which also crosses the
 die, is the top's worst setup path in top-eco-1 (runs/top_eco_1.rst).
-
-The crossing skew in shift mode is not measured.
 
 Port timing budgets
 -------------------
