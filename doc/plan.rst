@@ -680,7 +680,8 @@ routed on M6 and M7, and the flow estimates clock wires with M6's resistance.
 Left to the router, the trunk went to M3 and M5 in top-route-13, where each
 segment took about 60 ps of wire and lane 7's pin came 170 ps later than the
 estimate. The insertion budget below uses 0.4 ps per um for the trunk on M6 and
-M7 with large buffers, at SS.
+M7 with large buffers, at SS. The matching delay and the divider branch are an
+STA of their own cells at SS, without wires.
 
 The global route does not always keep the west branch in that range. In
 top-route-17 the segment to lane 7's tap ran on M3 and M5 and came 32 ps later
@@ -697,10 +698,9 @@ Stage                                          clk_core        clk_laneK
 input buffer and root mux                      40 ps           40 ps
 trunk to the farthest sink (520 um)            210 ps          210 ps
 tap buffer                                     30 ps           30 ps
-matching delay, or divider, bypass mux and    35 ps           90 ps
-clock buffer
+matching delay, or divider and clock buffer   95 ps           125 ps
 lane or local tree                             150 to 200 ps   150 to 200 ps
-total at the farthest flop                     465 to 515 ps   520 to 570 ps
+total at the farthest flop                     525 to 575 ps   555 to 605 ps
 target                                         600 ps          710 ps
 =============================================  ==============  ==============
 
