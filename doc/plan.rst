@@ -698,7 +698,7 @@ Stage                                          clk_core        clk_laneK
 input buffer and root mux                      40 ps           40 ps
 trunk to the farthest sink (520 um)            210 ps          210 ps
 tap buffer                                     30 ps           30 ps
-matching delay, or divider and clock buffer   95 ps           125 ps
+matching delay, or divider and clock buffer    95 ps           125 ps
 lane or local tree                             150 to 200 ps   150 to 200 ps
 total at the farthest flop                     525 to 575 ps   555 to 605 ps
 target                                         600 ps          710 ps
