@@ -177,6 +177,11 @@ loading from its assignment until its ``ST_PROG_STARTED``, ``ST_CRC_FAIL`` or
 ``ST_ABORT_DONE`` reaches the engine. A unit that fails its CRC therefore
 frees its die at ``ST_CRC_FAIL``, although it is never programmed.
 
+ENTRY_LIMIT bounds the entry index, and so also the number of entries in use.
+It acts as no less than 24, the partial units of the 16 open zones plus the
+eight new units of one append, because no pad or flush can free an entry while
+an append waits.
+
 Data port
 ~~~~~~~~~
 
@@ -264,6 +269,8 @@ Pads
 
 An open zone whose allocation pointer is not on a unit boundary is padded when
 it has seen no sector and no commit for the idle time, if CONTROL bit 0 is set.
+Only an open zone can have a partial unit, so a READONLY or OFFLINE zone is
+never padded.
 The pad starts between IDLE_LIMIT + 8 and 9/8 x IDLE_LIMIT + 18 core cycles
 after the zone's last sector or commit, and only while the assign stage is
 idle. With IDLE_LIMIT at 0 it starts after 9 cycles. CNT_PADS counts every pad
@@ -506,8 +513,9 @@ Address   Name           Access  Reset       Fields
 0x004     CONTROL        RW      0x1         bit 0: idle pad enable
 0x008     IDLE_LIMIT     RW      0x010000    [23:0]: core cycles without a sector or assignment
                                              before an open zone's partial unit is padded
-0x00C     ENTRY_LIMIT    RW      SB_DEPTH    [6:0]: entries in use, where 0 or above SB_DEPTH
-                                             means SB_DEPTH, read back as written (raw)
+0x00C     ENTRY_LIMIT    RW      SB_DEPTH    [6:0]: entries below this index may be given out.
+                                             0 or above SB_DEPTH acts as SB_DEPTH, 1 to 23
+                                             as 24. Read back as written
 0x010     STATUS         RO                  bit 0: running, bit 1: zone command busy
 0x014     ZONE_ARG       RW      0           [19:0]: argument of the next zone command
 0x018     ZONE_CMD       RW      0           write: [7:0] zone, [10:8] op. Read: [31] busy,
@@ -550,7 +558,9 @@ FINISH        2     pads the zone's partial unit and makes the zone FULL, withou
 SET_CAPACITY  3     sets the capacity to ZONE_ARG, refused unless the zone is EMPTY
                     and ZONE_ARG is a multiple of 32
 SET_STATE     4     sets READONLY (4) or OFFLINE (5) from ZONE_ARG[2:0], and any other
-                    value is refused
+                    value is refused. It is also refused while the zone has a
+                    partial unit, because a READONLY or OFFLINE zone takes no
+                    flush or finish that would pad it
 5 to 7        \     refused by the configuration block, which sets the error bit
                     without sending the command to the engine
 ============  ====  ================================================================

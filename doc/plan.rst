@@ -129,12 +129,13 @@ specification.
    complete. The new beat is taken as the start of its own sector.
 
 #. A unit gets its entry and die when it is assigned. The allocator takes the
-   lowest free entry below ENTRY_LIMIT, and the next die in round-robin order,
-   counting from the die it gave out last, that is ready and has no unit
-   loading. Dies use cache program, so a die holds at most two units, one
-   programming and one loading. A unit stops loading at its
-   ``ST_PROG_STARTED``, ``ST_CRC_FAIL`` or ``ST_ABORT_DONE``, and the top sends
-   no sector of a die's next unit before then.
+   lowest free entry below ENTRY_LIMIT, which acts as no less than 24 (see
+   Ingest and completion in the interface specification), and the next die in
+   round-robin order, counting from the die it gave out last, that is ready
+   and has no unit loading. Dies use cache program, so a die holds at most two
+   units, one programming and one loading. A unit stops loading at its
+   ``ST_PROG_STARTED``, ``ST_CRC_FAIL`` or ``ST_ABORT_DONE``, and the top
+   sends no sector of a die's next unit before then.
 
 #. Sector order within a unit is free. A sector takes any free buffer of its
    die's slot and carries its column to the lane. Each buffer is a credit that

@@ -33,6 +33,7 @@ SECTOR_BYTES = 512
 BEATS_PER_SECTOR = 32
 DEFAULT_CAPACITY = 0x80000
 SB_DEPTH = 64
+ENTRY_LIMIT_FLOOR = 24
 
 PAD_CRC = 0xEC57A9C3
 
@@ -154,7 +155,10 @@ class Engine:
         self.releasing = set()
         self.die_ready = [True] * DIES
         self.die_next = 0
-        self.entry_limit = entry_limit if 0 < entry_limit <= SB_DEPTH else SB_DEPTH
+        if 0 < entry_limit <= SB_DEPTH:
+            self.entry_limit = max(entry_limit, ENTRY_LIMIT_FLOOR)
+        else:
+            self.entry_limit = SB_DEPTH
         self.idle_pad = idle_pad
         self.completions = []
         self.counters = {"appends": 0, "finals": 0, "proto_err": 0, "unit_fail": 0, "pads": 0}
@@ -308,6 +312,8 @@ class Engine:
 
     def zone_set_state(self, zone, state):
         if state not in (ZS_READONLY, ZS_OFFLINE):
+            return False
+        if self.zones[zone].allocation % UNIT_SECTORS:
             return False
         self.zones[zone].state = state
         return True

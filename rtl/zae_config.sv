@@ -70,6 +70,7 @@ module zae_config #(
   localparam logic [31:0] ID_VALUE           = 32'h5A41_4501;
   localparam logic [23:0] IDLE_LIMIT_RESET   = 24'h01_0000;
   localparam logic [6:0]  ENTRY_LIMIT_RESET  = 7'(SB_DEPTH);
+  localparam logic [6:0]  ENTRY_LIMIT_FLOOR  = 7'd24;
   localparam logic [2:0]  ZONE_OP_READ       = 3'd0;
   localparam logic [2:0]  ZONE_OP_LAST       = 3'd4;
 
@@ -325,8 +326,13 @@ module zae_config #(
     end else if (settings_update) begin
       idle_pad_enable <= control_cfg;
       idle_limit <= idle_limit_cfg;
+      // Values below 24 act as 24, so that a waiting append finds its eight entries even
+      // when each of the 16 open zones holds a partial unit. Only a pad or flush queued
+      // behind the append could free those.
       if (entry_limit_cfg == 7'd0 || entry_limit_cfg > ENTRY_LIMIT_RESET)
         entry_limit <= ENTRY_LIMIT_RESET;
+      else if (entry_limit_cfg < ENTRY_LIMIT_FLOOR)
+        entry_limit <= ENTRY_LIMIT_FLOOR;
       else
         entry_limit <= entry_limit_cfg;
     end

@@ -52,7 +52,9 @@ module zae_zone_edit
         end
       end
       ZCMD_SET_STATE: begin
-        error = (arg[2:0] != ZS_READONLY) && (arg[2:0] != ZS_OFFLINE);
+        // A locked zone takes no flush or finish, so a partial unit would never be padded
+        // and its appends would never get their finals.
+        error = ((arg[2:0] != ZS_READONLY) && (arg[2:0] != ZS_OFFLINE)) || (alloc_pointer[4:0] != 5'd0);
         if (!error) begin
           result = {1'b0, arg[2:0], capacity, alloc_pointer, write_pointer};
         end

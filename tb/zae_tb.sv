@@ -2480,6 +2480,190 @@ module zae_tb;
       fail("RESET of an empty zone refused");
   endtask
 
+  // ENTRY_LIMIT below the floor
+  task automatic limit_setup(input int control, input int idle_limit, input int limit);
+    reg_write(REG_CONTROL, control);
+    reg_write(REG_IDLE_LIMIT, idle_limit);
+    reg_write(REG_ENTRY_LIMIT, limit);
+    u_check.set_idle(control[0], idle_limit);
+    reg_expect(REG_ENTRY_LIMIT, limit, "ENTRY_LIMIT as written");
+  endtask
+
+  // An append that is not assigned in time leaves the command port stalled, so the case is
+  // failed and ended with a core reset.
+  task automatic expect_assigned(input int request, input int limit, input string what, output bit assigned);
+    longint unsigned start;
+    start = cycle;
+    while (!u_front.is_assigned(request) && cycle < start + limit)
+      step();
+    assigned = u_front.is_assigned(request);
+    if (!assigned) begin
+      fail($sformatf("%s: no CPL_ASSIGNED within %0d cycles", what, limit));
+      core_reset_and_start();
+    end
+  endtask
+
+  task automatic wide_append_case(input int limit, input int zone, input int sectors);
+    int request;
+    bit assigned;
+    string what;
+    what = $sformatf("ENTRY_LIMIT %0d, %0d sectors to an empty zone", limit, sectors);
+    phase(what);
+    limit_setup(0, 32'h10000, limit);
+    request = u_front.append_with_tag(zone, sectors, 0);
+    expect_assigned(request, 2000, what, assigned);
+    if (!assigned)
+      return;
+    if (u_front.assigned_status(request) != STS_OK || u_front.offset(request) != 0)
+      fail($sformatf("%s: status %0d offset %0d", what, u_front.assigned_status(request), u_front.offset(request)));
+    if (sectors % 32 != 0)
+      void'(u_front.flush(zone));
+    wait_quiet(30000);
+    expect_final(request, STS_OK, what);
+    check_counters(1, 0);
+    core_reset_and_start();
+  endtask
+
+  task automatic test_limits();
+    int first;
+    int request;
+    bit assigned;
+    string what;
+    watchdog = 400000;
+    program_cycles = 200;
+    startup();
+    u_front.data_order = ORDER_INTERLEAVE;
+    u_front.min_window = 32;
+
+    wide_append_case(4, 150, 150);
+    wide_append_case(1, 151, 38);
+    wide_append_case(7, 152, 256);
+
+    what = "ENTRY_LIMIT 2, two partial units and an append to a third zone";
+    phase(what);
+    limit_setup(1, 300, 2);
+    first = u_front.append_with_tag(210, 16, 1);
+    void'(u_front.append_with_tag(211, 16, 2));
+    wait_sent(first + 1, 16, 5000);
+    request = u_front.append(220, 16);
+    expect_assigned(request, 2000, what, assigned);
+    if (assigned) begin
+      if (u_front.assigned_status(request) != STS_OK || u_front.offset(request) != 0)
+        fail($sformatf("%s: status %0d offset %0d", what, u_front.assigned_status(request), u_front.offset(request)));
+      wait_settled(first, request, 30000);
+      for (int r = first; r <= request; r++)
+        expect_final(r, STS_OK, what);
+      wait_quiet(20000);
+      check_counters(1, 0);
+      core_reset_and_start();
+    end
+
+    for (int limit = 17; limit <= 23; limit++) begin
+      what = $sformatf("ENTRY_LIMIT %0d, 16 partial units and 256 sectors to one of their zones", limit);
+      phase(what);
+      limit_setup(0, 32'h10000, limit);
+      first = u_front.next_request;
+      for (int z = 0; z < 16; z++)
+        void'(u_front.append(160 + z, 16));
+      for (int r = first; r < first + 16; r++)
+        wait_assigned(r, 5000);
+      for (int r = first; r < first + 16; r++)
+        wait_sent(r, 16, 20000);
+      request = u_front.append(165, 256);
+      expect_assigned(request, 2000, what, assigned);
+      if (!assigned)
+        continue;
+      if (u_front.assigned_status(request) != STS_OK || u_front.offset(request) != 16)
+        fail($sformatf("%s: status %0d offset %0d", what, u_front.assigned_status(request), u_front.offset(request)));
+      for (int z = 0; z < 16; z++)
+        void'(u_front.flush(160 + z));
+      wait_quiet(60000);
+      for (int r = first; r <= request; r++)
+        expect_final(r, STS_OK, what);
+      check_counters(1, 0);
+      core_reset_and_start();
+    end
+  endtask
+
+  // SET_STATE on a zone whose partial unit holds an accepted append
+  task automatic locked_with_partial(input int zone, input int state);
+    int request;
+    int flush;
+    bit refused;
+    string what;
+    what = $sformatf("SET_STATE %0d on zone %0d with a partial unit, idle pads off", state, zone);
+    phase(what);
+    request = u_front.append(zone, 10);
+    wait_assigned(request, 5000);
+    wait_sent(request, 10, 5000);
+    zone_op(ZONE_SET_STATE, zone, state, refused);
+    if (!refused) begin
+      fail($sformatf("%s: not refused", what));
+      u_check.zone_command(zone, ZONE_SET_STATE, state);
+      u_check.apply_zone_command(zone);
+    end
+    flush = u_front.flush(zone);
+    wait_settled(request, flush, 20000);
+    if (!u_front.is_final(request)) begin
+      core_reset_and_start();
+      limit_setup(0, 3000, 64);
+      return;
+    end
+    expect_final(request, STS_OK, what);
+    expect_final(flush, STS_OK, what);
+    zone_op(ZONE_SET_STATE, zone, state, refused);
+    if (refused)
+      fail($sformatf("%s: refused again once the unit was padded", what));
+    u_check.zone_command(zone, ZONE_SET_STATE, state);
+    u_check.apply_zone_command(zone);
+    wait_quiet(20000);
+    check_zone(zone);
+    check_counters(1, 0);
+  endtask
+
+  task automatic test_states();
+    int request;
+    int pads;
+    bit refused;
+    string what;
+    watchdog = 200000;
+    program_cycles = 200;
+    startup();
+    u_front.data_order = ORDER_INTERLEAVE;
+    u_front.min_window = 32;
+
+    limit_setup(0, 3000, 64);
+    locked_with_partial(90, ZS_READONLY);
+    locked_with_partial(91, ZS_OFFLINE);
+
+    what = "SET_STATE READONLY with a partial unit, idle pads on";
+    phase(what);
+    limit_setup(1, 3000, 64);
+    request = u_front.append(92, 10);
+    wait_assigned(request, 5000);
+    wait_sent(request, 10, 5000);
+    zone_op(ZONE_SET_STATE, 92, ZS_READONLY, refused);
+    if (!refused) begin
+      fail($sformatf("%s: not refused", what));
+      u_check.zone_command(92, ZONE_SET_STATE, ZS_READONLY);
+      u_check.apply_zone_command(92);
+    end
+    wait_settled(request, request, 20000);
+    expect_final(request, STS_OK, what);
+    zone_op(ZONE_SET_STATE, 92, ZS_READONLY, refused);
+    if (refused)
+      fail($sformatf("%s: refused again once the idle pad had run", what));
+    u_check.zone_command(92, ZONE_SET_STATE, ZS_READONLY);
+    u_check.apply_zone_command(92);
+    pads = channel_pads();
+    cycles(8000);
+    if (channel_pads() != pads)
+      fail($sformatf("%s: %0d pad sectors after the zone became READONLY", what, channel_pads() - pads));
+    wait_quiet(20000);
+    check_zone(92);
+    check_counters(1, 0);
+  endtask
+
   // R6: one unit's data alone against one lane's rate
   task automatic test_single();
     real total;
@@ -3155,7 +3339,7 @@ module zae_tb;
       fail("bench pad sector does not carry PAD_CRC");
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     if (!(test_name inside {"workload", "rollback", "abort", "pads", "resets", "protocol", "order",
-                            "depth", "align", "zones", "single", "ports"}))
+                            "depth", "align", "zones", "single", "ports", "limits", "states"}))
       fail($sformatf("unknown test %s", test_name));
     bench_ready = 1;
   end
@@ -3255,6 +3439,22 @@ module zae_tb;
     wait (bench_ready);
     if (test_name == "ports") begin
       test_ports();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "limits") begin
+      test_limits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "states") begin
+      test_states();
       finish_run();
     end
   end

@@ -188,14 +188,40 @@ def test_five_sectors_of_one_unit_interleaved():
 
 
 def test_entry_limit_holds_commands():
-    engine = ref.Engine(entry_limit=1)
-    engine.append(0, 1, 32)
-    engine.append(1, 2, 32)
-    assert len(engine.assignments()) == 1
+    engine = ref.Engine(entry_limit=24)
+    for tag in range(3):
+        engine.append(tag, 1 + tag, 256)
+    engine.append(3, 4, 32)
+    assert len(engine.assignments()) == 3
     for index in range(32):
         engine.sector(0, index)
     engine.program(1, 0)
-    assert [c[1] for c in engine.assignments()] == [0, 1]
+    assert [c[1] for c in engine.assignments()] == [0, 1, 2, 3]
+
+
+def test_entry_limit_floor():
+    # 16 partial units and one append of eight new units
+    engine = ref.Engine(entry_limit=4, idle_pad=False)
+    assert engine.entry_limit == ref.ENTRY_LIMIT_FLOOR
+    for zone in range(16):
+        engine.append(zone, 160 + zone, 16)
+    engine.append(16, 165, 256)
+    assert len(engine.assignments()) == 17
+    assert engine.assignments()[-1][3] == ref.lba(165, 16)
+
+
+def test_set_state_refused_with_partial_unit():
+    engine = ref.Engine(idle_pad=False)
+    engine.append(0, 90, 10)
+    for index in range(10):
+        engine.sector(0, index)
+    assert not engine.zone_set_state(90, ref.ZS_READONLY)
+    assert engine.zone_state(90) == ref.ZS_OPEN
+    engine.flush(1, 90)
+    engine.settle()
+    assert {(0, ref.STS_OK), (1, ref.STS_OK)} <= finals(engine)
+    assert engine.zone_set_state(90, ref.ZS_READONLY)
+    assert engine.zone_state(90) == ref.ZS_READONLY
 
 
 def test_finish_then_rollback_reopens():
