@@ -120,6 +120,7 @@ module zae_tag_table
   logic        w2_fail;
   logic        w2_ready;
   logic        w2_emit;
+  logic        w2_again;
   logic        hold_fresh;
   logic        final_hold;
   logic        final_open;
@@ -217,6 +218,8 @@ module zae_tag_table
 
   // The walker reads in every cycle that the packer leaves the port free. A final that
   // is taken squashes the stage holding the same tag, because that read saw it busy.
+  // A ready final that cannot go into the hold sends the walker back to read its tag
+  // again, and the stage behind it is dropped.
   assign walk_read = !lookup;
 
   always_ff @(posedge clk) begin
@@ -225,11 +228,13 @@ module zae_tag_table
       w1_valid <= 1'b0;
       w2_valid <= 1'b0;
     end else begin
-      if (walk_read) begin
+      if (w2_again) begin
+        walk_tag <= w2_tag;
+      end else if (walk_read) begin
         walk_tag <= walk_tag + 6'd1;
       end
-      w1_valid <= walk_read && !(final_take && (final_tag == walk_tag));
-      w2_valid <= w1_valid && !(final_take && (final_tag == w1_tag));
+      w1_valid <= walk_read && !w2_again && !(final_take && (final_tag == walk_tag));
+      w2_valid <= w1_valid && !w2_again && !(final_take && (final_tag == w1_tag));
     end
     if (walk_read) begin
       w1_tag <= walk_tag;
@@ -270,9 +275,10 @@ module zae_tag_table
   assign w2_fail = w2_busy && !w2_failed && !w2_done && !w2_complete && w2_sweeping;
   assign w2_ready = w2_announced && (w2_ok || (w2_busy && w2_failed && w2_drained && !w2_open));
   assign w2_emit = w2_valid && w2_ready && hold_fresh && !final_hold;
+  assign w2_again = w2_valid && w2_ready && !w2_emit;
 
-  // The final's tag and LBA follow the walker while the hold is empty, so they belong
-  // to the stage-2 tag whenever the hold was also empty a cycle earlier.
+  // The final's tag and LBA follow the walker while the hold is empty or being taken,
+  // so they belong to the stage-2 tag whenever hold_fresh is set.
   always_ff @(posedge clk) begin
     if (rst) begin
       final_hold <= 1'b0;
@@ -283,9 +289,9 @@ module zae_tag_table
       end else if (w2_emit) begin
         final_hold <= 1'b1;
       end
-      hold_fresh <= !final_hold;
+      hold_fresh <= !final_hold || final_take;
     end
-    if (!final_hold && !w2_emit) begin
+    if ((!final_hold && !w2_emit) || final_take) begin
       final_tag <= w1_tag;
       final_lba <= {w1_zone, w1_start};
     end
@@ -307,7 +313,7 @@ module zae_tag_table
     end else begin
       if ((|slot_rollback) || sweep_request) begin
         sweep_count <= SWEEP_STEPS;
-      end else if (sweep_count != 7'd0 && w2_valid) begin
+      end else if (sweep_count != 7'd0 && w2_valid && !w2_again) begin
         sweep_count <= sweep_count - 7'd1;
       end
       if (|slot_rollback) begin

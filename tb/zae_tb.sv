@@ -1859,6 +1859,92 @@ module zae_tb;
       expect_final(r, STS_OK, "unit assigned while completions were held");
     wait_quiet(20000);
     check_counters(1, 0);
+
+    reg_write(REG_CONTROL, 0);
+    u_check.set_idle(0, 32'h10000);
+    phase("nine finals of one unit due at its record, tags 0 7 13 15 19 27 42 61 and a flush with 63");
+    finals_due_together(20, '{0, 7, 13, 15, 19, 27, 42, 61}, 63);
+    phase("nine finals of one unit due at its record, tags 21 to 28 and a flush with 46");
+    finals_due_together(21, '{21, 22, 23, 24, 25, 26, 27, 28}, 46);
+    wait_quiet(20000);
+    check_counters(1, 0);
+  endtask
+
+  // The walker visits the 64 tags whatever SB_DEPTH is. With no other traffic a walk
+  // lasts 64 cycles plus three for each final, since a due tag right behind a final is
+  // read again while that final leaves the hold.
+  localparam int WALK_TAGS = 64;
+  localparam int REREAD_CYCLES = 3;
+
+  // Eight 3-sector appends and a flush fill unit 0 of an empty zone, and the channel holds
+  // back the unit's pass. All nine finals are due once the record leaves, and the walk
+  // must hand each over as it reaches the tag, in one rotation of tag order.
+  task automatic finals_due_together(input int zone, input int tags [8], input int flush_tag);
+    int requests [9];
+    int where;
+    int order [$];
+    int descents;
+    longint unsigned record_cycle;
+    longint unsigned start;
+    longint unsigned last;
+    bit all;
+    string text;
+    status_release_cycle[unit_key(zone, 0)] = HELD;
+    u_front.data_order = ORDER_OFFSET;
+    for (int i = 0; i < 8; i++)
+      requests[i] = u_front.append_with_tag(zone, 3, tags[i]);
+    requests[8] = u_front.queue_command(CMD_FLUSH, zone, 1, flush_tag);
+    wait_program(zone, 0, 20000, where);
+    cycles(100);
+    for (int i = 0; i < 9; i++)
+      if (u_front.is_final(requests[i]))
+        fail($sformatf("tag %0d has its final while its unit's pass is held", u_front.tag_of(requests[i])));
+
+    release_program(where, cycle);
+    record_cycle = 0;
+    start = cycle;
+    do begin
+      if (cpl_valid && cpl_ready && cpl_kind == CPL_RETIRED && cpl_lba == {8'(zone), 20'd0})
+        record_cycle = cycle;
+      step();
+      all = 1;
+      for (int i = 0; i < 9; i++)
+        if (!u_front.is_final(requests[i]))
+          all = 0;
+    end while (!all && cycle < start + 5000);
+    if (record_cycle == 0) begin
+      fail($sformatf("no retire record for zone %0d unit 0", zone));
+      return;
+    end
+
+    // finals by the cycle they left
+    for (int i = 0; i < 9; i++) begin
+      expect_final(requests[i], STS_OK, "final due at the record");
+      if (u_front.is_final(requests[i]))
+        order.push_back(i);
+    end
+    order.sort() with (u_front.request_final_cycle[requests[item]]);
+    text = "";
+    last = record_cycle;
+    foreach (order[k]) begin
+      longint unsigned left;
+      left = u_front.request_final_cycle[requests[order[k]]];
+      text = {text, $sformatf(" %0d@+%0d", u_front.tag_of(requests[order[k]]), longint'(left) - longint'(record_cycle))};
+      if (left > last)
+        last = left;
+    end
+    note($sformatf("finals after the record in cycle %0d:%s", record_cycle, text));
+    if (order.size() == 9 && last > record_cycle + WALK_TAGS + 9 * REREAD_CYCLES)
+      fail($sformatf("last final %0d cycles after the record, more than one walk (%0d)", last - record_cycle,
+                     WALK_TAGS + 9 * REREAD_CYCLES));
+
+    descents = 0;
+    foreach (order[k])
+      if (u_front.tag_of(requests[order[(k + 1) % order.size()]]) < u_front.tag_of(requests[order[k]]))
+        descents++;
+    if (descents > 1)
+      fail($sformatf("finals left in the order%s, not one rotation of tag order", text));
+    status_release_cycle.delete(unit_key(zone, 0));
   endtask
 
   // R8: a burst striped over all 32 dies holds one loading unit per die. The next unit needs
