@@ -228,10 +228,11 @@ sends a cut sector again, the append sees one transfer more than its length,
 and its final may leave before that last transfer ends.
 
 Finals leave in the order of a walk over the tags, up to one walk after the
-write pointer passes. A walk takes 64 cycles, one more for each first-beat
-lookup of the packer, and three or more for each due final that waits behind
-the one before it. A final from the walk (``STS_OK`` or ``STS_WRITE_FAIL``)
-waits while any retire record is pending in the scoreboard.
+write pointer passes, and one final can leave in every cycle. A walk takes 64
+cycles, one more for each first-beat lookup of the packer, and it waits at a
+due final while the completion port has not taken the final before it. A
+final from the walk (``STS_OK`` or ``STS_WRITE_FAIL``) waits while any retire
+record is pending in the scoreboard.
 
 Completions
 ~~~~~~~~~~~

@@ -196,7 +196,7 @@ assignment of its zone.
 
 Finals come from a walker that visits the 64 tags in turn, one tag table read
 per step, sharing the read port with the packer's first-beat lookup. A final
-therefore leaves up to one walk (64 steps or more) after the write pointer
+therefore leaves up to one walk (64 cycles and any waits) after the write pointer
 passes its append. A rollback fails the zone's tags through one sweep of the
 tag table (at least 66 steps), and the assign stage holds that zone for about
 70 cycles meanwhile. Releasing a slot and a zone RESET of a resident zone also

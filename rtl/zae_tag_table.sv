@@ -108,6 +108,8 @@ module zae_tag_table
   logic        w1_open;
   logic        w2_valid;
   logic [5:0]  w2_tag;
+  logic [7:0]  w2_zone;
+  logic [19:0] w2_start;
   logic        w2_busy;
   logic        w2_announced;
   logic        w2_failed;
@@ -119,9 +121,10 @@ module zae_tag_table
   logic        w2_ok;
   logic        w2_fail;
   logic        w2_ready;
+  logic        w2_held;
+  logic        w2_due;
   logic        w2_emit;
   logic        w2_again;
-  logic        hold_fresh;
   logic        final_hold;
   logic        final_open;
   logic [6:0]  sweep_count;
@@ -218,7 +221,7 @@ module zae_tag_table
 
   // The walker reads in every cycle that the packer leaves the port free. A final that
   // is taken squashes the stage holding the same tag, because that read saw it busy.
-  // A ready final that cannot go into the hold sends the walker back to read its tag
+  // A due final that cannot go into the hold sends the walker back to read its tag
   // again, and the stage behind it is dropped.
   assign walk_read = !lookup;
 
@@ -259,6 +262,8 @@ module zae_tag_table
 
   always_ff @(posedge clk) begin
     w2_tag <= w1_tag;
+    w2_zone <= w1_zone;
+    w2_start <= w1_start;
     w2_busy <= w1_busy;
     w2_announced <= w1_announced;
     w2_failed <= w1_failed;
@@ -274,28 +279,27 @@ module zae_tag_table
   assign w2_ok = w2_busy && !w2_failed && (w2_done || w2_complete);
   assign w2_fail = w2_busy && !w2_failed && !w2_done && !w2_complete && w2_sweeping;
   assign w2_ready = w2_announced && (w2_ok || (w2_busy && w2_failed && w2_drained && !w2_open));
-  assign w2_emit = w2_valid && w2_ready && hold_fresh && !final_hold;
-  assign w2_again = w2_valid && w2_ready && !w2_emit;
 
-  // The final's tag and LBA follow the walker while the hold is empty or being taken,
-  // so they belong to the stage-2 tag whenever hold_fresh is set.
+  // The hold is refilled in the cycle its final is taken, so finals can leave one per
+  // cycle. A stage-2 read of the held tag itself is not due again, because it saw the
+  // tag before the take cleared it.
+  assign w2_held = final_hold && (final_tag == w2_tag);
+  assign w2_due = w2_valid && w2_ready && !w2_held;
+  assign w2_emit = w2_due && (!final_hold || final_take);
+  assign w2_again = w2_due && !w2_emit;
+
+  // final hold
   always_ff @(posedge clk) begin
     if (rst) begin
       final_hold <= 1'b0;
-      hold_fresh <= 1'b0;
-    end else begin
-      if (final_take) begin
-        final_hold <= 1'b0;
-      end else if (w2_emit) begin
-        final_hold <= 1'b1;
-      end
-      hold_fresh <= !final_hold || final_take;
-    end
-    if ((!final_hold && !w2_emit) || final_take) begin
-      final_tag <= w1_tag;
-      final_lba <= {w1_zone, w1_start};
+    end else if (w2_emit) begin
+      final_hold <= 1'b1;
+    end else if (final_take) begin
+      final_hold <= 1'b0;
     end
     if (w2_emit) begin
+      final_tag <= w2_tag;
+      final_lba <= {w2_zone, w2_start};
       final_failed <= w2_failed;
     end
   end

@@ -1870,11 +1870,14 @@ module zae_tb;
     check_counters(1, 0);
   endtask
 
-  // The walker visits the 64 tags whatever SB_DEPTH is. With no other traffic a walk
-  // lasts 64 cycles plus three for each final, since a due tag right behind a final is
-  // read again while that final leaves the hold.
+  // The walker visits the 64 tags whatever SB_DEPTH is, one per cycle with no other
+  // traffic. A tag read just before the pass comes round 64 cycles later, and its final
+  // takes two more through the hold and the port register. The walk sees the pass four
+  // cycles ahead of the record (pick, read, add, port register) and loses three cycles
+  // re-reading a due tag while the first final waits for the record, so the last final
+  // leaves at most 64 + 2 + 3 - 4 cycles after the record.
   localparam int WALK_TAGS = 64;
-  localparam int REREAD_CYCLES = 3;
+  localparam int FINAL_BOUND = WALK_TAGS + 1;
 
   // Eight 3-sector appends and a flush fill unit 0 of an empty zone, and the channel holds
   // back the unit's pass. All nine finals are due once the record leaves, and the walk
@@ -1934,9 +1937,9 @@ module zae_tb;
         last = left;
     end
     note($sformatf("finals after the record in cycle %0d:%s", record_cycle, text));
-    if (order.size() == 9 && last > record_cycle + WALK_TAGS + 9 * REREAD_CYCLES)
+    if (order.size() == 9 && last > record_cycle + FINAL_BOUND)
       fail($sformatf("last final %0d cycles after the record, more than one walk (%0d)", last - record_cycle,
-                     WALK_TAGS + 9 * REREAD_CYCLES));
+                     FINAL_BOUND));
 
     descents = 0;
     foreach (order[k])
