@@ -872,9 +872,13 @@ passes all 12 runs on it, and coverage of both levels runs in CI. From there on 
 needs a reason from a report, the review table or a failing test, given in its commit and in
 a run record under runs/.
 
-One change has been made since. The lane sequencer sends a sector whole once its first beat
-is on the channel, even when an abort drops its unit, and the abort clears the die's CRC
-failure flag. A bad CRC on that sector then set the flag again at its last beat, and the
-die's next unit, whose data was good, was answered with a CRC failure. The abort run's phase
-for this case failed on the frozen RTL (runs/build_13.rst). The sequencer now marks a
-sector whose unit is aborted while it is in transfer, and its CRC no longer sets the flag.
+Four changes have been made since, each for a test that failed on the RTL before it:
+
+* The lane sequencer marks a sector whose unit is aborted while it is in transfer, so its
+  CRC no longer sets the die's CRC failure flag (abort run, runs/sequencer_abort_crc.rst).
+* The engine's copy of ENTRY_LIMIT acts as no less than 24 (limits run).
+* SET_STATE is refused while the zone has a partial unit (states run).
+* The tag table's walk reads a due tag again rather than pass over its final, and its
+  final hold refills in the cycle it is taken (order run).
+
+The last three are recorded in runs/engine_repairs.rst.
