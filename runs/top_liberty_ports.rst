@@ -14,34 +14,34 @@ edge, at the SDC's load of each port (10 fF). The columns without derates follow
 Liberty writer, which drops the SDC's derates and leaves out clock uncertainty, so these
 are the figures that the view should match. Figures are in ps.
 
-====================  ======  ==============  =====  ================  ========================  =====  ================
-Ports                 Corner  Setup, Liberty  flat   flat, no derates  Clock to output, Liberty  flat   flat, no derates
-====================  ======  ==============  =====  ================  ========================  =====  ================
-ingest (ing_*)        SS      -99.1           -16.7  -99.1             761.6                     835.3  795.5
-ingest (ing_*)        FF      -134.1          -71.1  -134.1            468.8                     514.4  489.9
-completion (cpl_*)    SS      -106.9          -21.4  -107.0            895.9                     941.5  896.6
-completion (cpl_*)    FF      -132.5          -67.5  -132.5            539.0                     566.6  539.6
-AXI4-Lite (s_axil_*)  SS      none            -58.3  -182.9            none                      897.5  854.8
-AXI4-Lite (s_axil_*)  FF      none            -99.7  -200.8            none                      544.4  518.5
-channel 0 (ch0_*)     SS      none            384.5  181.9             none                      949.4  904.2
-channel 0 (ch0_*)     FF      none            193.3  19.5              none                      528.9  503.8
-====================  ======  ==============  =====  ================  ========================  =====  ================
+====================  ======  ==============  ======  ================  ========================  =====  ================
+Ports                 Corner  Setup, Liberty  flat    flat, no derates  Clock to output, Liberty  flat   flat, no derates
+====================  ======  ==============  ======  ================  ========================  =====  ================
+ingest (ing_*)        SS      12.8            98.4    12.8              758.2                     827.1  787.7
+ingest (ing_*)        FF      -62.1           2.6     -62.1             466.5                     514.0  489.6
+completion (cpl_*)    SS      -87.4           -2.5    -87.4             870.6                     914.8  871.2
+completion (cpl_*)    FF      -104.7          -39.2   -104.7            522.7                     549.2  523.1
+AXI4-Lite (s_axil_*)  SS      none            -82.1   -207.3            none                      909.3  866.0
+AXI4-Lite (s_axil_*)  FF      none            -119.0  -220.9            none                      557.9  531.4
+channel 0 (ch0_*)     SS      none            359.8   158.2             none                      936.7  892.1
+channel 0 (ch0_*)     FF      none            180.9   7.7               none                      521.6  496.7
+====================  ======  ==============  ======  ================  ========================  =====  ================
 
 Port by port, the largest difference between the view and flat timing without derates
 (the view less flat timing) is:
 
-====================  ======  =====  =====================  ===============  =================
-Ports                 Corner  Setup  at port                Clock to output  at port
-====================  ======  =====  =====================  ===============  =================
-ingest (ing_*)        SS      -0.0   ``ing_dat_sector[4]``  -33.9            ``ing_cmd_ready``
-ingest (ing_*)        FF      0.0    ``ing_dat_data[54]``   -21.1            ``ing_cmd_ready``
-completion (cpl_*)    SS      0.0    ``cpl_ready``          -3.1             ``cpl_status[0]``
-completion (cpl_*)    FF      0.0    ``cpl_ready``          -2.4             ``cpl_status[0]``
-AXI4-Lite (s_axil_*)  SS      none                          none
-AXI4-Lite (s_axil_*)  FF      none                          none
-channel 0 (ch0_*)     SS      none                          none
-channel 0 (ch0_*)     FF      none                          none
-====================  ======  =====  =====================  ===============  =================
+====================  ======  =====  ====================  ===============  =================
+Ports                 Corner  Setup  at port               Clock to output  at port
+====================  ======  =====  ====================  ===============  =================
+ingest (ing_*)        SS      0.0    ``ing_dat_data[73]``  -30.7            ``ing_cmd_ready``
+ingest (ing_*)        FF      0.0    ``ing_dat_data[53]``  -23.1            ``ing_cmd_ready``
+completion (cpl_*)    SS      -0.0   ``cpl_ready``         -10.5            ``cpl_tag[4]``
+completion (cpl_*)    FF      0.0    ``cpl_ready``         -5.2             ``cpl_tag[4]``
+AXI4-Lite (s_axil_*)  SS      none                         none
+AXI4-Lite (s_axil_*)  FF      none                         none
+channel 0 (ch0_*)     SS      none                         none
+channel 0 (ch0_*)     FF      none                         none
+====================  ======  =====  ====================  ===============  =================
 
 Missing figures:
 

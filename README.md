@@ -17,6 +17,16 @@ the interface of both levels, the review table and the integration notes.
 
 ## Status
 
+Newest run (session 14, `make signoff` at fa4ad0b, build folder empty but for the lane's
+flow, which ran from the same lane inputs at e2c14d7): SIGNOFF PASS zae_lane (28 passed,
+setup +222.5 ps, hold +3.7 ps at FF with clk_lane's per-corner offsets). SIGNOFF FAIL
+zae_top, 27 passed, two misses: design (the bench list has 14 runs, sign-off allows 12;
+the new limits and states runs must become phases of existing runs) and clocks (clock-pin
+slew 97.1 ps at TT on u_clocking.u_cfg_div's flop, limit 60). Top setup +4.5 ps, hold
++12.1 ps. The own checks after sign-off exited with a failure not yet read
+(build/signoff/chain.log). No record of this run is written yet; the figures below are
+older.
+
 The last signed-off release is release-2, run by `make signoff` from a clean checkout of
 dcb6d08 (records in runs/release_2.rst): SIGNOFF PASS at both levels. Every figure in the
 targets table below comes from it. HEAD is not that design any more, and three things found
