@@ -23,7 +23,9 @@ setup +222.5 ps, hold +3.7 ps at FF with clk_lane's per-corner offsets). SIGNOFF
 zae_top, 27 passed, two misses: design (the bench list has 14 runs, sign-off allows 12;
 the new limits and states runs must become phases of existing runs) and clocks (clock-pin
 slew 97.1 ps at TT on u_clocking.u_cfg_div's flop, limit 60). Top setup +4.5 ps, hold
-+12.1 ps. The own checks after sign-off exited with a failure not yet read
++12.1 ps. After sign-off: flat timing FAIL on clk_core insertion 601.5 ps at SS (lane 3, limit
+600) and skew 104.6 ps (limit 100); crossing report, hand-off timing, scan flush (top 40
+chains, 30,419 flops) and SLVT PASS; the top Liberty view still lacks port arcs. Logs
 (build/signoff/chain.log). No record of this run is written yet; the figures below are
 older.
 
