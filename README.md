@@ -27,7 +27,9 @@ slew 97.1 ps at TT on u_clocking.u_cfg_div's flop, limit 60). Top setup +4.5 ps,
 600) and skew 104.6 ps (limit 100); crossing report, hand-off timing, scan flush (top 40
 chains, 30,419 flops) and SLVT PASS; the top Liberty view still lacks port arcs. Logs
 (build/signoff/chain.log). No record of this run is written yet; the figures below are
-older.
+older. Flat timing's measured clk_lane offsets at the lane pins: func 42.9 to 52.8 ps at SS and
+20.6 to 25.2 at FF (the lane SDC gives 48 and 24); shift 22.0 to 22.9 at SS and 12.7 to 13.1
+at FF, above the SDC's 18 and 11, which the shift figures must take next.
 
 The last signed-off release is release-2, run by `make signoff` from a clean checkout of
 dcb6d08 (records in runs/release_2.rst): SIGNOFF PASS at both levels. Every figure in the
