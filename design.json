@@ -91,9 +91,7 @@
       "+test=align +seed=9",
       "+test=zones +seed=10",
       "+test=single +seed=11",
-      "+test=ports +seed=12",
-      "+test=limits +seed=13",
-      "+test=states +seed=14"
+      "+test=ports +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

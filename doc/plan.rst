@@ -256,17 +256,21 @@ pin by the BUFx4, both LVT.
 Mode   SS       TT       FF
 =====  =======  =======  =======
 func   48 ps    32 ps    24 ps
-shift  18 ps    14 ps    11 ps
+shift  23 ps    18 ps    13 ps
 =====  =======  =======  =======
 
 The SS func figure is the top's tree at the lane pins (top-cts-13, 46.6 to
-48.0 ps). The others scale it, or the shift path's own cells, by the ratio
-that an STA of the two branches' cells gives between the corners (func 31.9,
-21.5 and 15.8 ps, shift 17.8, 13.6 and 11.2 ps without wires). Flat timing
-prints each lane's offset in both modes at SS and FF, so the figures are
-checked on every layout. The flow loads both corners in one session, so it
-takes the SS func offset as the late latency and the FF shift offset as the
-early one.
+48.0 ps). The other func figures scale it by the ratio that an STA of the
+branch's cells gives between the corners (31.9, 21.5 and 15.8 ps without
+wires). The shift figures are the offsets that flat timing measured on the
+layout of session 14's ``make signoff`` (22.0 to 22.9 ps at SS, 12.7 to 13.1
+ps at FF), with TT scaled from SS by the same ratio as the cells (17.8 and
+13.6 ps). Flat timing prints each lane's offset in both modes at SS and FF,
+so the figures are checked on every layout. The flow loads both corners in
+one session, so it takes the SS func offset (48 ps) as the late latency and
+11 ps as the early one. That is 2 ps below the measured FF shift offset,
+which makes the flow's repair of hold from clk_lane into clk_core slightly
+stricter than sign-off.
 
 All clocks are synchronous. Every crossing between clk_core, clk_cfg and
 clk_lane is a timed single-cycle path to the next edge of the capturing clock,
@@ -876,8 +880,8 @@ Four changes have been made since, each for a test that failed on the RTL before
 
 * The lane sequencer marks a sector whose unit is aborted while it is in transfer, so its
   CRC no longer sets the die's CRC failure flag (abort run, runs/sequencer_abort_crc.rst).
-* The engine's copy of ENTRY_LIMIT acts as no less than 24 (limits run).
-* SET_STATE is refused while the zone has a partial unit (states run).
+* The engine's copy of ENTRY_LIMIT acts as no less than 24 (limits phases of the zones run).
+* SET_STATE is refused while the zone has a partial unit (states phases of the protocol run).
 * The tag table's walk reads a due tag again rather than pass over its final, and its
   final hold refills in the cycle it is taken (order run).
 

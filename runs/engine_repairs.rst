@@ -90,5 +90,13 @@ Runs
 ----
 
 On fa4ad0b all 14 runs of tb/run.sh pass (12 threads, 5 minutes with the build), and the
-reference model's 27 tests pass. Not run: the Murphi models, which model neither
+reference model's 27 tests pass.
+
+Sign-off allows 12 runs in the bench list, and session 14's top sign-off failed on 14. The
+limits test now runs after the zones test in the zones run (seed 10), and the states test
+after the protocol test in the protocol run (seed 6), each from a fresh start-up with a
+watchdog counted from its own start. Both runs fail on b1c994d's RTL with the same errors as
+above (zones run 11 errors, ENTRY_LIMIT 4, 1, 7, 2 and 17 to 23; protocol run 7 errors, both
+SET_STATE cases) and pass on HEAD (zones 9.5 s, protocol 1.5 s of processor
+time). Not run: the Murphi models, which model neither
 ENTRY_LIMIT nor zone commands.

@@ -35,7 +35,7 @@ verilator --binary --timing -j "$jobs" --top-module zae_tb -Mdir "$build/obj" -o
 runs=("+test=workload +seed=1" "+test=rollback +seed=2" "+test=abort +seed=3" "+test=pads +seed=4"
       "+test=resets +seed=5" "+test=protocol +seed=6" "+test=order +seed=7" "+test=depth +seed=8"
       "+test=align +seed=9" "+test=zones +seed=10" "+test=single +seed=11"
-      "+test=ports +seed=12" "+test=limits +seed=13" "+test=states +seed=14")
+      "+test=ports +seed=12")
 if [ $# -gt 0 ]; then
   selected=()
   for name in "$@"; do

@@ -2618,7 +2618,7 @@ module zae_tb;
     int request;
     bit assigned;
     string what;
-    watchdog = 400000;
+    watchdog = cycle + 400000;
     program_cycles = 200;
     startup();
     u_front.data_order = ORDER_INTERLEAVE;
@@ -2715,7 +2715,7 @@ module zae_tb;
     int pads;
     bit refused;
     string what;
-    watchdog = 200000;
+    watchdog = cycle + 200000;
     program_cycles = 200;
     startup();
     u_front.data_order = ORDER_INTERLEAVE;
@@ -3428,7 +3428,7 @@ module zae_tb;
       fail("bench pad sector does not carry PAD_CRC");
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     if (!(test_name inside {"workload", "rollback", "abort", "pads", "resets", "protocol", "order",
-                            "depth", "align", "zones", "single", "ports", "limits", "states"}))
+                            "depth", "align", "zones", "single", "ports"}))
       fail($sformatf("unknown test %s", test_name));
     bench_ready = 1;
   end
@@ -3480,6 +3480,7 @@ module zae_tb;
     wait (bench_ready);
     if (test_name == "protocol") begin
       test_protocol();
+      test_states();
       finish_run();
     end
   end
@@ -3512,6 +3513,7 @@ module zae_tb;
     wait (bench_ready);
     if (test_name == "zones") begin
       test_zones();
+      test_limits();
       finish_run();
     end
   end
@@ -3528,22 +3530,6 @@ module zae_tb;
     wait (bench_ready);
     if (test_name == "ports") begin
       test_ports();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (bench_ready);
-    if (test_name == "limits") begin
-      test_limits();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (bench_ready);
-    if (test_name == "states") begin
-      test_states();
       finish_run();
     end
   end
