@@ -8,7 +8,7 @@ source /opt/signoff/sdc.tcl
 # two are one clock in phase and are timed together.
 create_clock -name clk_test -period 10000 [get_ports clk_core]
 create_clock -name clk_lane -period 10000 [get_ports clk_lane]
-set lane_offset [dict create slow 18 typical 14 fast 11]
+set lane_offset [dict create slow 23 typical 18 fast 13]
 if {[info exists ::env(SIGNOFF_ROLE)]} {
     set_clock_latency -source [dict get $lane_offset $::env(SIGNOFF_ROLE)] [get_clocks clk_lane]
 } else {

@@ -129,8 +129,8 @@ sign-off's bench and gate-level checks.
      - medium
      - A partial match in func mode only (the matching delay, now three
        buffers), the offsets as source latency per mode and corner in the
-       lane's constraints (func 48, 32 and 24 ps at SS, TT and FF, shift 18,
-       14 and 11 ps), lane views per corner,
+       lane's constraints (func 48, 32 and 24 ps at SS, TT and FF, shift 23,
+       18 and 13 ps), lane views per corner,
        and a flat timing script over both levels.
      - Closed by release-2's flat timing in both modes at both corners. Hold is
        +7.5 ps in func at FF, and +14.9 ps at SS and +9.8 ps at FF in shift,

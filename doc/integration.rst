@@ -589,9 +589,9 @@ so the budgets are listed here too.
      - Late source latency of 48 ps and early of 11 ps on clk_lane, in the
        flow only
      - The flow loads both corners in one session and repairs both modes
-       from this file. The early value is the FF offset in shift, and hold
-       from clk_lane into clk_core (the SRAM address above all) must hold
-       there too.
+       from this file. The early value sits 2 ps below the FF offset in
+       shift (13 ps), and hold from clk_lane into clk_core (the SRAM address
+       above all) must hold there too.
      - It makes repair more cautious than either corner alone. The shift
        chains at that offset are timed by the lane sign-off's shift mode and
        by flat timing in shift. Functional paths at the shift offset, as in
@@ -629,8 +629,8 @@ so the budgets are listed here too.
        and hold checks are not derated.
    * - zae_lane shift
      - The test clock on the ``clk_lane`` pin created as a clock of its own,
-       ``clk_lane``, with source latency of 18 ps at SS, 14 ps at TT and
-       11 ps at FF
+       ``clk_lane``, with source latency of 23 ps at SS, 18 ps at TT and
+       13 ps at FF
      - Both clock pins carry the test clock in shift. The one on
        ``clk_lane`` keeps the bypass path's clock buffer as source latency,
        which sign-off takes only on a clock. The two are one clock in phase
