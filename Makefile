@@ -84,8 +84,9 @@ own_variables_cts := ZAE_LANE_SDC ZAE_TOP_SDC ZAE_CLOCK_GATES_TCL ZAE_SUBTREE_TC
 OWN_VARIABLES := $(foreach stage,$(STAGES),$(own_variables_$(stage)))
 own_files_floorplan := $(CURDIR)/flow/common/pins.tcl
 
-# A block may run a script of its own after a stage (after_BLOCK_STAGE), whose file then
-# counts in that stage's signature (own_files_BLOCK_STAGE).
+# A block may run a script of its own before or after a stage (before_BLOCK_STAGE,
+# after_BLOCK_STAGE), whose file then counts in that stage's signature
+# (own_files_BLOCK_STAGE).
 
 # ORFS lists the results that a block already has in these, which are outputs.
 OUTPUT_VARIABLES := RESULTS_DEF RESULTS_GDS RESULTS_OAS RESULTS_ODB RESULTS_V
@@ -112,6 +113,7 @@ $(BUILD)/$(1)/stamps/$(2).sig: $(BUILD)/$(1)/stamps/vars.sh $(if $(previous_$(2)
 $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).sig $(if $(previous_$(2)),$(BUILD)/$(1)/stamps/$(previous_$(2)).done)
 	@echo "$(1) $(2): running"
 	$(if $(filter synth,$(2)),rm -f $(call results,$(1))/clock_period.txt)
+	$$(before_$(1)_$(2))
 	$(call orfs,$(1)) $(orfs_targets_$(2))
 	$$(after_$(1)_$(2))
 	touch $$@
@@ -250,6 +252,7 @@ check-floorplan-test: $(BUILD)/zae_lane/stamps/place.done
 	fi
 
 -include flow/zae_top/top.mk
+-include flow/zae_top/finish.mk
 -include model/model.mk
 -include scripts/checks.mk
 include ci.mk
