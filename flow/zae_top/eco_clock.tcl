@@ -41,25 +41,40 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 global_route -start_incremental
 
 # clk_cfg divider feed
-# The feed buffer stands at its trunk node, and the divider's flop is placed among the
-# clk_cfg registers about 115 um away. At the end of that wire the flop's clock pin read
-# 97.1 ps of slew at TT (limit 60). A BUFx4 beside each register on the feed's net takes
-# the wire's slew on its input, which is no clock pin, and drives a few um to the register.
+# The feed buffer stands at its trunk node, and the divider's flop and the clk_cfg bypass
+# mux are placed among the clk_cfg registers about 115 um away. At the end of that wire the
+# flop's clock pin read 97.1 ps of slew at TT (limit 60). A BUFx4 beside them takes the
+# wire's slew on its input, which is no clock pin, and drives both. It also keeps the
+# bypass mux in shift behind a cell: with the flop alone behind it, the rerouted feed
+# brought clk_cfg about 5 ps sooner in shift and clk_cfg to clk_core hold at FF missed by
+# up to 4.5 ps on 13 endpoints.
+# The bypass mux is a dont_touch wrapper cell, which insert_buffer refuses, so the buffer
+# is made and connected in the database, with the mux's dont_touch lifted for the move.
 set feed_net [[[find_inst clk_cfg_feed] findITerm Y] getNet]
-set registers {}
+set loads {}
+set anchor ""
 foreach term [$feed_net getITerms] {
-  if {[$term isInputSignal] && [[[$term getInst] getMaster] isSequential]} { lappend registers $term }
+  if {![$term isInputSignal]} continue
+  lappend loads $term
+  if {[[[$term getInst] getMaster] isSequential]} { set anchor [$term getInst] }
 }
-set fed 0
-foreach term $registers {
+if {$anchor eq "" || [llength $loads] < 2} { error "zae_top eco_clock: clk_cfg_feed drives no divider flop and bypass mux" }
+set local [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clk_cfg_feed_local]
+set local_net [odb::dbNet_create $block clk_cfg_feed_local_net]
+$local_net setSigType CLOCK
+foreach term $loads {
   set inst [$term getInst]
-  set name "[$inst getName]/[[$term getMTerm] getName]"
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
-    -location [corner $inst] -buffer_name clk_cfg_feed_register$fed -net_name clk_cfg_feed_register${fed}_net
-  puts "zae_top eco_clock: BUFx4 ahead of $name"
-  incr fed
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $term disconnect
+  $term connect $local_net
+  $inst setDoNotTouch $kept
 }
-if {$fed == 0} { error "zae_top eco_clock: clk_cfg_feed drives no register" }
+[$local findITerm A] connect $feed_net
+[$local findITerm Y] connect $local_net
+$local setLocation {*}[$anchor getLocation]
+$local setPlacementStatus PLACED
+puts "zae_top eco_clock: BUFx4 beside [$anchor getName] drives [llength $loads] pins of clk_cfg_feed"
 
 # Early lanes
 # A BUFx4 pad (about 25 ps at SS) goes ahead of each tap that ZAE_CLOCK_ECO_PADS names, so
