@@ -6,6 +6,32 @@ proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
+# crossing paths
+# Both ends of every functional path between clk_core and a lane clock, in both directions,
+# the worst setup and the worst hold path of each endpoint, read first in the session. Path
+# objects die with the next search, and a property query can start one, so each path's pins
+# are read before anything else is asked. The capture register is the endpoint's own cell:
+# on session 15's layout (3d63f8d) the target clock path of two hold paths at FF, from every
+# lane but lane 2 into clk_core, named a lane 2 register, where no path joins them.
+set crossing_pins [dict create]
+if {$mode eq "func"} {
+  foreach clock [get_clocks -quiet clk_lane*] {
+    set lane_clock [get_property $clock name]
+    foreach {from to} [list clk_core $lane_clock $lane_clock clk_core] {
+      foreach delay {max min} {
+        set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+                    -group_path_count 1000000 -endpoint_path_count 1]
+        set path_pins {}
+        foreach end $ends {
+          lappend path_pins [list [$end pin] [[[$end path] start_path] pin]]
+        }
+        set ends {}
+        dict set crossing_pins [list $lane_clock $from $to $delay] $path_pins
+      }
+    }
+  }
+}
+
 # slack
 puts "result slack [ps [sta::worst_slack_cmd max]] [ps [sta::total_negative_slack_cmd max]] [ps [sta::worst_slack_cmd min]]"
 
@@ -106,12 +132,9 @@ if {$mode eq "func"} {
   }
 
   # crossing registers
-  # Both ends of every functional path between clk_core and a lane clock, in both directions,
-  # the worst setup and the worst hold path of each endpoint. Scan inputs are timed in this
-  # mode too, but they carry no transfer, so they are left out. Path objects die with the
-  # next search, and a property query can start one, so each path's pins are read before
-  # anything else is asked. At the top every path ends in its own lane, or at the top on the
-  # core side, and a pair that does not is reported as a fault.
+  # Scan inputs are timed in this mode too, but they carry no transfer, so they are left
+  # out. At the top every path ends in its own lane, or at the top on the core side, and a
+  # pair that does not is reported as a fault.
   set lane_clocks {}
   foreach clock [get_clocks clk_lane*] {
     lappend lane_clocks [get_property $clock name]
@@ -122,34 +145,40 @@ if {$mode eq "func"} {
     set pairs 0
     set strays 0
     set stray ""
+    set reread 0
     set low 1e9
     set high -1e9
     set worst ""
     foreach {from to} [list clk_core $lane_clock $lane_clock clk_core] {
       foreach delay {max min} {
-        set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
-                    -group_path_count 1000000 -endpoint_path_count 1]
-        set path_pins {}
-        foreach end $ends {
-          lappend path_pins [list [$end pin] [[[$end path] start_path] pin] [[$end target_clk_path] pin]]
-        }
-        set ends {}
+        set path_pins [dict get $crossing_pins [list $lane_clock $from $to $delay]]
 
         foreach entry $path_pins {
-          lassign $entry end_pin start capture_pin
+          lassign $entry end_pin start
           if {[get_property $end_pin lib_pin_name] eq "SI"} continue
           if {[get_property $start is_port]} continue
-          set launch [get_full_name [get_cells -of_objects $start]]/CLK
-          set capture [get_full_name $capture_pin]
-          if {$from eq "clk_core"} {
-            set core_end $launch
-            set lane_end $capture
-          } else {
-            set core_end $capture
-            set lane_end $launch
+          set capture [get_full_name [get_cells -of_objects $end_pin]]/CLK
+          # A pair outside one lane is read again from a search of that endpoint alone, and
+          # stays a fault if it is still outside.
+          foreach attempt {first again} {
+            set launch [get_full_name [get_cells -of_objects $start]]/CLK
+            if {$from eq "clk_core"} {
+              set core_end $launch
+              set lane_end $capture
+            } else {
+              set core_end $capture
+              set lane_end $launch
+            }
+            set outside [expr {$lane ne "" && (![string match "u_lane$lane/*" $lane_end]
+              || ([regexp {^u_lane[0-9]+/} $core_end] && ![string match "u_lane$lane/*" $core_end]))}]
+            if {!$outside || $attempt eq "again"} break
+            set again [find_timing_paths -from [get_clocks $from] -to $end_pin -path_delay $delay -endpoint_path_count 1]
+            if {[llength $again] != 1} break
+            set start [[[[lindex $again 0] path] start_path] pin]
+            set again {}
+            incr reread
           }
-          if {$lane ne "" && (![string match "u_lane$lane/*" $lane_end]
-              || ([regexp {^u_lane[0-9]+/} $core_end] && ![string match "u_lane$lane/*" $core_end]))} {
+          if {$outside} {
             incr strays
             set stray "$core_end $lane_end"
             continue
@@ -170,6 +199,9 @@ if {$mode eq "func"} {
     }
     if {$strays > 0} {
       puts "result crossing_stray $lane_clock $strays $stray"
+    }
+    if {$reread > 0} {
+      puts "crossing: $lane_clock $reread path(s) read again from a search of their endpoint alone"
     }
     if {$pairs == 0} {
       puts "result crossing $lane_clock 0"
