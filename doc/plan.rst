@@ -745,6 +745,15 @@ on release-2. On release-2's final database the query took it from 92.8 to
 82.7 ps in 12 swaps and stopped at lane 3, whose own spread then set the skew.
 Sessions at FF and in shift apply the list and report hold.
 
+Between the route and finish stages a short clock ECO edits the routed tree in three
+places, each named in flow/zae_top/finish.mk with the figures that led to it. The clk_cfg
+divider's flop is placed among the clk_cfg registers, about 115 um from its trunk node, and
+the feed buffer at the node left 97.1 ps of slew at TT on the flop's clock pin (limit
+60 ps), so a BUFx4 now stands beside the flop. The routed trunk also spread the lane taps
+over 57 ps where the tree stage's estimate had them within 15 ps, with lanes 6 and 7 early
+and lane 3 late, so lanes 6 and 7 get one pad each and lane 3's tap a BUFx12f. Only the
+new and resized cells move, and the flow's detailed route routes their nets.
+
 Inside the lane the builder makes one tree for the clock gates and one for the
 free registers below each root buffer, and leaves them apart. The lane's
 post-tree hook pads the free tree to the middle of the gated flops' spread, and

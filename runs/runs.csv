@@ -83,3 +83,7 @@ signoff-top-12,zae_top,sign-off on top-route-22 (release-2; SIGNOFF PASS; 29 pas
 build-13-lane,zae_lane,sign-off (build-13; 65.016 x 120 um; SIGNOFF PASS; 28 pass; --record),221.0,0.0,7.5,0,0,1687.1,58.6
 build-13-top-grt,zae_top,grt (build-13; 0 overflow; four lane divider endpoints short at the check session),-100.0,,23.1,0,,,
 build-13-top,zae_top,sign-off on the route stage with incremental ECO routes (build-13; SIGNOFF PASS; 29 pass; 50 minutes at -j 11; flat timing FAIL on clk_core insertion 608.3 ps and skew 144.2 ps),10.2,0.0,7.4,0,0,12103.8,
+session-14-top,zae_top,sign-off (fa4ad0b; SIGNOFF FAIL on the bench's run count and one clock-pin slew of 97.1 ps; flat timing FAIL on clk_core insertion 601.5 ps and skew 104.6 ps),4.5,0.0,12.1,0,0,,
+session-15-top-eco-1,zae_top,sign-off after the first clock ECO (b6e4804; stopped after slack: shift FF hold -4.5 ps on 13 clk_cfg to clk_core endpoints),,,-4.5,,,,
+session-15-lane,zae_lane,sign-off (3d63f8d; SIGNOFF PASS; 28 pass; shift offsets 23/18/13 ps),222.5,0.0,3.7,0,0,1670.1,58.3
+session-15-top,zae_top,sign-off after the clock ECO (3d63f8d; SIGNOFF PASS; 29 pass; flat timing PASS at 31967a5 with clk_core 502.2 to 595.2 ps),4.2,0.0,12.3,0,0,12114,

@@ -7,7 +7,7 @@
 # clk_core reached lane 3's flops at 554.3 to 601.5 ps and lanes 6 and 7 at 496.9 to 544.8
 # ps, and the top's own registers at 502.2 to 593.3 ps (limits 600 ps and 100 ps of skew).
 # The lane trees are equal, so the spread comes from the taps. The tree stage had balanced
-# them to 546 to 550 ps of mean lane arrival on its estimates, and the routed trunk spread
+# them to 535 to 550 ps of mean lane arrival on its estimates, and the routed trunk spread
 # them over 57 ps: lane 3 hangs on the third south trunk buffer, lanes 6 and 7 near the
 # west end. Lanes 6 and 7 get one pad each and lane 3's tap a BUFx12f in place of its BUFx8
 # (the top's flow has no SLVT cells). In sta sessions of that extraction with the edits,
