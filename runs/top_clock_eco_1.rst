@@ -102,12 +102,16 @@ lane::
 
     flat-timing: FAIL clk_lane0 fast: 2 path(s) whose ends lie outside the lane, such as u_lane2/u_sequencer.sl_die[1]$_SDFFE_PN0P_/CLK u_lane0/u_gearbox.holding[102]$_DFF_P_/CLK
 
-and the same in every lane but lane 2. Reading the paths first in the session did not change
-it. Taking the capture register from the endpoint's own cell, in place of the pin of the
-path's target clock path, did (31967a5): every lane then has 1,200 crossing pairs at both
-corners, none outside its lane, and ``make flat-timing``, ``make crossing-report`` and
-``make handoff-timing`` pass on the chain's sign-off netlists and extractions. The loop
-still reads a pair outside one lane once more from a search of its endpoint, which that run
+and the same in every lane but lane 2. The two paths of each lane run from its last scan
+flop (``u_gearbox.holding[102]``) to the top's ``scan_out`` port, timed in func mode too, and
+their target clock pin is the reference register of that port's output delay,
+``u_lane2/u_sequencer.sl_die[1]`` (an sta session on the same data listed them). Reading the
+paths first in the session did not change it. Taking the capture register from the
+endpoint's own cell did (31967a5): a port end then names no register and is left out, as a
+port start already was, every lane has 1,200 crossing pairs at both corners, none outside
+its lane, and ``make flat-timing``, ``make crossing-report`` and ``make handoff-timing`` pass
+on the chain's sign-off netlists and extractions. The loop still reads a pair outside one
+lane once more from a search of its endpoint, which that run
 did not need. The chain has not rerun with the corrected script.
 
 =====================================  ===================  ===================
@@ -127,6 +131,11 @@ flat hold, shift FF                    +8.5 ps              +8.5 ps
 crossing skew, worst                   93.7 ps SS,          93.7 ps SS,
                                        50.2 ps FF           50.2 ps FF
 =====================================  ===================  ===================
+
+``make checks-selftest`` on these results saw every own check fail on its bad input but
+hand-off timing, whose bad input (ing_dat_data[120]'s hold budget at FF set to -30 ps)
+still held, because the port has 41.9 ps of hold at FF here. With -300 ps it fails as it
+must (``hold -258.1 ps against 3.7 ps in flat timing``); only that case was run again.
 
 Not run: a ``make signoff`` from an empty build folder. The top's stages up to route are
 those of session 14's run, whose inputs the stage signatures show unchanged.

@@ -133,12 +133,13 @@ checks-selftest:
 	  $(OPENROAD_TCL) tests/cases/lane_utilization_bad.tcl > $(SELFTEST)/lane_utilization_bad.log 2>&1
 	-ZAE_SOURCE=$(TOP_DATABASE) ZAE_TARGET=$(SELFTEST)/channels_bad.odb \
 	  $(OPENROAD_TCL) tests/cases/channels_bad.tcl > $(SELFTEST)/channels_bad.log 2>&1
-# The hand-off folder with the hold budget of ing_dat_data[120] in func at FF set to -30 ps.
+# The hand-off folder with the hold budget of ing_dat_data[120] in func at FF set to -300 ps.
+# At -30 ps the port still held on session 15's layout, where it has 41.9 ps of hold at FF.
 	for level in zae_lane zae_top; do \
 	  mkdir -p $(SELFTEST)/handoff_bad/$$level; ln -s $(HANDOFF_FOLDER)/$$level/* $(SELFTEST)/handoff_bad/$$level/; \
 	done
 	rm $(SELFTEST)/handoff_bad/zae_top/zae_top_func_fast.sdc
-	sed '/-min .*\[get_ports {ing_dat_data\[120\]}\]$$/s/^set_input_delay [-0-9.]*/set_input_delay -30.000000/' \
+	sed '/-min .*\[get_ports {ing_dat_data\[120\]}\]$$/s/^set_input_delay [-0-9.]*/set_input_delay -300.000000/' \
 	  $(HANDOFF_FOLDER)/zae_top/zae_top_func_fast.sdc > $(SELFTEST)/handoff_bad/zae_top/zae_top_func_fast.sdc
 	! cmp -s $(HANDOFF_FOLDER)/zae_top/zae_top_func_fast.sdc $(SELFTEST)/handoff_bad/zae_top/zae_top_func_fast.sdc
 # Flat timing's func logs with lane 3's widest crossing skew at SS 30 ps wider.

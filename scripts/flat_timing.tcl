@@ -10,9 +10,11 @@ proc ps {seconds} {
 # Both ends of every functional path between clk_core and a lane clock, in both directions,
 # the worst setup and the worst hold path of each endpoint, read first in the session. Path
 # objects die with the next search, and a property query can start one, so each path's pins
-# are read before anything else is asked. The capture register is the endpoint's own cell:
-# on session 15's layout (3d63f8d) the target clock path of two hold paths at FF, from every
-# lane but lane 2 into clk_core, named a lane 2 register, where no path joins them.
+# are read before anything else is asked. The capture register is the endpoint's own cell.
+# A path to an output port, such as a lane's last scan flop to scan_out, has the reference
+# register of the port's output delay as its target clock pin (on session 15's layout
+# u_lane2/u_sequencer.sl_die[1] for every lane), so a port end names no register and is
+# left out, as a port start is.
 set crossing_pins [dict create]
 if {$mode eq "func"} {
   foreach clock [get_clocks -quiet clk_lane*] {

@@ -33,10 +33,10 @@ and every own check.
   ports on clk_cfg and clk_lane (liberty-ports fails, a record that does not stop the chain).
 
 Flat timing in that chain failed, not on a figure but on its own check that each crossing
-pair lies in one lane: at FF, two hold paths from each lane but lane 2 into clk_core took
-a lane 2 register as their capture from the path's target clock path, where no path joins
-two lanes. The loop now takes the capture register
-from the endpoint's own cell. `make flat-timing`, `make crossing-report` and `make
+pair lies in one lane: at FF, the path from each lane's last scan flop to its scan_out port
+took the target clock pin of the port's output delay, a lane 2 register, as its capture
+register. The loop now takes the capture register from the endpoint's own cell, so a port
+end is left out as a port start already was. `make flat-timing`, `make crossing-report` and `make
 handoff-timing` with that script (31967a5) on the same sign-off netlists and extractions
 passed, and their figures are in the table below. The chain itself has not rerun with it.
 
@@ -107,9 +107,8 @@ none is left over from an earlier layout.
 
 ## Open
 
-- `make signoff` has not yet run with flat timing's corrected crossing loop (31967a5); the
-  reason why the timer's target clock path named a register of another lane is not known.
-  A pair that still lies outside one lane is read once more from a search of its endpoint
+- `make signoff` has not yet run with flat timing's corrected crossing loop (31967a5). A
+  pair that still lies outside one lane is read once more from a search of its endpoint
   alone, a guard that the passing run did not need.
 - The lane SDC's comment on the flow's early clk_lane latency (11 ps) still calls it the FF
   shift offset, which is now 13 ps. The file is an input of the laid-out lane, so the
