@@ -145,9 +145,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model's tests, the sign-off command's lock, design, bench, coverage
 and mutant checks of both levels, the lane through global placement with the floorplan
-check, and the sign-off command's early run on each level. From a clean clone of 5e1fe39 it
-took 39 minutes on this machine (local run beside a top route stage; the last CI run before
-the testbench change took 2 hours 7 minutes). Other targets:
+check, and the sign-off command's early run on each level. From a clean clone of 656cd69,
+with an empty HOME, it took 39 minutes on this machine and passed (session 15). Other targets:
 
 | target | what it does |
 |---|---|
