@@ -784,6 +784,9 @@ check_placement
 # is repaired here. With both corners loaded a divided clock takes the slow corner's latency
 # up to its divider at the fast one too, and hold repair chased 412 ps of such false misses
 # into clk_cfg. Hold is repaired next, in a session with the fast corner alone (hold.tcl).
+# The SDC picks the register nearest the mean arrival as it is read, so the wires of the
+# pads and the placement above are estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(ZAE_TOP_SDC)
 

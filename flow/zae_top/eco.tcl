@@ -118,11 +118,16 @@ if {$step eq "vt"} {
 }
 
 load_design $::env(ZAE_ECO_IN) $::env(ZAE_SDC_NAME)
+# One extraction serves both corners, as in the final report. Nets that an earlier step
+# made or changed have no parasitics here; they are the short nets of new cells.
+# The extraction is read ahead of the SDC, as sign-off reads it: the SDC's port budgets count
+# from the register nearest the mean clock arrival, which it picks as it is read, and a
+# register picked on bare wires need not be the one nearest the mean on the extracted wires.
+# The SDC's set_load holds only once the extraction is read again.
+read_spef $::env(RESULTS_DIR)/eco.spef
 set ::clock_tree_built 1
 source $::env(ZAE_TOP_SDC)
 set_propagated_clock [all_clocks]
-# One extraction serves both corners, as in the final report. Nets that an earlier step
-# made or changed have no parasitics here; they are the short nets of new cells.
 read_spef $::env(RESULTS_DIR)/eco.spef
 source $::env(ZAE_HOLD_COMMON_TCL)
 set guard [zae_setup_guard]

@@ -1,6 +1,6 @@
-# zae_top clock edits between the route and finish stages (eco_clock.tcl)
-# The edits run on the route stage's database and the result goes back as 5_route.odb, which
-# the finish stage reads. The route stage's own database is kept in the clock_eco variant
+# zae_top clock edits between the route and finish stages (eco_clock.tcl), and a last ECO round
+# The edits run on the route stage's database and the result, after the last ECO round (below),
+# goes back as 5_route.odb, which the finish stage reads. The route stage's own database is kept in the clock_eco variant
 # and taken again whenever the route stage has run since, so the edits never stack.
 #
 # Session 14's make signoff at fa4ad0b, flat timing of its sign-off extraction at func SS:
@@ -20,7 +20,20 @@ ZAE_CLOCK_ECO_RESIZE := clk_tap_lane3:BUFx12f_ASAP7_75t_L
 
 CLOCK_ECO_RESULTS = $(BUILD)/zae_top/results/asap7/zae_top/clock_eco
 CLOCK_ECO_LOGS = $(BUILD)/zae_top/logs/asap7/zae_top/clock_eco
-own_files_zae_top_finish := $(CURDIR)/flow/zae_top/eco_clock.tcl $(CURDIR)/flow/zae_top/finish.mk
+own_files_zae_top_finish := $(CURDIR)/flow/zae_top/eco_clock.tcl $(CURDIR)/flow/zae_top/finish.mk \
+  $(own_files_zae_top_route)
+
+# Last ECO round
+# The clock edits move clocks after every hold repair of the route stage: the BUFx4 beside
+# the clk_cfg divider also clocks the clk_cfg registers in shift, through the bypass mux. So
+# the edited database gets one more round of the route stage's ECO (top.mk: setup at SS,
+# hold at FF in both modes, flat timing's hold lists, the route of the changed nets), then
+# an extraction of that route and the slew step on it. The round works in a flow variant of
+# its own; "private" keeps the route stage, a prerequisite, in its own variant.
+$(BUILD)/zae_top/stamps/finish.done: private ZAE_ECO_VARIANT := final_eco
+eco_last_extract = \
+  $(eco_session) CORNERS=slow ZAE_ECO_STEP=extract ZAE_ECO_IN=5_route.odb \
+    ZAE_NAMES_TCL=$(CURDIR)/flow/zae_top/names.tcl RUN_LOG_NAME_STEM=eco_10_extract
 
 # The route can stop on a pin without an access point (DRT-1231), as in the route stage's
 # ECO routes. That net loses its wires too (eco.tcl, step unwire), up to four routes.
@@ -49,4 +62,5 @@ before_zae_top_finish = \
   $(clock_eco_route) && \
   $(call orfs,zae_top) FLOW_VARIANT=clock_eco do-5_3_fillcell do-5_route do-5_route.sdc && \
   cp $(CLOCK_ECO_RESULTS)/5_route.odb $(call results,zae_top)/5_route.odb && \
-  cp $(CLOCK_ECO_RESULTS)/5_route.sdc $(call results,zae_top)/5_route.sdc
+  cp $(CLOCK_ECO_RESULTS)/5_route.sdc $(call results,zae_top)/5_route.sdc && \
+  $(eco_round) && $(eco_last_extract) && $(eco_slew)

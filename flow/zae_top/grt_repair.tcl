@@ -6,6 +6,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb $::env(ZAE_SDC_NAME)
 
+# The SDC's port budgets count from the register nearest the mean clock arrival, which it
+# picks as it is read, so the wires are estimated first. The SDC's set_load holds only once
+# they are estimated again.
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 source $::env(ZAE_TOP_SDC)
 set_propagated_clock [all_clocks]

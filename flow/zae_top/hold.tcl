@@ -2,6 +2,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
+# The SDC's port budgets count from the register nearest the mean clock arrival, which it
+# picks as it is read, so the wires are estimated first. The SDC's set_load holds only once
+# they are estimated again.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(ZAE_TOP_SDC)
 set_propagated_clock [all_clocks]

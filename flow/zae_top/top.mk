@@ -59,7 +59,10 @@ after_zae_top_grt = \
 # 26 ps, and taking a second pad out of its register subtree moved nothing, so no repair
 # could be judged on those figures. The balance belongs to the tree stage.
 ZAE_ECO_CLOCK_EDITS :=
-ZAE_ECO_RESULTS = $(BUILD)/zae_top/results/asap7/zae_top/eco
+# The route stage's ECO works in the eco flow variant. The finish stage runs one more round in
+# a variant of its own (finish.mk), so that the route stage's logs stay.
+ZAE_ECO_VARIANT := eco
+ZAE_ECO_RESULTS = $(BUILD)/zae_top/results/asap7/zae_top/$(ZAE_ECO_VARIANT)
 own_files_zae_top_route := $(CURDIR)/scripts/eco_clock_balance.tcl $(CURDIR)/flow/zae_top/eco.tcl $(CURDIR)/flow/zae_top/hold_common.tcl $(CURDIR)/flow/zae_top/names.tcl $(zae_top_recipes) \
   $(CURDIR)/constraints/zae_top_shift.sdc $(CURDIR)/scripts/eco_flat_hold.tcl $(CURDIR)/scripts/sta_session.tcl \
   $(CURDIR)/scripts/eco_vt_swap.tcl
@@ -72,7 +75,7 @@ ZAE_ECO_FLAT_MARGIN := 10
 # fast step put 965 repair buffers and 2,054 chain buffers on endpoints within 25 ps.
 ZAE_ECO_HOLD_MARGIN := 12
 ZAE_ECO_FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
-ZAE_ECO_LOGS = $(BUILD)/zae_top/logs/asap7/zae_top/eco
+ZAE_ECO_LOGS = $(BUILD)/zae_top/logs/asap7/zae_top/$(ZAE_ECO_VARIANT)
 eco_flat_hold = \
   pids= && for s in $(ZAE_ECO_FLAT_SESSIONS); do \
     ZAE_LEVEL=zae_top ZAE_MODE=$${s%_*} ZAE_CORNER=$${s\#*_} ZAE_SDC= \
@@ -83,7 +86,7 @@ eco_flat_hold = \
     pids="$$pids $$!"; done && \
   for p in $$pids; do wait $$p; done && \
   for s in $(ZAE_ECO_FLAT_SESSIONS); do grep -q '^eco_flat_hold:' $(ZAE_ECO_LOGS)/eco_flat_hold_$$s.log; done
-eco_session = $(call orfs,zae_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/zae_top/eco.tcl $(hold_common) \
+eco_session = $(call orfs,zae_top) FLOW_VARIANT=$(ZAE_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/zae_top/eco.tcl $(hold_common) \
   ZAE_ECO_SETUP_MARGIN=10 ZAE_HOLD_BUFFER_PERCENT=1
 # Rounds
 # A step times the nets that an earlier step of its round made with no wire parasitics: the
@@ -118,7 +121,7 @@ eco_round = \
     ZAE_ECO_FLAT_HOLD='$(foreach s,$(ZAE_ECO_FLAT_SESSIONS),$(ZAE_ECO_RESULTS)/flat_hold_$(s).txt)' \
     RUN_LOG_NAME_STEM=eco_4_setup && \
   $(eco_route) && \
-  $(call orfs,zae_top) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc && \
+  $(call orfs,zae_top) FLOW_VARIANT=$(ZAE_ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc && \
   cp $(ZAE_ECO_RESULTS)/5_route.odb $(call results,zae_top)/5_route.odb && \
   cp $(ZAE_ECO_RESULTS)/5_route.sdc $(call results,zae_top)/5_route.sdc
 
@@ -168,7 +171,7 @@ ZAE_ECO_SLEW_MARGIN := 10
 ZAE_ECO_ROUTE_ATTEMPTS := 4
 eco_route = \
   for attempt in $$(seq 1 $(ZAE_ECO_ROUTE_ATTEMPTS)); do \
-    if $(call orfs,zae_top) FLOW_VARIANT=eco do-5_2_route; then break; fi; \
+    if $(call orfs,zae_top) FLOW_VARIANT=$(ZAE_ECO_VARIANT) do-5_2_route; then break; fi; \
     sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ZAE_ECO_LOGS)/5_2_route.log \
       > $(ZAE_ECO_RESULTS)/unwire.txt; \
     if [ ! -s $(ZAE_ECO_RESULTS)/unwire.txt ] || [ $$attempt = $(ZAE_ECO_ROUTE_ATTEMPTS) ]; then \
@@ -183,7 +186,7 @@ eco_slew = \
   changes=$$(cat $(ZAE_ECO_RESULTS)/route_changes.txt) && \
   if [ "$$changes" -gt 0 ]; then \
     $(eco_route) && \
-    $(call orfs,zae_top) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc && \
+    $(call orfs,zae_top) FLOW_VARIANT=$(ZAE_ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc && \
     cp $(ZAE_ECO_RESULTS)/5_route.odb $(call results,zae_top)/5_route.odb && \
     cp $(ZAE_ECO_RESULTS)/5_route.sdc $(call results,zae_top)/5_route.sdc; \
   else echo "zae_top route: the slew step changed nothing"; fi
