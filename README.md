@@ -17,6 +17,18 @@ the interface of both levels, the review table and the integration notes.
 
 ## Status
 
+A clean build of cbe5716 (`make signoff` from a clean checkout) fails the top's sign-off:
+shift hold at FF misses on 34 of 33,608 endpoints, worst -16.2 ps from s_axil_wdata[20] to
+u_config.write_data[20], 0.333 ns in all. The flow does not repeat a database (Open), and
+the passing figures below come from session 15's run, whose top stages up to route were
+kept from session 14's build. Two causes were found in the flow and are mended in d50508d:
+every repair session picked the SDC's port-budget reference register before its parasitics
+were read, where sign-off picks it on the extraction, and the finish stage's clock edits
+(which move the clk_cfg registers' clock in shift) came after every hold repair; the finish
+stage now runs one more ECO round after them. A `make signoff` of d50508d from an empty
+build folder started in session 17; until its figures stand here, the top's sign-off at
+HEAD is open.
+
 Newest run: session 15's `make signoff` at 3d63f8d (build/signoff/chain.log, 17:09 to 19:48
 UTC). The top's stages up to route came from session 14's `make signoff` at fa4ad0b, since
 no input of theirs changed (stage signatures), and the run redid the lane's sign-off, the
