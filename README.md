@@ -21,7 +21,8 @@ A clean build of cbe5716 (`make signoff` from a clean checkout) fails the top's 
 shift hold at FF misses on 34 of 33,608 endpoints, worst -16.2 ps from s_axil_wdata[20] to
 u_config.write_data[20], 0.333 ns in all. The flow does not repeat a database (Open), and
 the passing figures below come from session 15's run, whose top stages up to route were
-kept from session 14's build. Two causes were found in the flow and are mended in d50508d:
+kept from session 14's build. Two faults of the flow, found by reading it, can let such
+misses through to sign-off (that build's logs were not at hand), and d50508d mends both:
 every repair session picked the SDC's port-budget reference register before its parasitics
 were read, where sign-off picks it on the extraction, and the finish stage's clock edits
 (which move the clk_cfg registers' clock in shift) came after every hold repair; the finish
