@@ -25,16 +25,16 @@ zae_top,bench_drain_rate_pct,100
 zae_top,bench_ingest_rate_pct,100
 zae_top,bench_offset_order_ingest_pct,27.92
 zae_top,bench_single_unit_lane_pct,98.47
-zae_top,cell_area_um2,12113.7
+zae_top,cell_area_um2,12114.4
 zae_top,core_area_um2,262342
 zae_top,die_area_um2,263453
 zae_top,excepted_endpoints,48
 zae_top,exceptions,8
-zae_top,hold_slack_ns,0.012296
+zae_top,hold_slack_ns,0.01209
 zae_top,max_delays_ns,11.176
 zae_top,period_ns,1.176
-zae_top,power_mw,88.2693
-zae_top,setup_slack_ns,0.004177
+zae_top,power_mw,88.2765
+zae_top,setup_slack_ns,0.010323
 zae_top,synth_cells,57970
 zae_top,timed_endpoints,70092
-zae_top,wire_length_um,795699
+zae_top,wire_length_um,795744

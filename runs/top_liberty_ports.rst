@@ -17,31 +17,31 @@ are the figures that the view should match. Figures are in ps.
 ====================  ======  ==============  ======  ================  ========================  =====  ================
 Ports                 Corner  Setup, Liberty  flat    flat, no derates  Clock to output, Liberty  flat   flat, no derates
 ====================  ======  ==============  ======  ================  ========================  =====  ================
-ingest (ing_*)        SS      12.8            98.4    12.8              758.2                     827.1  787.7
-ingest (ing_*)        FF      -62.1           2.6     -62.1             466.5                     514.0  489.6
-completion (cpl_*)    SS      -87.4           -2.5    -87.4             870.6                     914.8  871.2
-completion (cpl_*)    FF      -104.7          -39.2   -104.7            522.7                     549.2  523.1
-AXI4-Lite (s_axil_*)  SS      none            -90.0   -215.6            none                      918.5  874.7
-AXI4-Lite (s_axil_*)  FF      none            -117.7  -219.5            none                      556.4  529.9
-channel 0 (ch0_*)     SS      none            359.8   158.2             none                      936.7  892.1
-channel 0 (ch0_*)     FF      none            180.9   7.7               none                      521.6  496.7
+ingest (ing_*)        SS      -26.3           57.5    -26.3             759.9                     829.5  790.0
+ingest (ing_*)        FF      -74.7           -10.5   -74.7             467.8                     516.2  491.6
+completion (cpl_*)    SS      -46.0           41.1    -46.0             876.1                     920.5  876.6
+completion (cpl_*)    FF      -80.8           -14.0   -80.8             526.4                     553.1  526.8
+AXI4-Lite (s_axil_*)  SS      none            -73.6   -200.1            none                      921.4  877.6
+AXI4-Lite (s_axil_*)  FF      none            -115.4  -216.9            none                      558.0  531.4
+channel 0 (ch0_*)     SS      none            359.1   157.4             none                      937.4  892.8
+channel 0 (ch0_*)     FF      none            180.4   7.2               none                      522.1  497.2
 ====================  ======  ==============  ======  ================  ========================  =====  ================
 
 Port by port, the largest difference between the view and flat timing without derates
 (the view less flat timing) is:
 
-====================  ======  =====  =====================  ===============  =================
-Ports                 Corner  Setup  at port                Clock to output  at port
-====================  ======  =====  =====================  ===============  =================
-ingest (ing_*)        SS      -0.0   ``ing_dat_data[111]``  -30.7            ``ing_cmd_ready``
-ingest (ing_*)        FF      -0.0   ``ing_dat_data[19]``   -23.1            ``ing_cmd_ready``
-completion (cpl_*)    SS      -0.0   ``cpl_ready``          -10.5            ``cpl_tag[4]``
-completion (cpl_*)    FF      0.0    ``cpl_ready``          -5.2             ``cpl_tag[4]``
-AXI4-Lite (s_axil_*)  SS      none                          none
-AXI4-Lite (s_axil_*)  FF      none                          none
-channel 0 (ch0_*)     SS      none                          none
-channel 0 (ch0_*)     FF      none                          none
-====================  ======  =====  =====================  ===============  =================
+====================  ======  =====  ====================  ===============  =================
+Ports                 Corner  Setup  at port               Clock to output  at port
+====================  ======  =====  ====================  ===============  =================
+ingest (ing_*)        SS      -0.0   ``ing_dat_data[48]``  -32.1            ``ing_cmd_ready``
+ingest (ing_*)        FF      -0.0   ``ing_dat_data[29]``  -23.8            ``ing_cmd_ready``
+completion (cpl_*)    SS      -0.0   ``cpl_ready``         -10.5            ``cpl_tag[4]``
+completion (cpl_*)    FF      0.0    ``cpl_ready``         -5.3             ``cpl_tag[4]``
+AXI4-Lite (s_axil_*)  SS      none                         none
+AXI4-Lite (s_axil_*)  FF      none                         none
+channel 0 (ch0_*)     SS      none                         none
+channel 0 (ch0_*)     FF      none                         none
+====================  ======  =====  ====================  ===============  =================
 
 Missing figures:
 

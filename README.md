@@ -10,25 +10,33 @@ on an L-shaped outline around the DRAM PHY.
 
 ![Lane layout (session 15, 65.016 by 120 um)](runs/zae_lane_finish.png)
 
-![Top level, routed (session 15, make signoff at 3d63f8d)](runs/zae_top_session15.png)
+![Top level, routed (session 17, make signoff at d50508d)](runs/zae_top_session17.png)
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and clocking,
 the interface of both levels, the review table and the integration notes.
 
 ## Status
 
-A clean build of cbe5716 (`make signoff` from a clean checkout) fails the top's sign-off:
-shift hold at FF misses on 34 of 33,608 endpoints, worst -16.2 ps from s_axil_wdata[20] to
-u_config.write_data[20], 0.333 ns in all. The flow does not repeat a database (Open), and
-the passing figures below come from session 15's run, whose top stages up to route were
-kept from session 14's build. Two faults of the flow, found by reading it, can let such
-misses through to sign-off (that build's logs were not at hand), and d50508d mends both:
-every repair session picked the SDC's port-budget reference register before its parasitics
-were read, where sign-off picks it on the extraction, and the finish stage's clock edits
-(which move the clk_cfg registers' clock in shift) came after every hold repair; the finish
-stage now runs one more ECO round after them. A `make signoff` of d50508d from an empty
-build folder started in session 17; until its figures stand here, the top's sign-off at
-HEAD is open.
+Newest run: session 17's `make signoff` of d50508d from an empty build folder (every stage
+of both levels rebuilt; build/signoff/chain.log, 17:03 to 22:27 UTC): SIGNOFF PASS zae_lane
+(28 checks: setup +222.5 ps, hold +3.7 ps at FF) and SIGNOFF PASS zae_top (29 checks: setup
++10.3 ps at func SS, hold +12.1 ps at FF in func and shift, +19.3 at TT, +29.3 at SS,
+clock-pin slew 44.8 ps at TT, IR 1.02% VSS and 0.77% VDD, DRC 0 over 258 rules, LVS 0
+shorts and 0 of 81,464 nets open, coverage 98.2/95.9%, mutants 90%, control 100%). Own
+checks all passed: flat timing (func SS WNS +10.3 ps, hold +3.7 ps func FF and +8.5 ps
+shift FF; clk_core insertion 597.1 ps at SS, skew 95.5 ps; crossing skew at most 93.7 ps
+SS, 50.3 ps FF), crossing report, hand-off timing, scan flush, divider phase (48 runs),
+four-state reset, lane utilization 58.3%, channel widths, SLVT share. The table below
+still gives session 15's figures where this paragraph gives none.
+
+A clean build of cbe5716 had failed the top's sign-off on shift hold at FF (34 of 33,608
+endpoints, worst -16.2 ps from s_axil_wdata[20] to u_config.write_data[20]). Two faults of
+the flow, found by reading it, can let such misses through, and d50508d mends both: every
+repair session picked the SDC's port-budget reference register before its parasitics were
+read, where sign-off picks it on the extraction (on this run's routed database that
+register came 5.8 ps late, runs/top_hold_reference.rst), and the finish stage's clock edits
+came after every hold repair; the finish stage now runs one more ECO round after them. The
+flow still does not repeat a database, so another clean build gives another layout.
 
 Newest run: session 15's `make signoff` at 3d63f8d (build/signoff/chain.log, 17:09 to 19:48
 UTC). The top's stages up to route came from session 14's `make signoff` at fa4ad0b, since
